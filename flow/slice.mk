@@ -33,10 +33,11 @@ $(TECH_MK): flow/setup/tech_setup.tcl
 
 # STAMPS
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes. The
-# configuration is cut at the stage's section, so a later stage's settings don't rerun it.
+# configuration is cut at the stage's section, so a later stage's settings don't rerun it, and its
+# comment lines are left out.
 slice-stamp-force:
 
-slice_config_upto = awk '/^\# $(1)$$$$/ { exit } { print }' $(SLICE_CONFIG)
+slice_config_upto = awk '/^\# $(1)$$$$/ { exit } !/^\#/ { print }' $(SLICE_CONFIG)
 
 define slice_stamp
 $(SLICE_STAMPS)/$(1).sha: slice-stamp-force $(TECH_MK)

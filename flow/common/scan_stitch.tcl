@@ -86,6 +86,25 @@ proc scan_port_net {block name} {
     return $bterm
 }
 
+# A buffer beside the port, so that the port has a driver or load of its own and the first
+# SI gets a stage of delay against the early input hold budget.
+proc scan_port_buffer_inst {block port_name port} {
+    set master [[ord::get_db] findMaster $::tech(port_buffer)]
+    set inst [odb::dbInst_create $block $master [string map {[ _ ] ""} $port_name]_buffer]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc scan_port_buffer {block input_net net_name port_name port} {
+    set inst [scan_port_buffer_inst $block $port_name $port]
+    set net [odb::dbNet_create $block $net_name]
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
 proc scan_stitch {chains report_file} {
     set block [ord::get_db_block]
     set column_width [$block micronsToDbu 10.0]
@@ -173,17 +192,21 @@ proc scan_stitch {chains report_file} {
                 set input_net [odb::dbNet_create $block $scan_in]
                 $input_port connect $input_net
             }
-            set previous $input_net
+            set previous [scan_port_buffer $block $input_net [string map {[ _ ] ""} $scan_in]_buffered $scan_in $input_port]
             foreach inst $order {
                 [$inst findITerm SI] connect $previous
                 set previous [[$inst findITerm QN] getNet]
             }
 
-            # scan_out was tied low in the RTL; the last QN now drives it.
+            # scan_out was tied low in the RTL; the last QN now drives it through a buffer.
             set output_port [scan_port_net $block $scan_out]
             set old_net [$output_port getNet]
             $output_port disconnect
-            $output_port connect $previous
+            set output_net [odb::dbNet_create $block [string map {[ _ ] ""} $scan_out]_buffered]
+            $output_port connect $output_net
+            set buffer [scan_port_buffer_inst $block $scan_out $output_port]
+            [$buffer findITerm A] connect $previous
+            [$buffer findITerm Y] connect $output_net
             if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
                 set loads 0
                 set ties {}
@@ -213,4 +236,5 @@ proc scan_stitch {chains report_file} {
 }
 
 # STITCH BY LOCATION
+source $::env(TECH_TCL)
 scan_stitch $::env(SCAN_CHAINS) $::env(RESULTS_DIR)/scan_chains.txt

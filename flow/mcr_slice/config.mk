@@ -74,10 +74,10 @@ export PRE_CTS_TCL = flow/common/cts_pre.tcl
 export POST_CTS_TCL = flow/common/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Margins in ps, as in the SDC. Hold is repaired to 10 ps, because flat timing at the top reads
-# hold inside a block some 5 ps worse than the block alone. Setup is repaired to 80 ps at the tree
-# and at global route: with the platform's layer RC, the worst path lost 79 ps from the tree to
-# the extracted routed layout (+35 to -43 ps in run slice-2).
+# Margins in ps, as in the SDC. The routed and extracted slice lost up to 79 ps of setup against
+# the estimate at the tree, with the platform's layer RC, so setup is repaired to 80 ps at the
+# tree and at global route. Hold is repaired to 10 ps: 20 ps asked for 3,700 buffers and stopped
+# at the resizer's limit (RSZ-0060); the ports get their own hold margin in the SDC.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 80
 

@@ -53,32 +53,39 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # PORT BUDGETS
-# The top's budget for a slice port is 600 ps in func, and half the 10 ns period in shift.
+# The top's budget for a slice port is 600 ps in func, and half the 10 ns period in shift. The
+# flow repairs input hold against an arrival 20 ps before the budget's 0, because the mean clock
+# arrival that the budgets count from moved that much against the first registers between the
+# tree and the extracted routed layout.
 set budget 600
 if {$mode eq "shift"} {
     set budget 5000
+}
+set early 0
+if {$mode eq "flow"} {
+    set early -20
 }
 
 # Store broadcast, configuration and reset, north edge
 set broadcast [get_ports {rst_n slice_id[*] in_valid in_first in_data[*] in_cmd[*] cfg_*}]
 set_input_delay {*}$outside -max $budget $broadcast
-set_input_delay {*}$outside -min 0 $broadcast
+set_input_delay {*}$outside -min $early $broadcast
 
 # Acknowledgments, south edge
 set acknowledgments [get_ports {ack_valid ack_data[*]}]
 set_input_delay {*}$outside -max $budget $acknowledgments
-set_input_delay {*}$outside -min 0 $acknowledgments
+set_input_delay {*}$outside -min $early $acknowledgments
 
 # Copy flits and their credits, south edge
 set_input_delay {*}$outside -max $budget [get_ports out_credit]
-set_input_delay {*}$outside -min 0 [get_ports out_credit]
+set_input_delay {*}$outside -min $early [get_ports out_credit]
 set copies [get_ports {out_valid out_flit[*] out_channel[*]}]
 set_output_delay {*}$outside -max $budget $copies
 set_output_delay {*}$outside -min 0 $copies
 
 # Completions and their credits, south edge
 set_input_delay {*}$outside -max $budget [get_ports cpl_credit]
-set_input_delay {*}$outside -min 0 [get_ports cpl_credit]
+set_input_delay {*}$outside -min $early [get_ports cpl_credit]
 set completions [get_ports {cpl_valid cpl_data[*]}]
 set_output_delay {*}$outside -max $budget $completions
 set_output_delay {*}$outside -min 0 $completions
@@ -96,9 +103,9 @@ if {$mode eq "flow"} {
     set scan_enable_budget 0
 }
 set_input_delay {*}$outside -max $scan_enable_budget [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -min $early [get_ports scan_en]
 set_input_delay {*}$outside -max $budget [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min $early [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

@@ -86,6 +86,9 @@ foreach delay {1 2 3 4} {
 }
 lappend hold_buffers [require BUFx2_ASAP7_75t_$primary]
 
+# Buffer for ports that the flow wires itself (scan), like those that buffer_ports inserts
+set port_buffer [require BUFx2_ASAP7_75t_$primary]
+
 # TIE, TAP, FILL AND DECAP
 set tie_high [cells_of_class "CORE TIEHIGH" *_$primary]
 set tie_low [cells_of_class "CORE TIELOW" *_$primary]
@@ -141,7 +144,7 @@ close $mk
 
 set tcl [open $out_dir/asap7.tcl w]
 puts $tcl "# $header"
-foreach name {vt_list dont_use cts_buffers hold_buffers tie_high tie_low tap fill decap slvt_cap_pct scan_pairs layers} {
+foreach name {vt_list dont_use cts_buffers hold_buffers port_buffer tie_high tie_low tap fill decap slvt_cap_pct scan_pairs layers} {
     puts $tcl [list set ::tech($name) [set $name]]
 }
 close $tcl
