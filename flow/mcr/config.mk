@@ -43,7 +43,9 @@ export CTS_BUF_LIST = $(TECH_CTS_BUFFERS)
 
 # SYNTHESIS
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# Yosys's FSM recoding is left out: it gave the copy generator's walk phase, a state register
+# without reset, a new encoding that sign-off's comparison with the RTL could not match.
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 943
 
@@ -82,10 +84,23 @@ export SCAN_CHAINS = core_clk scan_in[16] scan_out[16] core_clk scan_in[17] scan
 export PRE_CTS_TCL = flow/common/cts_pre.tcl
 export POST_CTS_TCL = flow/common/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The routed slice lost up to 79 ps of setup from the tree's estimate to its extraction. The top's
+# worst paths are long wires, so its setup is repaired to 40 ps until the correlated layer RC
+# gives a measured figure.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 40
 
 # IR DROP
 # flow/mcr/ir.tcl gives M8 and M9 their resistance and loads each slice with its power.
 export PWR_NETS_VOLTAGES = VDD 0.63
 export GND_NETS_VOLTAGES = VSS 0.0
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = flow/common/grt_post.tcl
+
+# FINISH
+# The GDS takes the slice's own layout in place of its abstract.
+export SLICE_GDS ?= build/flow/results/asap7/mcr_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = flow/mcr/final_pre.tcl

@@ -42,7 +42,9 @@ export CTS_BUF_LIST = $(TECH_CTS_BUFFERS)
 # The stock adder map (FAx1, HAxp5) and yosys's own ABC pass give slow logic at this size; the
 # liberty-driven ABC pass then maps the gates for delay at the clock period.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# Yosys's FSM recoding is left out: it gave the copy generator's walk phase, a state register
+# without reset, a new encoding that sign-off's comparison with the RTL could not match.
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 943
 
