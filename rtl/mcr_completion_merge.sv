@@ -14,22 +14,23 @@ module mcr_completion_merge #(
 );
 
   logic [NUM_SLICES-1:0]        head_valid;
-  logic [NUM_SLICES-1:0][15:0]  head_data;
+  logic [NUM_SLICES-1:0][13:0]  head_data;
   logic [NUM_SLICES-1:0]        grant;
   logic [NUM_SLICES-1:0]        pop;
-  logic [15:0]                  selected;
+  logic [13:0]                  selected;
   logic                         valid;
   logic                         load;
   logic                         send;
 
   // SLICE QUEUES
+  // The queues hold the tag and status; the reserved bits 15:14 are not kept.
   for (genvar k = 0; k < NUM_SLICES; k++) begin : g_queue
     mcr_completion_queue u_queue (
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .push       (cpl_valid[k]),
-      .push_data  (cpl_data[k]),
+      .push_data  (cpl_data[k][13:0]),
       .pop        (pop[k]),
       .head_valid (head_valid[k]),
       .head_data  (head_data[k]),
@@ -51,7 +52,7 @@ module mcr_completion_merge #(
 
   mcr_onehot_mux #(
     .INPUTS (NUM_SLICES),
-    .WIDTH  (16)
+    .WIDTH  (14)
   ) u_select (
     .select   (grant),
     .data     (head_data),
@@ -75,8 +76,10 @@ module mcr_completion_merge #(
 
   always_ff @(posedge clk) begin
     if (send) begin
-      core_cpl_data <= selected;
+      core_cpl_data[13:0] <= selected;
     end
   end
+
+  assign core_cpl_data[15:14] = 2'b00;
 
 endmodule

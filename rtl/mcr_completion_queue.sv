@@ -1,28 +1,30 @@
 // Four-entry credit-fed queue for one slice's completions.
-module mcr_completion_queue (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        push,
-  input  logic [15:0] push_data,
-  input  logic        pop,
-  output logic        head_valid,
-  output logic [15:0] head_data,
-  output logic        credit       // one pulse per entry that leaves
+module mcr_completion_queue #(
+  parameter int WIDTH = 14
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  output logic             credit       // one pulse per entry that leaves
 );
 
   localparam int DEPTH = 4;
 
-  logic [1:0]  write_pointer;
-  logic [1:0]  read_pointer;
-  logic [2:0]  count;
-  logic [2:0]  count_next;
-  logic [15:0] entry_data [DEPTH];
+  logic [1:0]       write_pointer;
+  logic [1:0]       read_pointer;
+  logic [2:0]       count;
+  logic [2:0]       count_next;
+  logic [WIDTH-1:0] entry_data [DEPTH];
 
   // ENTRIES
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic        entry_clk;
-    logic [15:0] data;
+    logic             entry_clk;
+    logic [WIDTH-1:0] data;
 
     mcr_clock_gate u_gate (
       .clk       (clk),

@@ -44,3 +44,8 @@ name = "mcr_slice"
 lef = "build/views/mcr_slice/mcr_slice.lef"
 gds = "build/flow/results/asap7/mcr_slice/base/6_final.gds"
 lib = { slow = "build/views/mcr_slice/mcr_slice_slow.lib", fast = "build/views/mcr_slice/mcr_slice_fast.lib" }
+
+[[allow]]
+what = "constant_output"
+names = ["core_cpl_data[14]", "core_cpl_data[15]"]
+reason = "reserved bits of the completion, driven 0"
