@@ -56,8 +56,19 @@
     ],
     "inc": [],
     "instance": "dut.g_slice[0].u_slice",
+    "seconds": 15,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ecc",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=enable",
+      "+test=arbitration",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",
