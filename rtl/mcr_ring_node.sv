@@ -144,8 +144,10 @@ module mcr_ring_node (
           end
         end
         REPLY: begin
-          if (sending && (send_index == 3'd5)) begin
-            state <= acknowledge_sync ? RELEASE : IDLE;
+          if (sending && (send_index == 3'd5) && acknowledge_sync) begin
+            state <= RELEASE;
+          end else if (sending && (send_index == 3'd5)) begin
+            state <= IDLE;
           end
         end
         RELEASE: begin

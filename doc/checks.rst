@@ -1,0 +1,41 @@
+Scan shift and four-state checks
+================================
+
+Two checks of our own cover what ``signoff`` does not judge: every scan chain shifts in the gate netlists, and no control output of the RTL is unknown after reset. Each is one make target, prints one summary line, and fails when anything it needs is missing. Each has a broken input under ``tests/cases`` that it must fail on.
+
+Scan shift
+----------
+
+``make scan-shift`` writes the gate netlist of the slice and of the top from their databases with OpenROAD, leaving out fill, decap and tap cells. ``SCAN_SHIFT_SLICE_DB`` and ``SCAN_SHIFT_TOP_DB`` name the databases and default to the routed ones. The chain report that the stitch script wrote beside each database gives every chain's clock and flop order. Before simulating, we require every scan flop of a database to appear exactly once in its report.
+
+The cells are modelled from the kit's Liberty by yosys ``read_liberty``. That leaves out the clock gate, whose model is written by the script as a latch that opens while the clock is low. The SRAM macros take our models in ``sim/``, although no chain passes through them. Verilator builds one testbench that holds the slice alone and the top with its eight slices, all from the same slice netlist, and builds the slice once as a block of its own.
+
+The testbench holds ``scan_en`` at 1 and runs every clock at 10 ns, ``ring_clk`` 2.5 ns after ``core_clk``. The shift mode holds neither reset, so the resets are asserted for the first half of the shift and released for the second. Each chain of length L shifts a walking one, a walking zero and then pseudo-random bits, 2L + 64 cycles in all for the longest chain. Every bit that leaves ``scan_out`` from cycle L on must equal the bit shifted in L cycles earlier, inverted when L is odd, because ``SDFHx*`` has only QN. Chains 2k and 2k + 1 of the top pass through slice k and take the slice's chain lengths. The top's own chains 16 to 20 take their lengths from the top's report.
+
+``make scan-shift-bad`` copies the routed slice, removes one flop from chain 0 by giving its successor the flop's own SI net, leaves one SI of chain 1 open, and expects both chains to fail.
+
+Four-state run
+--------------
+
+``make four-state`` runs the RTL of ``mcr`` with all eight slices in Icarus Verilog, with our SRAM models and a model of the clock gate cell. Every input and every register starts unknown. After 5 ns both resets are asserted and held for four cycles of their own clock, the minimum of the integration notes, and released separately. The control inputs (``core_st_valid``, ``core_cpl_ready``, the channel credits, ``ack_valid``, ``ring_in_valid`` and ``scan_en``) are 0 from then on, while ``core_st_data``, ``core_st_cmd``, ``ack_data``, ``ring_in_data`` and ``scan_in`` stay unknown whenever their valid is 0.
+
+We treat an output as a control when it qualifies or paces a transfer, so that an unknown value could be taken as a transfer or a credit by the next block. These must be 0 or 1 at every falling edge of their clock once their reset is released:
+
+=================================  =====================================================
+Output                             Kind
+=================================  =====================================================
+``core_st_ready``                  store port ready
+``core_cpl_valid``                 completion valid
+``rtr_n_valid`` to ``rtr_w_valid`` channel flit valid
+``ack_credit``                     acknowledgment credit
+``ring_out_valid``                 ring byte valid
+``scan_out``                       0 in the RTL, judged so that the outputs have no gap
+=================================  =====================================================
+
+Data buses (``core_cpl_data``, the channel flits and ``ring_out_data``) are judged only in cycles where their valid is 1. The top has no status or interrupt port, so the same rules are applied inside to each slice's own outputs: ``out_valid``, ``cpl_valid``, ``free_entries_valid``, ``free_id``, ``free_alloc`` and every ``stat_*`` output always, ``out_flit``, ``out_channel``, ``cpl_data`` and ``free_entries`` where their valid is 1.
+
+The run judges 256 core cycles after both resets end, and expects exactly four ``ack_credit`` pulses. It then grants eight credits on each channel, writes ``TILE_POS`` and ``CTRL.enable`` over the ring, sends one store of four data flits to the tile east of the block, acknowledges the one copy and waits for its completion, with every control still judged. The store must give five flits on the east channel and a completion with the store's tag and status done.
+
+Icarus returns 1 from ``$isunknown`` on a concatenation of a wide and a narrow known vector, so the testbench judges each signal alone.
+
+``make four-state-bad`` applies a patch to a copy of the RTL that drops the reset of the channels' valid register, and expects the channel valids to be unknown in the first cycles after reset.
