@@ -97,7 +97,7 @@ Shift runs at 100 MHz on both ``core_clk`` and ``ring_clk`` with ``scan_en`` hel
 Power
 -----
 
-The block's power pins are its M9 straps, for VDD and VSS alike. The chip feeds them at points that model the tile's bumps, with feed points on the M9 straps every 50 um in both directions, about 70 points per net over the outline. The block's IR analysis uses exactly this pattern, so a coarser bump pitch at the chip would need the analysis repeated.
+The block's power pins are its M9 straps, for VDD and VSS alike. The chip feeds them at points that model the tile's bumps: 16 um pads on a 50 um grid for each net, VDD centred at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um from the block's origin. On the 480.3 x 320.2 um outline, 54 pads of each net lie wholly on the block. The block's IR analysis feeds each net at points on the M9 straps under its pads (signoff/mcr_power.toml, written by the top's IR step and held to this pattern by ``make ir-feed``), so a coarser bump pitch at the chip would need the analysis repeated.
 
 The static drop allowed per rail is 2% of the supply, from the feed points to any cell, and it is shared between the two levels because their drops add.
 

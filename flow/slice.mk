@@ -14,6 +14,7 @@ SLICE_RESULTS = $(SLICE_WORK)/results/asap7/mcr_slice/base
 SLICE_LOGS = $(SLICE_WORK)/logs/asap7/mcr_slice/base
 SLICE_STAMPS = $(SLICE_WORK)/stamps/mcr_slice
 SLICE_VIEWS = build/views/mcr_slice
+SLICE_SIGNOFF = build/signoff/mcr_slice
 
 -include $(TECH_MK)
 
@@ -23,7 +24,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(TECH_DONT_USE)'
 
 .PHONY: tech slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
-	slice-vt-check slice-stamp-force
+	slice-power slice-vt-check slice-stamp-force
 
 # TECHNOLOGY SET-UP
 tech: $(TECH_MK)
@@ -104,6 +105,13 @@ $(SLICE_VIEWS)/mcr_slice_%.lib: $(SLICE_RESULTS)/6_final.gds flow/common/abstrac
 # The slow corner's session writes the LEF too
 $(SLICE_VIEWS)/mcr_slice.lef: $(SLICE_VIEWS)/mcr_slice_slow.lib
 	@test -f $@
+
+# SLICE POWER
+# The top's own IR analysis loads each slice with the power that the slice's sign-off run measured.
+slice-power: $(SLICE_VIEWS)/mcr_slice_power.txt
+
+$(SLICE_VIEWS)/mcr_slice_power.txt: $(SLICE_SIGNOFF)/report.json flow/common/slice_power.py
+	python3 flow/common/slice_power.py $< $@
 
 # CELL COUNTS AND SLVT SHARE
 # slice-vt-check holds a database (SLICE_CHECK_ODB, the placed one by default) to the SLVT cap.

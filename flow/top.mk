@@ -23,7 +23,8 @@ define top_needs
 	@test -f $(1) || { echo "top: $(1) is missing, run the stage before this one first"; exit 1; }
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check top-ir top-timing
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check top-ir top-timing \
+	top-power-sources ir-feed
 
 # SLICE STUB
 # The netlist must link against exactly the pins of the hardened slice, so the stub is written
@@ -58,6 +59,7 @@ top-route:
 top-final:
 	$(call top_needs,$(TOP_RESULTS)/5_route.odb)
 	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
 
 # CHECKS
 # top-check holds a placed database (TOP_CHECK_DB) and the flow's settings to the floorplan and
@@ -75,3 +77,15 @@ top-ir:
 top-timing:
 	$(call top_needs,$(TOP_TIMING_DB))
 	TIMING_DB=$(TOP_TIMING_DB) $(TOP_ORFS) run RUN_SCRIPT=flow/mcr/timing.tcl RUN_LOG_NAME_STEM=timing
+
+# IR FEED POINTS
+# top-ir writes the bump feed points that sign-off reads; ir-feed holds that table to the bump
+# pattern of the integration notes, on the database's own M9 straps.
+IR_FEED_TOML ?= signoff/mcr_power.toml
+
+top-power-sources: top-ir
+	cp $(TOP_REPORTS)/power_sources.toml $(IR_FEED_TOML)
+
+ir-feed:
+	$(call top_needs,$(TOP_IR_DB))
+	IR_FEED_DB=$(TOP_IR_DB) IR_FEED_TOML=$(IR_FEED_TOML) openroad -no_init -no_splash -exit flow/checks/ir_feed.tcl

@@ -1,5 +1,12 @@
-include = "signoff/mcr.limits.toml"
+include = ["signoff/mcr.limits.toml", "signoff/mcr_power.toml"]
 design = "designs/mcr.json"
+
+# The top's and the slice's work folders; other runs are judged with -D NAME=FOLDER
+[vars]
+work = "build/mcr"
+slice_work = "build/flow"
+slice_views = "build/views/mcr_slice"
+slice_signoff = "build/signoff/mcr_slice"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -22,9 +29,9 @@ name = "shift"
 sdc = ["flow/mcr/mcr.sdc"]
 
 [files]
-synth = "build/mcr/results/asap7/mcr/base/1_2_yosys.v"
-odb = "build/mcr/results/asap7/mcr/base/6_final.odb"
-gds = "build/mcr/results/asap7/mcr/base/6_final.gds"
+synth = "$work/results/asap7/mcr/base/1_2_yosys.v"
+odb = "$work/results/asap7/mcr/base/6_final.odb"
+gds = "$work/results/asap7/mcr/base/6_final.gds"
 
 # Shift mode budgets every port at half the 10 ns period
 [[timing.port]]
@@ -41,9 +48,10 @@ reason = "scan flops are swapped in after floorplan and chained after global pla
 
 [[macro]]
 name = "mcr_slice"
-lef = "build/views/mcr_slice/mcr_slice.lef"
-gds = "build/flow/results/asap7/mcr_slice/base/6_final.gds"
-lib = { slow = "build/views/mcr_slice/mcr_slice_slow.lib", fast = "build/views/mcr_slice/mcr_slice_fast.lib" }
+lef = "$slice_views/mcr_slice.lef"
+gds = "$slice_work/results/asap7/mcr_slice/base/6_final.gds"
+lib = { slow = "$slice_views/mcr_slice_slow.lib", fast = "$slice_views/mcr_slice_fast.lib" }
+report = "$slice_signoff/report.json"
 
 [[allow]]
 what = "constant_output"

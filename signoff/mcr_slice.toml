@@ -1,10 +1,14 @@
 include = "signoff/mcr_slice.limits.toml"
 design = "designs/mcr_slice.json"
 
+# The flow's work folder; another run is judged with -D work=FOLDER
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/mcr_slice/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mcr_slice/base/6_final.odb"
-gds = "build/flow/results/asap7/mcr_slice/base/6_final.gds"
+synth = "$work/results/asap7/mcr_slice/base/1_2_yosys.v"
+odb = "$work/results/asap7/mcr_slice/base/6_final.odb"
+gds = "$work/results/asap7/mcr_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"

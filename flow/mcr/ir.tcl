@@ -118,7 +118,8 @@ foreach net {VDD VSS} {
       if {$strap_x2 <= $x1 || $strap_x1 >= $x2} {
         continue
       }
-      set strap_x [expr {($strap_x1 + $strap_x2) / 2.0 / $dbu}]
+      # the middle of the part of the strap under the pad
+      set strap_x [expr {(max($strap_x1, $x1) + min($strap_x2, $x2)) / 2.0 / $dbu}]
       foreach step {-6.0 -2.0 2.0 6.0} {
         set point_y [expr {$y + $step}]
         if {$point_y * $dbu > $strap_y1 && $point_y * $dbu < $strap_y2} {
