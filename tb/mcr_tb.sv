@@ -1858,6 +1858,15 @@ module mcr_tb;
       wait_idle(3000, "data errors");
       check_counters("data entry errors");
 
+      // every code word bit, single then double, in all four words of a data entry
+      for (int i = 0; i < 144; i++) begin
+        store = make_store(6, 7, 3, 3, 3);
+        data_victim(store, 1 + i % 3, 0, 1'b1, i / 72, i % 72, "every code word bit");
+        require_completed(store, 3000, "every code word bit");
+      end
+      wait_idle(3000, "every code word bit");
+      check_counters("every code word bit");
+
       // head entries
       busy_head_victim(2, 1'b0, 1'b0, 5, victim, blocker);
       wait_idle(4000, "single head error");
@@ -2720,7 +2729,7 @@ module mcr_tb;
       "ring_reset": watchdog_us = 25.0;
       "errors": watchdog_us = 30.0;
       "core_reset", "enable", "arbitration": watchdog_us = 40.0;
-      "ecc": watchdog_us = 70.0;
+      "ecc": watchdog_us = 180.0;
       default: watchdog_us = 80.0;
     endcase
     note($sformatf("test %s seed %0d", test_name, seed));
