@@ -175,6 +175,17 @@ proc scan_stitch {chains report_file} {
             set start $end
             set order [scan_band_order $band $column_width]
 
+            # With SCAN_ORDER_BY_GATE, flops behind one clock gate follow each other in the band's
+            # order, because a gate's branch of the top's tree was clocked up to 200 ps apart from
+            # the others (run top-5), and every step between branches then needs hold buffers.
+            if {[info exists ::env(SCAN_ORDER_BY_GATE)] && $::env(SCAN_ORDER_BY_GATE)} {
+                set groups {}
+                foreach inst $order {
+                    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+                }
+                set order [concat {*}[dict values $groups]]
+            }
+
             set last [expr {[llength $order] - 1}]
             for {set index $last} {$index > 0 && [dict exists $first_stage [[lindex $order $index] getName]]} {incr index -1} {}
             if {$index != $last} {

@@ -73,6 +73,7 @@ export MACRO_PLACE_HALO = 2 2
 export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export SCAN_ORDER_BY_GATE = 1
 export POST_DETAIL_PLACE_TCL = flow/mcr/place_repair.tcl
 export SCAN_CHAINS = core_clk scan_in[16] scan_out[16] core_clk scan_in[17] scan_out[17] \
 	core_clk scan_in[18] scan_out[18] core_clk scan_in[19] scan_out[19] \
@@ -81,6 +82,10 @@ export SCAN_CHAINS = core_clk scan_in[16] scan_out[16] core_clk scan_in[17] scan
 # CLOCK TREE
 # The tree's own repair is skipped: cts_post.tcl reads the constraints again once the tree
 # exists and then repairs setup and hold.
+# The top's 64 clock gates each drive a queue entry of up to 288 flops. With the stock tree their
+# registers were clocked up to 450 ps apart from the free ones (run top-5), so the tree keeps the
+# same number of levels across the gates.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL = flow/common/cts_pre.tcl
 export POST_CTS_TCL = flow/common/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -89,6 +94,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # gives a measured figure.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 40
+
+# Setup repair works on the worst 20% of violating endpoints. With all of them, the first run's
+# repair after the tree took over 30 minutes on 1,180 endpoints of the crossbar.
+export TNS_END_PERCENT = 20
 
 # IR DROP
 # flow/mcr/ir.tcl gives M8 and M9 their resistance and loads each slice with its power.
