@@ -39,3 +39,14 @@ The run judges 256 core cycles after both resets end, and expects exactly four `
 Icarus returns 1 from ``$isunknown`` on a concatenation of a wide and a narrow known vector, so the testbench judges each signal alone.
 
 ``make four-state-bad`` applies a patch to a copy of the RTL that drops the reset of the channels' valid register, and expects the channel valids to be unknown in the first cycles after reset.
+
+Flat timing
+-----------
+
+``make flat-timing`` times the whole block flat, because sign-off times the top with the slice's Liberty view and leaves out the paths inside the slices. Both netlists are written from the routed databases, every slice instance gets the slice's extracted parasitics (``read_spef -path``), and the top gets its own. Each mode and corner runs in an OpenSTA session of its own with the top's constraints, propagated clocks and the derates and uncertainty of sign-off, beside a session of the slice alone for comparison. ``FLAT_SLICE_DB`` and ``FLAT_TOP_DB`` name the databases and default to the routed ones.
+
+A run fails on any negative slack, on a parasitics file that does not apply to its instance, on more than ten drivers without parasitics, on an unconstrained endpoint, and on a session that crashes or runs out of time. A top without routing fails, and ``FLAT_TOP_PARASITICS=estimate`` times it with placement parasitics for a first look, which always fails.
+
+OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift mode each ICG's SE is held at 0 instead, and the SE pins are then not timed. The ``scan_in`` ports are false paths in ``func``, so the first SI pin of each chain is accepted as unconstrained there alone.
+
+``tests/cases/flat_timing`` holds two broken inputs: an unrouted top, and a clock of 900 ps in place of 943 ps.
