@@ -1,11 +1,14 @@
 # Abrasion-MCR build. Every target runs from the repository's root.
 
-.PHONY: all bench mutants coverage function ci ci-slice ci-top signoff model clean
+.PHONY: all bench mutants coverage function ci ci-slice ci-top signoff slice-signoff top-signoff top-all own-checks model clean
 
 all: bench
 
 include flow/slice.mk
 include flow/top.mk
+include flow/checks/checks.mk
+include flow/checks/flat_timing.mk
+include flow/checks/rc.mk
 include murphi/model.mk
 
 SIGNOFF_JOBS ?= 8
@@ -21,7 +24,7 @@ coverage:
 	signoff run signoff/mcr.toml --only coverage --out build/signoff/coverage
 
 function:
-	signoff run signoff/mcr.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run signoff/mcr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # CONTINUOUS INTEGRATION
 # The slice is the main partition: CI takes it through global placement, holds the placed
@@ -54,6 +57,33 @@ ci-top: $(TECH_MK) $(CI_SLICE_STUB)
 
 ci: function ci-slice ci-top
 	@echo "ci: 4 passed, 0 failed"
+
+# SIGN-OFF
+# `make -k signoff` rebuilds both levels to GDS from the checkout, runs the sign-off command on
+# each and then the project's own checks. The top's run reads the slice's run for its power and
+# its levels check.
+TOP_SIGNOFF = build/signoff/mcr
+
+slice-signoff: slice-final slice-abstract
+	signoff run signoff/mcr_slice.toml -j $(SIGNOFF_JOBS) --out $(SLICE_SIGNOFF)
+
+top-all: slice-abstract
+	$(MAKE) --no-print-directory top-synth
+	$(MAKE) --no-print-directory top-floorplan
+	$(MAKE) --no-print-directory top-place
+	$(MAKE) --no-print-directory top-cts
+	$(MAKE) --no-print-directory top-route
+	$(MAKE) --no-print-directory top-final
+
+top-signoff: top-all
+	signoff run signoff/mcr.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF)
+
+own-checks: top-all
+	$(MAKE) --no-print-directory flat-timing scan-shift four-state ir-feed slice-vt-check
+	$(MAKE) --no-print-directory rc-correlation RC_DESIGN=mcr_slice
+	$(MAKE) --no-print-directory rc-correlation RC_DESIGN=mcr
+
+signoff: slice-signoff top-signoff own-checks
 
 clean:
 	rm -rf build/flow build/mcr build/ci_mcr build/signoff build/tech build/model
