@@ -119,3 +119,8 @@ SLICE_CHECK_ODB ?= $(SLICE_RESULTS)/3_place.odb
 
 slice-vt-check:
 	CHECK_ODB=$(SLICE_CHECK_ODB) $(SLICE_ORFS) run RUN_SCRIPT=flow/common/report_cells.tcl RUN_LOG_NAME_STEM=vt_check
+
+# LAYOUT PICTURE
+slice-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(SLICE_RESULTS)/6_final.odb PICTURE_OUT=build/mcr_slice.png \
+		PICTURE_RESOLUTION=0.2 openroad -no_init -no_splash -exit flow/common/picture.tcl

@@ -52,9 +52,11 @@ top-cts:
 	$(call top_needs,$(TOP_RESULTS)/3_place.odb)
 	$(TOP_ORFS) do-cts
 
+# Routing takes most of the top's time and runs on 12 threads; each count is pinned, because
+# the router's result depends on it.
 top-route:
 	$(call top_needs,$(TOP_RESULTS)/4_cts.odb)
-	$(TOP_ORFS) do-route
+	$(TOP_ORFS) NUM_CORES=12 do-route
 
 top-final:
 	$(call top_needs,$(TOP_RESULTS)/5_route.odb)
@@ -89,3 +91,11 @@ top-power-sources: top-ir
 ir-feed:
 	$(call top_needs,$(TOP_IR_DB))
 	IR_FEED_DB=$(TOP_IR_DB) IR_FEED_TOML=$(IR_FEED_TOML) openroad -no_init -no_splash -exit flow/checks/ir_feed.tcl
+
+# LAYOUT PICTURE
+TOP_PICTURE_DB ?= $(TOP_RESULTS)/6_final.odb
+
+top-picture:
+	$(call top_needs,$(TOP_PICTURE_DB))
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(TOP_PICTURE_DB) PICTURE_OUT=build/mcr.png \
+		PICTURE_RESOLUTION=0.5 openroad -no_init -no_splash -exit flow/common/picture.tcl
