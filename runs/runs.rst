@@ -15,6 +15,9 @@ top-1      mcr          early     placement       -35.2     -818     -0.2       
 top-2      mcr          10d2bb0   placement       -61.7     -440     -0.1       --         --      42,763 (7,587 um2)       top-2.rst
 top-3      mcr          14ae0c1   placement       -126.8    -1,520   +1.2       --         --      37,754 synthesized       top-2.rst
 top-4      mcr          10d2bb0   placement       +3.4      0        -26.1      --         --      42,385 (7,565 um2)       top-2.rst
+top-5      mcr          c299145   clock tree      +12.0     --       -197.4     --         --      58,106 after the tree    top-5.rst
+top-6      mcr          36eeb74   clock tree      --        --       -196.9     --         --      stopped in hold repair   top-5.rst
+top-7      mcr          36eeb74   clock tree      +32.0     0        +8.7       --         --      55,111 after the tree    top-5.rst
 =========  ===========  ========  ==============  ========  =======  =========  =========  ======  =======================  ==========================
 
 "early" marks runs made on the RTL before it was committed, which differs from ``10d2bb0`` in the slice's acknowledgment table and a few small fixes. Slice-1 and top-1 serve only the first cell counts.
@@ -28,3 +31,5 @@ Slice-3 is slice-2 with setup repaired to an 80 ps margin at the clock tree and 
 Top-1 to top-3 placed the top against an abstract of the slice written by hand for the top's flow, not against views of the routed slice. Top-4 is the first run against slice-3's own LEF and Liberty, with the flow of commit ``8d16ecf``, which adds setup repair after detailed placement. Before that repair it missed by 54.0 ps on 34 endpoints; after it, WNS is +3.4 ps and TNS 0 at the slow corner. Its hold figure is with ideal clocks, where the slices' clock insertion shows as misses that the tree removes. The worst paths still start at ``core_cpl_ready`` (+3.4, +6.3 and +9.6 ps), so the register at the north edge stays the next RTL fix.
 
 Slice-6 and slice-7 figures are sign-off's (SS setup, FF hold), not the flow's. Slice-7 passes sign-off in full, and ``signoff run --record`` wrote its figures to signoff.csv beside this file.
+
+Top-5 reads slice-6's views, top-6 and top-7 slice-7's. Their figures after the tree are the flow's, with propagated clocks and placement parasitics, hold at the fast corner. Top-5's global route was stopped while it still removed overflow, once top-7 had shown the cause of its hold buffers.
