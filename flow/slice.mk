@@ -24,7 +24,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(TECH_DONT_USE)'
 
 .PHONY: tech slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
-	slice-power slice-vt-check slice-stamp-force
+	slice-power slice-vt-check slice-picture slice-stamp-force
 
 # TECHNOLOGY SET-UP
 tech: $(TECH_MK)
@@ -95,7 +95,8 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/final
 
 # ABSTRACT VIEWS
 # One session a corner, from the constraints without a driver on the clock port.
-slice-abstract: $(SLICE_VIEWS)/mcr_slice.lef $(SLICE_VIEWS)/mcr_slice_slow.lib $(SLICE_VIEWS)/mcr_slice_fast.lib
+slice-abstract: $(SLICE_VIEWS)/mcr_slice.lef $(SLICE_VIEWS)/mcr_slice_slow.lib $(SLICE_VIEWS)/mcr_slice_fast.lib \
+	$(SLICE_VIEWS)/mcr_slice_typical.lib
 
 $(SLICE_VIEWS)/mcr_slice_%.lib: $(SLICE_RESULTS)/6_final.gds flow/common/abstract.tcl flow/mcr_slice/mcr_slice.sdc
 	@mkdir -p $(@D)

@@ -23,8 +23,8 @@ define top_needs
 	@test -f $(1) || { echo "top: $(1) is missing, run the stage before this one first"; exit 1; }
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check top-ir top-timing \
-	top-power-sources ir-feed
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check top-ir top-timing top-picture \
+	top-power-sources ir-feed top-congestion-probe top-congestion-map
 
 # SLICE STUB
 # The netlist must link against exactly the pins of the hardened slice, so the stub is written
@@ -99,3 +99,23 @@ top-picture:
 	$(call top_needs,$(TOP_PICTURE_DB))
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(TOP_PICTURE_DB) PICTURE_OUT=build/mcr.png \
 		PICTURE_RESOLUTION=0.5 openroad -no_init -no_splash -exit flow/common/picture.tcl
+
+# CONGESTION MAP
+# top-congestion-probe routes the tree database globally, allowed to end congested, and
+# top-congestion-map draws its report over the slices.
+TOP_CONGESTION_REPORT ?= $(TOP_REPORTS)/congestion_probe.rpt
+TOP_CONGESTION_DB ?= $(TOP_RESULTS)/4_cts.odb
+
+top-congestion-probe:
+	$(call top_needs,$(TOP_CONGESTION_DB))
+	@mkdir -p $(TOP_REPORTS)
+	PROBE_DB=$(TOP_CONGESTION_DB) PROBE_REPORT=$(TOP_CONGESTION_REPORT) MIN_ROUTING_LAYER=$(TECH_MCR_MIN_LAYER) \
+		MAX_ROUTING_LAYER=$(TECH_MCR_MAX_LAYER) MIN_CLK_ROUTING_LAYER=$(TECH_MCR_MIN_CLOCK_LAYER) \
+		openroad -no_init -no_splash -threads 2 -exit flow/mcr/congestion_probe.tcl
+
+top-congestion-map:
+	$(call top_needs,$(TOP_CONGESTION_REPORT))
+	OUTLINE_DB=$(TOP_CONGESTION_DB) OUTLINE_OUT=$(TOP_WORK)/outlines.txt \
+		openroad -no_init -no_splash -exit flow/common/slice_outlines.tcl
+	python3 flow/common/congestion_map.py $(TOP_CONGESTION_REPORT) $(TOP_WORK)/outlines.txt $(TOP_WORK)/congestion.ppm
+	convert $(TOP_WORK)/congestion.ppm -colors 32 PNG8:build/mcr_congestion.png

@@ -26,7 +26,7 @@ earliest register (a crossbar entry)  257
 latest register                       710
 ====================================  =========
 
-Nearly every hold miss was on a scan path from a flop of one branch to a flop of another, because the stitch script ordered each chain by location alone. Global routing of this database was still removing overflow after 16 of 30 extra iterations when we stopped looking at it; it is not the run we carry on.
+Nearly every hold miss was on a scan path from a flop of one branch to a flop of another, because the stitch script ordered each chain by location alone. Global routing of this database was still removing overflow after 16 of 30 extra iterations when we stopped it.
 
 Top-6 and top-7
 ---------------
@@ -34,3 +34,25 @@ Top-6 and top-7
 Top-6 is top-5 on slice run 7's views, with ``-balance_levels`` given to the tree builder and setup repair on the worst 20% of endpoints. Setup after the tree started at -69.2 ps on 554 endpoints instead of -166.3 ps on 1,180. Hold repair stopped at -196.9 ps with 11,612 buffers, so we stopped it.
 
 Top-7 is top-6 placed again with the chains ordered by clock gate (``SCAN_ORDER_BY_GATE``), so that a chain crosses between branches about once per gate. After the tree it had 5,433 endpoints with hold misses instead of 12,634, and the worst miss is now on a functional path, from a slice's copy output into a crossbar queue entry, whose gated branch is clocked late. The remaining cause is the tree's balance between the gated and free branches, which the next run has to fix in the tree itself.
+
+Global route of top-7
+---------------------
+
+Top-7's global route overflows as well. A separate run of the router on its tree database (the platform's 0.25 adjustment on M2 to M7, three extra iterations, ``-allow_congestion``) took 23 minutes and left this overflow:
+
+=====  ==========  ==========  ========
+Layer  Resources   Usage       Overflow
+=====  ==========  ==========  ========
+M2     1,735,193   33.1%       33,619
+M3     2,236,909   32.9%       86,067
+M4     1,713,267   32.9%       13,283
+M5     1,656,622   18.1%       9,303
+M6     1,073,659   25.6%       3,494
+M7     932,607     3.6%        137
+=====  ==========  ==========  ========
+
+.. image:: mcr_congestion7.png
+
+The map (``flow/common/congestion_map.py`` from the router's report, which lists the first 10,000 horizontal and 10,000 vertical congested gcells) shows the south band clean and the overflow over the slices and in the channel between the two rows, in gcells of capacity 0: the router lays wires on M2 to M6 where the slices' abstracts block them. M7, the only layer over the slices, carries 3.6% of its tracks. We read this as a lack of horizontal room rather than of vertical: the broadcast bus and the upper row's copy outputs both run along the 12 um channel between the rows and the 15 um north band to reach each slice's pins, and no horizontal layer crosses a slice. Finding R7's requirement, no overflow across the south band and the keep-out, holds for the south band, but the top as a whole does not route. The next floorplan has to give each slice's broadcast inputs and copy outputs a vertical path on M7 from their band, and we have not yet checked that in a placement.
+
+The same database, checked early by sign-off with a typical view of the slice, leaves 64 crossbar queue flops unconstrained (bits 30 and 31 of each entry, which the slice drives 0, like the completion bits fixed in ``c299145``).

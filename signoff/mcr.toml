@@ -50,7 +50,7 @@ reason = "scan flops are swapped in after floorplan and chained after global pla
 name = "mcr_slice"
 lef = "$slice_views/mcr_slice.lef"
 gds = "$slice_work/results/asap7/mcr_slice/base/6_final.gds"
-lib = { slow = "$slice_views/mcr_slice_slow.lib", fast = "$slice_views/mcr_slice_fast.lib" }
+lib = { slow = "$slice_views/mcr_slice_slow.lib", fast = "$slice_views/mcr_slice_fast.lib", typical = "$slice_views/mcr_slice_typical.lib" }
 report = "$slice_signoff/report.json"
 
 [[allow]]

@@ -3,7 +3,13 @@
 set corner $::env(ABSTRACT_CORNER)
 set out $::env(ABSTRACT_OUT)
 
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
+# The typical view is for the top's power and typical timing; the flow itself has no typical list.
+if {$corner eq "typical"} {
+    set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+} else {
+    set libs $::env([string toupper $corner]_LIB_FILES)
+}
+foreach lib $libs {
     read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/6_final.odb

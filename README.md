@@ -4,7 +4,7 @@ Abrasion-MCR is the multicast remote-store replicator of a mesh training process
 
 ![Slice after routing, run slice-7](runs/mcr_slice_route7.png)
 
-**The slice is signed off; the top is not.** `signoff run` on slice run 7 ends in SIGNOFF PASS. The top has its clock tree (run top-7) but no routing, GDS or sign-off run yet.
+**The slice is signed off; the top is not.** `signoff run` on slice run 7 ends in SIGNOFF PASS. The top has its clock tree (run top-7) but does not route: its global route overflows over the slices and in the channel between the two rows (runs/top-5.rst, runs/mcr_congestion7.png), so it has no GDS and no sign-off run.
 
 ## Targets and results
 
@@ -39,10 +39,11 @@ Closed:
 
 Open:
 
-- The top's routing, GDS and sign-off. Run top-7 met setup and hold after its tree and is being routed. Its clock gates' branches are still clocked apart from the free registers (runs/top-5.rst), which cost 2,738 hold buffers.
+- The top's routing, GDS and sign-off. Run top-7 met setup and hold after its tree, but its clock gates' branches are still clocked apart from the free registers, which cost 2,738 hold buffers, and its global route overflows (145,903 gcell overflows, most on M3 and M2, M7 at 3.6% of its tracks). The south band, finding R7's concern, is clean. The broadcast bus and the upper row's copy outputs have no horizontal room between the rows, and the next floorplan has to give them vertical paths on M7 (runs/top-5.rst).
+- The top's crossbar queues still hold the flit bits 30 and 31 that the slices drive 0, which leaves 64 endpoints unconstrained with a typical slice view, the same fault as the completion bits fixed in `c299145`.
 - Flat timing has run only with placement parasitics on the top (hold -197.6 ps on run top-5, before the scan order fix), not on a routed top.
 - The layer RC correlation fails at global route on the slice (mean +9.6%, 72.5% of long nets within 10%). Fitted values that bring the mean within 3% are not adopted yet, and the long-net limit is out of reach of layer values alone (runs/rc-correlation.rst). The top has not been correlated.
-- RTL freeze has not been declared: the top's routed timing may still call for an RTL change at the completion port or the crossbar queues.
+- RTL freeze has not been declared: the crossbar queues' reserved bits need an RTL change, and the top's routed timing may still call for one at the completion port.
 - The whole design has about 209,000 cells against about 193,000 planned, mostly from the top's clock tree and hold buffers.
 
 Every known miss stands in signoff/pending with its figure.
