@@ -46,7 +46,7 @@ The architecture plan was reviewed before any design work, from the requirements
      - A 60 um south band left 35 um above the keep-out, 957 usable M4 and M6 tracks for 1,152 crossing wires.
      - medium
      - Pre-selection per far channel before the crossing, a 75 um band and a top of 495 x 330 um.
-     - global route of run top-7: no overflow in the south band (the top overflows elsewhere, runs/top-5.rst)
+     - global route of run top-7: 7 of the 20,000 congested gcells that the router listed lie in the south band, beside the keep-out's column; the top overflows elsewhere (runs/top-5.rst)
    * - R8
      - A duplicate acknowledgment for a completed store counted toward the next store on the reused ID, which then completed early.
      - medium

@@ -53,6 +53,6 @@ M7     932,607     3.6%        137
 
 .. image:: mcr_congestion7.png
 
-The map (``flow/common/congestion_map.py`` from the router's report, which lists the first 10,000 horizontal and 10,000 vertical congested gcells) shows the south band clean and the overflow over the slices and in the channel between the two rows, in gcells of capacity 0: the router lays wires on M2 to M6 where the slices' abstracts block them. M7, the only layer over the slices, carries 3.6% of its tracks. We read this as a lack of horizontal room rather than of vertical: the broadcast bus and the upper row's copy outputs both run along the 12 um channel between the rows and the 15 um north band to reach each slice's pins, and no horizontal layer crosses a slice. Finding R7's requirement, no overflow across the south band and the keep-out, holds for the south band, but the top as a whole does not route. The next floorplan has to give each slice's broadcast inputs and copy outputs a vertical path on M7 from their band, and we have not yet checked that in a placement.
+The map (``flow/common/congestion_map.py`` from the router's report, which lists the first 10,000 horizontal and 10,000 vertical congested gcells) shows the overflow over the slices and in the channel between the two rows, in gcells of capacity 0: the router lays wires on M2 to M6 where the slices' abstracts block them. M7, the only layer over the slices, carries 3.6% of its tracks. We read this as a lack of horizontal room rather than of vertical: the broadcast bus and the upper row's copy outputs both run along the 12 um channel between the rows and the 15 um north band to reach each slice's pins, and no horizontal layer crosses a slice. Of the 20,000 listed gcells, 7 lie in the south band, at x = 227 to 234 um beside the keep-out's column, so finding R7's requirement of no overflow across the south band is not met either, though the band is nearly clean. The report's truncation means the whole count there is not known. The next floorplan has to give each slice's broadcast inputs and copy outputs a vertical path on M7 from their band, and we have not yet checked that in a placement.
 
 The same database, checked early by sign-off with a typical view of the slice, leaves 64 crossbar queue flops unconstrained (bits 30 and 31 of each entry, which the slice drives 0, like the completion bits fixed in ``c299145``).

@@ -39,7 +39,7 @@ Closed:
 
 Open:
 
-- The top's routing, GDS and sign-off. Run top-7 met setup and hold after its tree, but its clock gates' branches are still clocked apart from the free registers, which cost 2,738 hold buffers, and its global route overflows (145,903 gcell overflows, most on M3 and M2, M7 at 3.6% of its tracks). The south band, finding R7's concern, is clean. The broadcast bus and the upper row's copy outputs have no horizontal room between the rows, and the next floorplan has to give them vertical paths on M7 (runs/top-5.rst).
+- The top's routing, GDS and sign-off. Run top-7 met setup and hold after its tree, but its clock gates' branches are still clocked apart from the free registers, which cost 2,738 hold buffers, and its global route overflows (145,903 gcell overflows, most on M3 and M2, M7 at 3.6% of its tracks). The south band, finding R7's concern, holds 7 of the 20,000 congested gcells that the router listed. The broadcast bus and the upper row's copy outputs have no horizontal room between the rows, and the next floorplan has to give them vertical paths on M7 (runs/top-5.rst).
 - The top's crossbar queues still hold the flit bits 30 and 31 that the slices drive 0, which leaves 64 endpoints unconstrained with a typical slice view, the same fault as the completion bits fixed in `c299145`.
 - Flat timing has run only with placement parasitics on the top (hold -197.6 ps on run top-5, before the scan order fix), not on a routed top.
 - The layer RC correlation fails at global route on the slice (mean +9.6%, 72.5% of long nets within 10%). Fitted values that bring the mean within 3% are not adopted yet, and the long-net limit is out of reach of layer values alone (runs/rc-correlation.rst). The top has not been correlated.
