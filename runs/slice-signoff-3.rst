@@ -30,3 +30,5 @@ Three mutants survive, above the bar of 26 of 30. We could not find a test from 
 A lockstep simulation of each mutant beside the real slice, outside the repository, gave no differing output in any of the eleven runs. These are arguments from reading and simulation, not proofs.
 
 The ``rc_correlation`` check has not been run on run 7; its figures are from run 6 (runs/rc-correlation.rst).
+
+Run 7's databases were later deleted from the build folder, when a make of the slice's views restarted placement after the stage scripts had changed. Rebuilt from its floorplan with the committed stage scripts of ``bb8a836``, the slice came out with the same 19,240 cells, the same 2,260 SLVT cells and the same +48.36 ps of worst setup slack in the flow's final report. The rebuilt layout has not been through sign-off again.
