@@ -47,7 +47,11 @@ module mcr_crossbar_channel (
   );
 
   always_ff @(posedge flit_clk) begin
-    flit <= far_won ? far_flit : near_flit;
+    flit[287:32] <= far_won ? far_flit[287:32] : near_flit[287:32];
+    flit[29:0] <= far_won ? far_flit[29:0] : near_flit[29:0];
   end
+
+  // Reserved header bits
+  assign flit[31:30] = 2'b00;
 
 endmodule

@@ -27,10 +27,11 @@ module mcr_crossbar_queue (
   logic [1:0]       entry_channel [DEPTH];
 
   // ENTRIES
-  // Each entry loads through its own clock gate, so the 290 flops need no hold multiplexer.
+  // Each entry loads through its own clock gate, so its flops need no hold multiplexer. The
+  // reserved header bits 31:30 are 0 from every slice and are not kept.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic         entry_clk;
-    logic [287:0] flit;
+    logic [285:0] flit;
     logic [1:0]   channel;
 
     assign entry_load[i] = push && (write_pointer == 2'(i));
@@ -43,11 +44,11 @@ module mcr_crossbar_queue (
     );
 
     always_ff @(posedge entry_clk) begin
-      flit <= push_flit;
+      flit <= {push_flit[287:32], push_flit[29:0]};
       channel <= push_channel;
     end
 
-    assign entry_flit[i] = flit;
+    assign entry_flit[i] = {flit[285:30], 2'b00, flit[29:0]};
     assign entry_channel[i] = channel;
   end
 

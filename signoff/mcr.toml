@@ -57,3 +57,9 @@ report = "$slice_signoff/report.json"
 what = "constant_output"
 names = ["core_cpl_data[14]", "core_cpl_data[15]"]
 reason = "reserved bits of the completion, driven 0"
+
+[[allow]]
+what = "constant_output"
+names = ["rtr_n_flit[30]", "rtr_n_flit[31]", "rtr_e_flit[30]", "rtr_e_flit[31]",
+         "rtr_s_flit[30]", "rtr_s_flit[31]", "rtr_w_flit[30]", "rtr_w_flit[31]"]
+reason = "reserved bits of the flit header, driven 0"
