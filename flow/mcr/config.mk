@@ -72,7 +72,8 @@ export MACRO_PLACE_HALO = 2 2
 # never converges and only costs time; global routing judges congestion instead.
 export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/mcr/place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = flow/mcr/place_post.tcl
 export SCAN_ORDER_BY_GATE = 1
 export POST_DETAIL_PLACE_TCL = flow/mcr/place_repair.tcl
 export SCAN_CHAINS = core_clk scan_in[16] scan_out[16] core_clk scan_in[17] scan_out[17] \
@@ -105,6 +106,7 @@ export PWR_NETS_VOLTAGES = VDD 0.63
 export GND_NETS_VOLTAGES = VSS 0.0
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = flow/mcr/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/common/grt_post.tcl
 
 # FINISH

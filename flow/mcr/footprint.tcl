@@ -42,6 +42,35 @@ foreach row [$block getRows] {
   }
 }
 
+# CHANNELS AND SIDE MARGINS
+# The channels between slices hold no logic. Their tracks take the slices' pins up to M7, and in
+# run top-7 the placer filled them with the upper row's crossbar queues, whose wires then ran
+# sideways along the channels and over the slices. The blockages are soft: global placement keeps
+# out, but repair buffers on the nets that end in a channel may still stand there, since the
+# nearest free row is over 100 um away (hard blockages left 571 cells that detailed placement
+# could not move, run top-8).
+set slice_width [dict get $geometry slice_width]
+set slice_height [dict get $geometry slice_height]
+set channel [dict get $geometry channel]
+lassign [lindex [dict get $geometry origins] 0] array_x1 array_y1
+lassign [lindex [dict get $geometry origins] 7] last_x last_y
+set array_x2 [expr {$last_x + $slice_width}]
+set array_y2 [expr {$last_y + $slice_height}]
+set channel_boxes [list [list $array_x1 [expr {$array_y1 + $slice_height}] $array_x2 $last_y]]
+for {set column 1} {$column < 4} {incr column} {
+  lassign [lindex [dict get $geometry origins] $column] column_x column_y
+  lappend channel_boxes [list [expr {$column_x - $channel}] $array_y1 $column_x $array_y2]
+}
+
+# The side margins beside the slices are kept free the same way. At 31 um they held 3,730 cells,
+# among them the drivers of the lower row's broadcast, which then ran along the channel between
+# the rows (run top-12).
+lappend channel_boxes [list 0 $array_y1 $array_x1 $array_y2] [list $array_x2 $array_y1 $width $array_y2]
+foreach channel_box $channel_boxes {
+  set blockage [odb::dbBlockage_create $block {*}[lmap value $channel_box { expr {round($value * $dbu)} }]]
+  $blockage setSoft
+}
+
 # PIN PLACEMENT
 # Pins sit on their layer's tracks, in bus order, FIXED so that no later step moves them.
 proc ports_of {patterns} {
@@ -95,11 +124,16 @@ proc place_along {edge names start step} {
 
 # Core store and completion ports, north edge
 # The clock enters at the middle of the edge, the store data west of it and the rest east of it.
+# The data pins spread over the whole west half, so that the ingress registers under them do not
+# crowd the north band above one slice: at a 0.48 um pitch they all stood above slice 5, where
+# the broadcast to all four columns starts (run top-10).
 set north_step 0.48
 set middle [expr {$width / 2}]
 place_along north [ports_of core_clk] $middle 0
 set data [ports_of {core_st_data[*]}]
-place_along north $data [expr {$middle - $north_step * [llength $data]}] $north_step
+set data_start [dict get $geometry side_margin]
+set data_step [expr {($middle - 2.0 - $data_start) / [llength $data]}]
+place_along north $data $data_start $data_step
 set control [ports_of {core_rst_n core_st_valid core_st_ready core_st_cmd[*] core_cpl_valid core_cpl_ready core_cpl_data[*]}]
 place_along north $control [expr {$middle + $north_step}] $north_step
 

@@ -11,10 +11,15 @@ proc floorplan_geometry {} {
 
   # SPACING
   # The south band carries two flit lanes each way above the keep-out (1,152 wires, about 42 um
-  # of M2, M4 and M6 at 75% track use) on top of the crossbar queues, hence 75 um.
-  set channel 12.0
+  # of M2, M4 and M6 at 75% track use) on top of the crossbar queues, hence 75 um. The north band
+  # carries the broadcast to all four columns beside the north logic. At 15 um its horizontal
+  # tracks overflowed, and the broadcast turned down over a slice to run along the channel
+  # between the rows (run top-10).
+  # place_macro moves each slice onto its pin tracks, up to 0.048 um, so the channels are drawn
+  # 11.95 um wide to stay within the specification's 12 um (12.0 came out as 12.030).
+  set channel 11.95
   set south_band 75.0
-  set north_band 15.0
+  set north_band 30.0
   set side_margin 17.0
 
   # 3:2 DIE

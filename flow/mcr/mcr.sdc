@@ -52,6 +52,12 @@ if {$mode eq "func"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# SLEW
+# The slice's timing view gives its input pins no transition limit and a fixed setup time, so
+# without a limit of the design's own the slices' inputs took slews of up to 1.4 ns (run top-12).
+# 320 ps is the standard cells' own limit.
+set_max_transition 320 [current_design]
+
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 

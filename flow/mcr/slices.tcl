@@ -56,3 +56,25 @@ foreach number [lsort -integer [dict keys $slices]] {
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   puts [format "slice %d: %s at (%.3f, %.3f)" $number [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
+
+# CHANNEL WIDTHS
+# The specification allows channels of 12 um at most, after place_macro has aligned the slices.
+set boxes {}
+foreach number [lsort -integer [dict keys $slices]] {
+  lappend boxes [[dict get $slices $number] getBBox]
+}
+for {set number 0} {$number < 8} {incr number} {
+  set box [lindex $boxes $number]
+  if {$number % 4 != 3} {
+    set gap [expr {([[lindex $boxes [expr {$number + 1}]] xMin] - [$box xMax]) / double($dbu)}]
+    if {$gap > 12.0} {
+      error [format "slices: channel east of slice %d is %.3f um wide" $number $gap]
+    }
+  }
+  if {$number < 4} {
+    set gap [expr {([[lindex $boxes [expr {$number + 4}]] yMin] - [$box yMax]) / double($dbu)}]
+    if {$gap > 12.0} {
+      error [format "slices: channel north of slice %d is %.3f um wide" $number $gap]
+    }
+  }
+}
