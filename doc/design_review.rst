@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan was reviewed before any design work, from the requirements and the plan alone. Concrete cases were worked through it step by step in ordinary operation, at its limits, under errors, resets and mode changes, and against its area, pin and timing budgets, and only faults shown by a failing case were kept. Rows R1 to R11 come from that review and rows S1 to S6 from a second pass over the fixed plan. Every fix is in the specification.
+The architecture plan was reviewed before any design work, from the requirements and the plan alone. Concrete cases were worked through it step by step in ordinary operation, at its limits, under errors, resets and mode changes, and against its area, pin and timing budgets, and only faults shown by a failing case were kept. Rows R1 to R11 come from that review and rows S1 to S6 from a second pass over the fixed plan. Rows T1 to T4 come from a review of the top's floorplan change after runs top-8 to top-12 (a 30 um north band, free channels and side margins, M8 in the global router's range, north registers held during placement), made apart from the change, from the requirements, the plan and top-12's placed database alone. Every fix is in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,7 @@ The architecture plan was reviewed before any design work, from the requirements
      - A 60 um south band left 35 um above the keep-out, 957 usable M4 and M6 tracks for 1,152 crossing wires.
      - medium
      - Pre-selection per far channel before the crossing, a 75 um band and a top of 495 x 330 um.
-     - global route of run top-7: 7 of the 20,000 congested gcells that the router listed lie in the south band, beside the keep-out's column; the top overflows elsewhere (runs/top-5.rst)
+     - not met: the congestion probe of run top-14 lists 280 of its 14,301 congested gcells in the south band, 65 of them above the keep-out, and the top overflows elsewhere (runs/top-8.rst)
    * - R8
      - A duplicate acknowledgment for a completed store counted toward the next store on the reused ID, which then completed early.
      - medium
@@ -97,5 +97,26 @@ The architecture plan was reviewed before any design work, from the requirements
      - medium
      - The flag is cleared when the store's first beat enters the slice.
      - ecc, Murphi ack_pipeline
+
+   * - T1
+     - With the 30 um band and a 3:2 outline the side margins grew to 31 um and held 3,730 cells, among them the drivers of 203 of the 551 nets into the lower row's north edges, so the broadcast still ran along the channel between the rows (``in_data[215]``: one 430 um wire from x = 3.5 um).
+     - high
+     - Soft blockages over the side margins beside the slices.
+     - run top-14's congestion probe
+   * - T2
+     - The slice's timing view has no transition limit on its inputs and a fixed setup time, so slews of up to 1.38 ns at slice inputs (``cfg_tile_x[3]``) raised no violation and top-12's -21 ps after placement understated the miss.
+     - high
+     - The top's constraints limit every transition to 320 ps, the cells' own limit.
+     - run top-14's timing after placement
+   * - T3
+     - The specification, integration notes and README still gave the 495 x 330 um outline, the 15 um band and the old keep-out position, and the feed pads on the new outline are 70 for VDD and 54 for VSS, not 54 of each.
+     - medium
+     - The documents give the 503.01 x 335.34 um outline. The feed points are to be generated again on it.
+     - reading; ``make ir-feed`` on the new outline, not run yet
+   * - T4
+     - Two column channels came out 12.030 um wide after place_macro aligned the slices to their pin tracks.
+     - low
+     - Channels drawn 11.95 um wide, and the floorplan fails a channel over 12 um.
+     - run top-14's floorplan (channels 11.93 to 11.98 um)
 
 One finding needed no change to the plan. OpenSTA passes no rising edge through a clock gate whose ``SE`` is held at 1 by case analysis, so the flow's timing in ``shift`` leaves the gated registers untimed. Sign-off times them.

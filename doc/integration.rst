@@ -6,7 +6,7 @@ The block sits in every one of the 128 tiles, between the tile's core on its nor
 Placement in the tile
 ---------------------
 
-The macro is 495 x 330 um, wide east-west. The core's store and completion ports are on the north edge, the four injection channels and the acknowledgment port on the south edge, the ring input and scan inputs on the west edge, and the ring output and scan outputs on the east edge. The router must be adjacent to the south edge, because the channel budgets of 330 ps leave no room for a long route.
+The macro is 503.01 x 335.34 um, wide east-west. The core's store and completion ports are on the north edge, the four injection channels and the acknowledgment port on the south edge, the ring input and scan inputs on the west edge, and the ring output and scan outputs on the east edge. The router must be adjacent to the south edge, because the channel budgets of 330 ps leave no room for a long route.
 
 The process monitor and thermal sensor of the tile sit in the 25 x 25 um keep-out centered on the south edge. The block places no cell and draws no wire there, power included. The west channel, the acknowledgment port and the north channel have their pins west of the keep-out, in that order from west to east, and the south and east channels east of it.
 
@@ -97,7 +97,7 @@ Shift runs at 100 MHz on both ``core_clk`` and ``ring_clk`` with ``scan_en`` hel
 Power
 -----
 
-The block's power pins are its M9 straps, for VDD and VSS alike. The chip feeds them at points that model the tile's bumps: 16 um pads on a 50 um grid for each net, VDD centred at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um from the block's origin. On the 480.3 x 320.2 um outline, 54 pads of each net lie wholly on the block. The block's IR analysis feeds each net at points on the M9 straps under its pads (signoff/mcr_power.toml, written by the top's IR step and held to this pattern by ``make ir-feed``), so a coarser bump pitch at the chip would need the analysis repeated.
+The block's power pins are its M9 straps, for VDD and VSS alike. The chip feeds them at points that model the tile's bumps: 16 um pads on a 50 um grid for each net, VDD centred at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um from the block's origin. On the 503.01 x 335.34 um outline, 70 VDD pads and 54 VSS pads lie wholly on the block. The block's IR analysis feeds each net at points on the M9 straps under its pads (signoff/mcr_power.toml, written by the top's IR step and held to this pattern by ``make ir-feed``), so a coarser bump pitch at the chip would need the analysis repeated.
 
 The static drop allowed per rail is 2% of the supply, from the feed points to any cell, and it is shared between the two levels because their drops add.
 

@@ -326,11 +326,11 @@ Top outline
 
 The top is a 3:2 rectangle, wide east-west, with the slices in two rows of four. The lower row holds slices 0 to 3 from west to east and the upper row slices 4 to 7, so slices ``k`` and ``k + 4`` share a column. A north band holds ingress steering, the register block, the ring node and the completion merge. A deeper south band holds the crossbar queues, the crossing lanes, the acknowledgment demux and the channel registers.
 
-* The height stacks the north band, two slices, the channel between them and the south band, 15 + 114 + 12 + 114 + 75 = 330 um.
-* The width is 3 / 2 x 330 = 495 um.
-* Four slices and three channels leave (495 - 4 x 106 - 3 x 12) / 2 = 17.5 um at the west and east edges.
+* The height stacks the north band, two slices, the channel between them and the south band, 30 + 109.08 + 11.95 + 109.08 + 75 = 335.1 um, rounded up to 1,242 rows (335.34 um).
+* The width is 3 / 2 x 335.34 = 503.01 um.
+* Four slices of 101.25 um and three channels leave (503.01 - 4 x 101.25 - 3 x 11.95) / 2 = 31.1 um at the west and east edges.
 
-The top is 495 x 330 um (163,350 um2).
+The top is 503.01 x 335.34 um (168,680 um2). The first plan had a 15 um north band and 106 x 114 um slices, for 495 x 330 um. The routed slice came out at 101.25 x 109.08 um, and the north band was deepened after runs top-10 and top-12, in which 15 um could not carry the north logic and the broadcast trunk together. The channels are drawn 11.95 um wide, because place_macro moves each slice onto its pin tracks by up to 0.048 um, and the floorplan fails a channel wider than 12 um.
 
 The south band's depth comes from the crossing above the keep-out. The two lanes in each direction are 2 x 2 x 288 = 1,152 east-west wires, which run on the horizontal layers M2, M4 and M6 north of the 25 um keep-out.
 
@@ -344,14 +344,14 @@ M6     64 nm             15.6
 
 At 75% track use, the platform's routing derate, M4 and M6 give 36.5 x 0.75 = 27.3 wires per um, so the crossing needs 1,152 / 27.3 = 42 um. With M2 counted as well it would need 1,152 / (62.4 x 0.75) = 25 um. We leave M2 to the rails and local wiring of the crossbar's cells and size the band on M4 and M6 alone, 25 + 42 = 67 um, rounded up to 75 um. The 50 um above the keep-out then give 1,367 wires on M4 and M6 against 1,152, with M2 as further margin.
 
-The north band of 15 um gives 55 rows. Its logic, about 1,300 flops with the steering, merge and register logic (estimate), fills under a quarter of it, and the rest is room for the buffers that fan the 322 ingress bits out to the four slice columns.
+The north band of 30 um gives about 100 rows above the slices' halo. Its logic, 1,537 registers with the steering, merge and register logic, took 1,198 um2 in run top-12, under a tenth of the band, and the rest is room for the broadcast trunk to the four slice columns and its buffers. Steering, the completion merge, the register block and the ring node have their registers held in the north band during global placement, because their wires to the lower row's south edges otherwise pull them into the south band.
 
-The 3:2 outline leaves 495 - 4 x 106 = 71 um of width beside the slices. The three channels take the specification's maximum of 12 um each and hold no cells. The middle channel holds the drops from M7 to the M5 pins of both rows, with the short M6 jogs where an M7 track and its pin do not line up, and all channels carry the top's power straps. The remaining 17.5 um at each edge hold the ring and scan pins and the edge of the grid.
+The 3:2 outline leaves 503.01 - 4 x 101.25 = 98 um of width beside the slices. The three channels take nearly the specification's maximum of 12 um each and hold no logic. Soft placement blockages keep the placer out of them, and only repair buffers of nets that end in a channel may stand there. The middle channel holds the drops from M7 to the M5 pins of both rows, with the short M6 jogs where an M7 track and its pin do not line up, and all channels carry the top's power straps. The remaining 31.1 um at each edge hold the ring and scan pins and the edge of the grid. They carry soft blockages beside the slices as well, because in run top-12 the placer put the lower row's broadcast drivers there, and the broadcast then ran along the channel between the rows.
 
 Keep-out and pins
 ~~~~~~~~~~~~~~~~~
 
-The process monitor and thermal sensor take a 25 x 25 um keep-out centered on the south edge, from x = 235 to 260 um and y = 0 to 25 um. It holds no cells and no wires on any layer, and the power straps stop at its edge too.
+The process monitor and thermal sensor take a 25 x 25 um keep-out centered on the south edge, from x = 239.0 to 264.0 um and y = 0 to 25 um. It holds no cells and no wires on any layer, and the power straps stop at its edge too.
 
 =====  =============================================================================
 Edge   Pins of ``mcr``
@@ -373,6 +373,8 @@ Level   Signal routing           Power
 slice   M2 to M6                 rails on M1 and M2, straps on M5 and M6, M6 straps are the power pins
 top     M2 to M7                 as the slice in the bands, M7 straps, M8 and M9 power only
 ======  =======================  ==========================================
+
+Over the slices the top has M7 alone. The global router gives a layer no tracks over a macro when the layer below is obstructed there and the layer is the top of the router's range, so the top's global route takes M8 into its range with no capacity. Signals then use M7 over the slices, and none is routed on M8, since detailed routing stops at M7.
 
 Power grid and IR drop
 ----------------------
@@ -398,10 +400,15 @@ Sizes
 Level             Cells (estimate)    Macros        Notes
 ================  ==================  ============  ===================================================
 ``mcr_slice``     22,000              4 SRAMs       about 3,500 flops, 106 x 114 um
-``mcr`` logic     17,000              8 slices      about 12,000 flops, 9,312 of them the crossbar queues (8 x 4 x 291), 495 x 330 um
+``mcr`` logic     17,000              8 slices      about 12,000 flops, 9,216 of them the crossbar queues (8 x 4 x 288), 503 x 335 um
 whole design      193,000             32 SRAMs      8 slices
 ================  ==================  ============  ===================================================
 
 The queues may push the top's count above its estimate at the first synthesis.
 
 SLVT cells are at most 35% of the cells, and LVT is unrestricted. We hold each level to the cap, at most 7,700 SLVT cells in a slice and 5,950 in the top logic at the estimated sizes, which keeps the whole design under 67,550. The flow writes its cell lists and the cap from the installed platform by script.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``730f3ed``. From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message gives that reason.

@@ -18,6 +18,12 @@ top-4      mcr          10d2bb0   placement       +3.4      0        -26.1      
 top-5      mcr          c299145   clock tree      +12.0     --       -197.4     --         --      58,106 after the tree    top-5.rst
 top-6      mcr          36eeb74   clock tree      --        --       -196.9     --         --      stopped in hold repair   top-5.rst
 top-7      mcr          36eeb74   clock tree      +32.0     0        +8.7       --         --      55,111 after the tree    top-5.rst
+top-8      mcr          730f3ed   clock tree      -187.6    -5,963   +10.0      23,105     --      60,553 after the tree    top-8.rst
+top-10     mcr          730f3ed   clock tree      -60.7     -94      +10.0      185,722    --      60,759 after the tree    top-8.rst
+top-11     mcr          730f3ed   placement       -96.1     -5,713   -17.9      40,646     --      60,594 placed            top-8.rst
+top-12     mcr          730f3ed   placement       -21.2     -348     -17.0      46,500     --      59,862 placed            top-8.rst
+top-13     mcr          730f3ed   placement       -134.5    -1,034   -17.6      53,000     --      60,466 placed            top-8.rst
+top-14     mcr          730f3ed   placement       -18.4     -61      -17.2      35,130     --      60,910 placed            top-8.rst
 =========  ===========  ========  ==============  ========  =======  =========  =========  ======  =======================  ==========================
 
 "early" marks runs made on the RTL before it was committed, which differs from ``10d2bb0`` in the slice's acknowledgment table and a few small fixes. Slice-1 and top-1 serve only the first cell counts.
@@ -33,3 +39,5 @@ Top-1 to top-3 placed the top against an abstract of the slice written by hand f
 Slice-6 and slice-7 figures are sign-off's (SS setup, FF hold), not the flow's. Slice-7 passes sign-off in full, and ``signoff run --record`` wrote its figures to signoff.csv beside this file.
 
 Top-5 reads slice-6's views, top-6 and top-7 slice-7's. Their figures after the tree are the flow's, with propagated clocks and placement parasitics, hold at the fast corner. Top-5's global route was stopped while it still removed overflow, once top-7 had shown the cause of its hold buffers.
+
+From top-8 on, the overflow column is the congestion probe's total on the placed database (global route with three extra iterations), not a full global route. Top-8's probe ran before and after the change of the global router's layer range (140,973 and 23,105), and every later run has the new range. Hold at placement is with ideal clocks, after the tree at the fast corner with the flow's margin of 10 ps. Top-11 ran with a 40 um north band from a local copy of the geometry, as a bracket for top-12's 30 um, and that copy is not committed. Top-14 is the floorplan of ``19d9551``, without that commit's fix to the held registers' x, and its WNS is the first with the 320 ps transition limit.

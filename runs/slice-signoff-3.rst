@@ -31,4 +31,9 @@ A lockstep simulation of each mutant beside the real slice, outside the reposito
 
 The ``rc_correlation`` check has not been run on run 7; its figures are from run 6 (runs/rc-correlation.rst).
 
-Run 7's databases were later deleted from the build folder, when a make of the slice's views restarted placement after the stage scripts had changed. Rebuilt from its floorplan with the committed stage scripts of ``bb8a836``, the slice came out with the same 19,240 cells, the same 2,260 SLVT cells and the same +48.36 ps of worst setup slack in the flow's final report. The rebuilt layout has not been through sign-off again.
+Run 7's databases were later deleted from the build folder, when a make of the slice's views restarted placement after the stage scripts had changed. Rebuilt from its floorplan with the committed stage scripts of ``bb8a836``, the slice came out with the same 19,240 cells, the same 2,260 SLVT cells and the same +48.36 ps of worst setup slack in the flow's final report. ``signoff run signoff/mcr_slice.toml -D work=build/flow7 -j 4`` on the rebuilt layout ended in **SIGNOFF PASS** again, 28 checks passed (the record check against runs/signoff.csv among them), with the same figures::
+
+    figures: ... setup_slack_ns=0.048362 hold_slack_ns=0.006154 power_mw=31.593 ...
+    SIGNOFF PASS mcr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The top is built on this layout and its views.
