@@ -23,7 +23,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) \
 	DONT_USE_CELLS='$(TECH_DONT_USE)'
 
-.PHONY: tech slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
+.PHONY: slice-abstract-early tech slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
 	slice-power slice-vt-check slice-picture slice-stamp-force
 
 # TECHNOLOGY SET-UP
@@ -106,6 +106,19 @@ $(SLICE_VIEWS)/mcr_slice_%.lib: $(SLICE_RESULTS)/6_final.gds flow/common/abstrac
 # The slow corner's session writes the LEF too
 $(SLICE_VIEWS)/mcr_slice.lef: $(SLICE_VIEWS)/mcr_slice_slow.lib
 	@test -f $@
+
+# EARLY VIEWS
+# Views of an earlier stage (4_cts by default), for the top's floorplan work while the slice
+# routes. Figures of the top that rest on them are estimates, and its records say so.
+SLICE_EARLY_STAGE ?= 4_cts
+SLICE_EARLY_VIEWS = build/views_early/mcr_slice
+
+slice-abstract-early: $(SLICE_RESULTS)/$(SLICE_EARLY_STAGE).odb
+	@mkdir -p $(SLICE_EARLY_VIEWS)
+	for corner in slow fast typical; do \
+		SLICE_ABSTRACT=1 ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(SLICE_EARLY_VIEWS) ABSTRACT_STAGE=$(SLICE_EARLY_STAGE) \
+			$(SLICE_ORFS) run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_early_$$corner || exit 1; \
+	done
 
 # SLICE POWER
 # The top's own IR analysis loads each slice with the power that the slice's sign-off run measured.

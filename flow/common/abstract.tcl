@@ -12,13 +12,24 @@ if {$corner eq "typical"} {
 foreach lib $libs {
     read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+# ABSTRACT_STAGE names an earlier database, such as 4_cts, for early views that let the top's
+# placement start before the slice is routed. They rest on placement parasitics.
+if {[info exists ::env(ABSTRACT_STAGE)] && $::env(ABSTRACT_STAGE) ne ""} {
+    set stage $::env(ABSTRACT_STAGE)
+} else {
+    set stage 6_final
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(LAYER_PARASITICS_FILE)
 
 # The constraints without the clock port's driver (SLICE_ABSTRACT), with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+if {$stage eq "6_final"} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+    estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
