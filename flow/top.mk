@@ -102,7 +102,7 @@ top-picture:
 
 # CONGESTION MAP
 # top-congestion-probe routes the tree database globally, allowed to end congested, and
-# top-congestion-map draws its report over the slices.
+# top-congestion-map draws its report over the slices and sums it by region.
 TOP_CONGESTION_REPORT ?= $(TOP_REPORTS)/congestion_probe.rpt
 TOP_CONGESTION_DB ?= $(TOP_RESULTS)/4_cts.odb
 
@@ -119,3 +119,5 @@ top-congestion-map:
 		openroad -no_init -no_splash -exit flow/common/slice_outlines.tcl
 	python3 flow/common/congestion_map.py $(TOP_CONGESTION_REPORT) $(TOP_WORK)/outlines.txt $(TOP_WORK)/congestion.ppm
 	convert $(TOP_WORK)/congestion.ppm -colors 32 PNG8:build/mcr_congestion.png
+	python3 flow/common/congestion_regions.py $(TOP_CONGESTION_REPORT) $(TOP_WORK)/outlines.txt > $(TOP_WORK)/congestion_regions.txt
+	cat $(TOP_WORK)/congestion_regions.txt
