@@ -8,3 +8,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_global_routing_layer_adjustment M8 1.0
+# Over the slices M7 carries only straight north-south wires, with no pins or vias along them, so
+# it keeps 90% of its tracks there and elsewhere. The router already gives M7 only about a third
+# of its tracks over the slices, and the drops into the lower row filled them (run top-16: 5,063
+# gcell overflows in the probe at 0.25, 4,981 at 0.10).
+set_global_routing_layer_adjustment M7 0.10
