@@ -108,11 +108,11 @@ export GND_NETS_VOLTAGES = VSS 0.0
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/mcr/grt_pre.tcl
 # The top's global route does not clear its overflow yet: on run top-16's tree it stood at
-# 6,932 gcell overflows after 5 of 30 extra iterations, against 5,991 in the probe, and had stopped
-# falling (runs/top-15.rst). So that the top still reaches a GDS and a sign-off run whose misses
-# are all known, global route stops after 10 extra iterations and leaves what is left to detailed
-# routing, which stops after 12 iterations with its violations listed.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# 6,932 gcell overflows after 5 of 30 extra iterations, against 5,991 in the probe's 3, and had
+# stopped falling (runs/top-15.rst). So that the top still reaches a GDS and a sign-off run whose
+# misses are all known, global route stops after 3 extra iterations and leaves what is left to
+# detailed routing, which stops after 12 iterations with its violations listed.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -verbose -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 12
 export POST_GLOBAL_ROUTE_TCL = flow/common/grt_post.tcl
 
