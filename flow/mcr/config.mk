@@ -114,6 +114,10 @@ export PRE_GLOBAL_ROUTE_TCL = flow/mcr/grt_pre.tcl
 # detailed routing, which stops after 12 iterations with its violations listed.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -verbose -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 12
+# Repair at global route is skipped in this pass: on top-16's congested routes repair_design
+# alone took over 10 minutes for 283 slew violations, and the tree's timing met the flow's margins.
+# Sign-off lists what this leaves.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/common/grt_post.tcl
 
 # FINISH

@@ -23,3 +23,18 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# With -allow_congestion in GLOBAL_ROUTE_ARGS, every later global_route of the stage (the
+# incremental routes after repair and power recovery) parses its flags again and clears it, and
+# an incremental route that ends congested then rips up and reroutes for up to 31 rounds and stops
+# the stage (GRT-0232; run top-16 sat in it). So each call of the stage keeps the flag.
+if {[info exists ::env(GLOBAL_ROUTE_ARGS)] && "-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)
+    && [info commands ::mcr_global_route] eq ""} {
+  rename ::global_route ::mcr_global_route
+  proc ::global_route {args} {
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::mcr_global_route {*}$args]
+  }
+}
