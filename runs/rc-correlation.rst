@@ -95,6 +95,20 @@ To be adopted in the next run
 - The fitted file as ``flow/common/layer_rc.tcl``, which makes the mean error pass at every stage.
 - With it, a setup margin of at least 144 ps at global route and about 100 ps after the tree, in place of the single 80 ps. In this run repair at global route stopped at 62 ps against its 80 ps target (RSZ-0062), so nets of high fanout on the paths into the payload macros, such as ``net1719``, should be buffered first, which also shortens the losses above.
 
+Slice run 7
+-----------
+
+``make rc-correlation RC_DESIGN=mcr_slice`` on slice run 7, as rebuilt from the committed scripts on 2026-12-21 (``6_final.odb`` sha256 ``7da23109f230``), with the same layer file, ended in 4 passed and 2 failed::
+
+    PASS place_mean_error: mean net-capacitance error -1.06% over 15499 nets (limit 3%); ...
+    PASS cts_mean_error: mean net-capacitance error -0.89% over 19068 nets (limit 3%); ...
+    FAIL grt_mean_error: mean net-capacitance error +10.09% over 19692 nets (limit 3%); ...
+    FAIL grt_long_nets: 76.9% of 3293 nets longer than 10 um within 10% (limit 90%); wire capacitance alone 53.8%
+    PASS fit: every fitted value is positive
+    PASS grt_target_held: 0 endpoints met the global-route target of 80 ps and fail setup after routing (...; worst routed slack 48.4 ps)
+
+With the values fitted to run 7 the check predicts means of -0.17%, +0.13% and -0.00% at the three stages, and 59.4% of long nets within 10% at global route, so the fitted values would pass the means and still fail the long nets. They are not adopted.
+
 Still open
 ----------
 

@@ -24,6 +24,11 @@ top-11     mcr          730f3ed   placement       -96.1     -5,713   -17.9      
 top-12     mcr          730f3ed   placement       -21.2     -348     -17.0      46,500     --      59,862 placed            top-8.rst
 top-13     mcr          730f3ed   placement       -134.5    -1,034   -17.6      53,000     --      60,466 placed            top-8.rst
 top-14     mcr          730f3ed   placement       -18.4     -61      -17.2      35,130     --      60,910 placed            top-8.rst
+top-15     mcr          730f3ed   placement       -0.2      -0.2     +0.3       6,095      --      59,765 placed            top-15.rst
+top-16     mcr          730f3ed   clock tree      +10.2     0        +9.7       5,063      --      63,256 after the tree    top-15.rst
+top-17     mcr          730f3ed   placement       +6.1      0        +0.1       65,557     --      61,804 placed            top-15.rst
+top-18     mcr          730f3ed   placement       -4.0      -9       -17.3      75,424     --      61,851 placed            top-15.rst
+top-19     mcr          730f3ed   placement       -5.3      -5       -17.2      5,079      --      59,898 placed            top-15.rst
 =========  ===========  ========  ==============  ========  =======  =========  =========  ======  =======================  ==========================
 
 "early" marks runs made on the RTL before it was committed, which differs from ``10d2bb0`` in the slice's acknowledgment table and a few small fixes. Slice-1 and top-1 serve only the first cell counts.

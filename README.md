@@ -4,27 +4,27 @@ Abrasion-MCR is the multicast remote-store replicator of a mesh training process
 
 ![Slice after routing, run slice-7](runs/mcr_slice_route7.png)
 
-**The slice is signed off; the top is not.** `signoff run` on slice run 7 ends in SIGNOFF PASS, also on its rebuilt layout. The top does not route yet. Its latest floorplan (run top-14: a 30 um north band, no logic in the channels and side margins, the north registers held in the north band) still leaves 35,130 gcell overflows in the congestion probe at placement (runs/top-8.rst, runs/mcr_congestion14.png), so the top has no GDS and no sign-off run. RTL freeze is declared at `730f3ed`.
+**The slice is signed off; the top is not.** `signoff run` on slice run 7 ends in SIGNOFF PASS, also on its layout rebuilt from the committed scripts on a new machine. The top's floorplan still congests its global route: run top-16 (the floorplan of `19d9551` with the held registers at their own places) left 5,063 gcell overflows in the congestion probe at placement, and its tree met setup and hold at the flow's margins. Top-16 is being taken through a routing pass that lets global route end congested, so that the top reaches a GDS and a whole sign-off run with every miss listed (runs/top-15.rst). RTL freeze is declared at `730f3ed`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (runs/runs.rst and the records beside it). The slice's figures are sign-off's, from slice run 7 (RTL unchanged since `10d2bb0`, flow of `0555cdb`, bench of `66b6786`). The top's are the flow's own: run top-10 (RTL of `730f3ed`, with part of the floorplan changes of `19d9551`) for the figures after the tree, and run top-14 (RTL of `730f3ed`, flow of `19d9551` before its fix to `flow/mcr/place_pre.tcl`) for those at placement.
+Figures come from the runs named in the last column (runs/runs.rst and the records beside it). The slice's figures are sign-off's, from slice run 7 (RTL unchanged since `10d2bb0`, flow of `0555cdb`, bench of `66b6786`). The top's are the flow's own, from run top-16 (RTL of `730f3ed`, placed with the flow of `24fa36a` against early views of the slice, tree with the final views and the flow of `ea2092b`), except the outline and IR figures of run top-14, which has the same outline and grid.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock period, SS | 0.943 ns | slice: setup +48.4 ps, hold +6.2 ps at FF, signed off; top: setup -18.4 ps at placement (top-14), -60.7 ps on 4 endpoints after the tree with hold met (top-10), in the flow's estimate | slice-7, top-10, top-14 |
+| Clock period, SS | 0.943 ns | slice: setup +48.4 ps, hold +6.2 ps at FF, signed off; top: setup +10.2 ps and hold +9.7 ps after the tree at the flow's margins of 40 and 10 ps, in the flow's estimate with placement parasitics | slice-7, top-16 |
 | Copy flits per 1,000 cycles | at least 3,800 | 4,000 | bench, workload |
 | First copy latency | at most 12 cycles | 10 cycles | bench, latency |
-| Placed cells, whole design | about 193,000 | about 205,000 (8 x 19,240 + 51,195 standard cells after the top's tree, of which 2,087 hold buffers) | slice-7, top-10 |
+| Placed cells, whole design | about 193,000 | about 208,000 (8 x 19,240 + 53,619 logic cells after the top's tree, of which 1,290 hold buffers) | slice-7, top-16 |
 | SRAMs | 32 | 32 (4 per slice) | slice-7 |
-| SLVT share | at most 35% | slice 11.7%, top 4.1% after the tree | slice-7, top-10 |
+| SLVT share | at most 35% | slice 11.7%, top 4.7% after the tree | slice-7, top-16 |
 | Slice starting utilization | 53% | 57.7% after routing | slice-7 |
 | Top outline | 3:2, channels at most 12 um | 503.01 x 335.34 um, channels 11.93 to 11.98 um | top-14 |
 | Static IR drop | 0.5% slice, 1.5% top | slice 0.34% (sign-off); top 0.69% VDD and 0.91% VSS, the flow's own analysis at placement with 31.6 mW per slice | slice-7, top-14 |
 | Mutants | 26 of 30, 14 of 20 | slice 27 of 30, 17 of 20 | slice-7 |
 | Coverage | 90% lines and branches | slice 99.3% lines, 99.2% branches | slice-7 |
-| Layer RC, mean capacitance error | within 3% at each stage | -0.9%, -1.7%, +9.6% (placement, tree, global route) | slice-6 |
-| Layer RC, nets over 10 um within 10% at global route | 90% | 72.5% | slice-6 |
+| Layer RC, mean capacitance error | within 3% at each stage | slice -1.06%, -0.89%, +10.09% (placement, tree, global route) | slice-7 |
+| Layer RC, nets over 10 um within 10% at global route | 90% | slice 76.9% | slice-7 |
 | Sign-off | SIGNOFF PASS at both levels | slice PASS; top not run | slice-7 |
 
 ## What is closed and what is open
@@ -34,17 +34,18 @@ Closed:
 - The specification (doc/spec.rst), the interface (doc/interface.rst), the integration notes and the review table, with the findings of the architecture review, of the second review and of a review of the top's floorplan change (rows T1 to T4).
 - Two Murphi models of the acknowledgment protocol and table pipeline (`make model`), run before the table's RTL.
 - The full-size RTL of both levels, with `NUM_SLICES` = 8, and the self-checking bench (eleven runs). RTL freeze is declared at `730f3ed` (doc/spec.rst, RTL freeze), after the crossbar queues stopped holding the flit's reserved bits 31:30. The top's early check finds every endpoint constrained with the slice's typical view.
-- The slice, from synthesis to GDS, signed off in full (runs/slice-signoff-3.rst), with its figures recorded in runs/signoff.csv. Its layout rebuilt from the committed scripts passes sign-off again with the same figures.
+- The slice, from synthesis to GDS, signed off in full (runs/slice-signoff-3.rst), with its figures recorded in runs/signoff.csv. Its layout rebuilt from the committed scripts, on the machine that also rebuilt it on 2026-12-21, gives the same 19,240 cells, 2,260 SLVT cells and +48.36 ps, and passes sign-off again (28 checks, the record check among them).
 - The project's own checks, each seen to fail on a broken input under tests/cases: scan shift (`make scan-shift`, 23 chains passed on the routed slice and the placed top), four-state simulation (`make four-state`, no unknown control output), IR feed points (`make ir-feed`, passed on top-14's outline), flat timing (`make flat-timing`), layer RC correlation (`make rc-correlation`) and the floorplan check (doc/checks.rst).
+- The north registers at their own places (run top-16): the probe at placement fell from 35,130 to 5,063 gcell overflows and setup is met after the tree.
 - The cause of the top's global-route overflow up to run top-7: with M7 at the top of its range, the router gave M7 no tracks over the slices. The top's global route now takes M8 into its range with no capacity (flow/mcr/grt_pre.tcl), which took the probe on top-8's placement from 140,973 to 23,105 overflows.
 
 Open:
 
-- The top's routing, GDS and sign-off. Top-14 still overflows at placement (35,130 gcell overflows in the probe). Most of it is horizontal wiring over the slices, hops between repair buffers that were legalized on both sides of a slice, and congestion in the north band and in the channel between the rows (runs/top-8.rst). Top-13 and top-14 held the north registers at the x of `scan_en` on the west edge. `place_pre.tcl` now ignores scan pins and wide nets, but that fix has not been placed and probed yet.
-- The south band, finding R7's concern, holds 280 of the 14,301 congested gcells that the probe listed, 65 of them above the keep-out.
+- The top's routing, GDS and sign-off. The global router still overflows at about 5,000 to 7,000 gcell overflows on top-16 (5,063 in the probe at placement, 6,993 at the end of the routing stage's global route), in three places: east-west along the channel between the rows, where one buffer feeds the north-edge pins of two or three lower slices; over the slices, where the router gives M7 about a third of its tracks and the drops into the lower row fill them; and east-west over the slices, on the slices' scan nets and on hops between repair buffers. Giving each lower-row pin its own driver in the north band cleared the channel but filled M7 over the slices (65,557 and 75,424 overflows, runs top-17 and top-18), and lifting buffers off the slices, or moving the scan ports to the channel's height, did not help (runs/top-15.rst).
+- The south band, finding R7's concern, is not clear: top-16's probe lists 811 gcell overflows there, 795 of them above the keep-out, among them nine nets from drivers east of the keep-out to ports west of it.
 - Flat timing has run only with placement parasitics on the top (run top-5), not on a routed top.
-- The layer RC correlation fails at global route on the slice (mean +9.6%, 72.5% of long nets within 10%). Fitted values that bring the mean within 3% are not adopted yet, and the long-net limit is out of reach of layer values alone (runs/rc-correlation.rst). The top has not been correlated.
-- The whole design has about 205,000 cells against about 193,000 planned, mostly from the top's tree, repair and hold buffers.
+- The layer RC correlation fails at global route on the slice (run 7: mean +10.09%, 76.9% of long nets within 10%). Fitted values that bring the mean within 3% are not adopted yet, and the long-net limit is out of reach of layer values alone (runs/rc-correlation.rst). The top has not been correlated.
+- The whole design has about 208,000 cells against about 193,000 planned, mostly from the top's tree, repair and hold buffers.
 - The top's outline grew from the plan's 495 x 330 um to 503.01 x 335.34 um, because the north band had to go from 15 to 30 um.
 
 Every known miss stands in signoff/pending with its figure.
@@ -59,11 +60,12 @@ The tools are the machine's: yosys, OpenROAD and OpenROAD-flow-scripts (`FLOW_HO
 | `make bench` | the bench through `signoff` |
 | `make model` | the Murphi models, outside CI |
 | `make slice-place`, `make slice-final`, `make slice-abstract` | the slice flow by stage |
+| `make slice-abstract-early` | views of an earlier slice stage (4_cts, or SLICE_EARLY_STAGE), for the top's floorplan work while the slice routes |
 | `make top-synth` to `make top-final` | the top flow by stage (synth, floorplan, place, cts, route, final), after the slice's views exist |
 | `make -k signoff` | both levels from the checkout to GDS, `signoff run` on each, and the project's own checks |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make ir-feed`, `make rc-correlation` | the project's own checks (doc/checks.rst) |
 
-CI runs `.ci/run`, which calls `make ci`. It has not yet run on a clean clone of the commits from `730f3ed` on.
+CI runs `.ci/run`, which calls `make ci`. A clean clone of `1e0c445`, with an empty HOME, passed it in 25 minutes (ci: 4 passed, 0 failed). The commits after it change the top's flow, which CI runs only up to synthesis, and documents and records.
 
 ## Layout
 
