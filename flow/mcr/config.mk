@@ -111,9 +111,11 @@ export PRE_GLOBAL_ROUTE_TCL = flow/mcr/grt_pre.tcl
 # 6,932 gcell overflows after 5 of 30 extra iterations, against 5,991 in the probe's 3, and had
 # stopped falling (runs/top-15.rst). So that the top still reaches a GDS and a sign-off run whose
 # misses are all known, global route stops after 3 extra iterations and leaves what is left to
-# detailed routing, which stops after 12 iterations with its violations listed.
+# detailed routing. Its first iteration alone took about 50 minutes on 12 threads on top-16
+# (30% done after 16 minutes, 9,057 violations), so this pass stops after that one, with its
+# violations listed.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 12
+export DETAILED_ROUTE_END_ITERATION = 1
 # Repair at global route is skipped in this pass: on top-16's congested routes repair_design
 # alone took over 10 minutes for 283 slew violations, and the tree's timing met the flow's margins.
 # Sign-off lists what this leaves.
