@@ -61,6 +61,30 @@ The top's routing stage now takes the tree's non-default rule off first, stops g
 
     Total         12346358       2620876           21.23%            20 / 15 / 6993
 
+Detailed routing with 12 iterations started on that global route and was 30% through its first iteration after 16 minutes on 12 threads, with 9,057 violations::
+
+    Completing 20% with 7909 violations.
+    Completing 30% with 9057 violations.
+
+At that pace 12 iterations would not have ended within the session, so the pass was restarted from the same global route with one iteration (``DETAILED_ROUTE_END_ITERATION = 1``). That iteration was 40% through after 25 minutes, with 10,914 violations, when this record was written; the top has no GDS yet.
+
+M7 over the slices
+------------------
+
+The global router's resource table, with every adjustment at 0, gives M7 3,580,399 track-gcells with the slices taken out of top-16's placed database, and 2,412,271 with them in. The top's M7 straps cost 22% of M7 without the slices, and removing them with the slices in gives 2,904,932. So over the slices, which cover 52% of the die, the router keeps only about a third of M7's tracks, straps or not, while the slice's abstract obstructs only M1 to M6. Taking the M5 and M6 boxes out of the slice master's obstructions in the session changed nothing, so the cause lies elsewhere, and it is not found yet. The detailed router is not bound by that estimate, but it follows the guides.
+
 .. image:: mcr_congestion16.png
 
-The congestion map of top-16's probe at placement (``make top-congestion-map``): the overflow along the channel between the rows east of column 2, the vertical lines over the slices, and the south band above the keep-out.
+The congestion map of the routing stage's global route of top-16 (``make top-congestion-map`` on its ``congestion.rpt``): the overflow along the channel between the rows at the east end of slices 6 and 2, horizontal runs over the east part of slices 0 and 4, vertical lines over the slices, and the south band above the keep-out. By region:
+
+=================================  ==========  ======  ========
+Region                             Direction   Gcells  Overflow
+=================================  ==========  ======  ========
+over the slices                    horizontal   2,119     2,466
+channel between the rows           horizontal     867     1,841
+over the slices                    vertical     1,389     1,391
+south band, above the keep-out     horizontal     846     1,042
+south band, above the keep-out     vertical        53       111
+north band                         horizontal      62        84
+other regions                      both            28        44
+=================================  ==========  ======  ========
