@@ -8,7 +8,7 @@ Abrasion-MCR is the multicast remote-store replicator of a mesh training process
 
 ## Targets and results
 
-Figures come from the runs named in the last column (runs/runs.rst and the records beside it). The slice's figures are sign-off's, from slice run 7 (RTL unchanged since `10d2bb0`, flow of `0555cdb`, bench of `66b6786`). The top's are the flow's own, from run top-16 (RTL of `730f3ed`, placed with the flow of `24fa36a` against early views of the slice, tree with the final views and the flow of `ea2092b`), except the outline and IR figures of run top-14, which has the same outline and grid.
+Figures come from the runs named in the last column (runs/runs.rst and the records beside it). The slice's figures are sign-off's, from slice run 7 (RTL unchanged since `10d2bb0`, flow of `0555cdb`, bench of `66b6786`). The top's are the flow's own, from run top-16 (RTL of `730f3ed`, placed with the flow of `24fa36a` against early views of the slice, tree with the final views and the flow of `ea2092b`, routing pass with the flow of `a307607`), except the outline and IR figures of run top-14, which has the same outline and grid.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,7 +34,7 @@ Closed:
 - The specification (doc/spec.rst), the interface (doc/interface.rst), the integration notes and the review table, with the findings of the architecture review, of the second review and of a review of the top's floorplan change (rows T1 to T4).
 - Two Murphi models of the acknowledgment protocol and table pipeline (`make model`), run before the table's RTL.
 - The full-size RTL of both levels, with `NUM_SLICES` = 8, and the self-checking bench (eleven runs). RTL freeze is declared at `730f3ed` (doc/spec.rst, RTL freeze), after the crossbar queues stopped holding the flit's reserved bits 31:30. The top's early check finds every endpoint constrained with the slice's typical view.
-- The slice, from synthesis to GDS, signed off in full (runs/slice-signoff-3.rst), with its figures recorded in runs/signoff.csv. Its layout rebuilt from the committed scripts, on the machine that also rebuilt it on 2026-12-21, gives the same 19,240 cells, 2,260 SLVT cells and +48.36 ps, and passes sign-off again (28 checks, the record check among them).
+- The slice, from synthesis to GDS, signed off in full (runs/slice-signoff-3.rst), with its figures recorded in runs/signoff.csv. Its layout, rebuilt from the committed scripts on a new machine on 2026-12-21, gives the same 19,240 cells, 2,260 SLVT cells and +48.36 ps, and passes sign-off again (28 checks, the record check among them).
 - The project's own checks, each seen to fail on a broken input under tests/cases: scan shift (`make scan-shift`, 23 chains passed on the routed slice and the placed top), four-state simulation (`make four-state`, no unknown control output), IR feed points (`make ir-feed`, passed on top-14's outline), flat timing (`make flat-timing`), layer RC correlation (`make rc-correlation`) and the floorplan check (doc/checks.rst).
 - The north registers at their own places (run top-16): the probe at placement fell from 35,130 to 5,063 gcell overflows and setup is met after the tree.
 - The cause of the top's global-route overflow up to run top-7: with M7 at the top of its range, the router gave M7 no tracks over the slices. The top's global route now takes M8 into its range with no capacity (flow/mcr/grt_pre.tcl), which took the probe on top-8's placement from 140,973 to 23,105 overflows.
@@ -42,6 +42,7 @@ Closed:
 Open:
 
 - The top's routing, GDS and sign-off. The global router still overflows at about 5,000 to 7,000 gcell overflows on top-16 (5,063 in the probe at placement, 6,993 at the end of the routing stage's global route), in three places: east-west along the channel between the rows, where one buffer feeds the north-edge pins of two or three lower slices; over the slices, where the router gives M7 about a third of its tracks and the drops into the lower row fill them; and east-west over the slices, on the slices' scan nets and on hops between repair buffers. Giving each lower-row pin its own driver in the north band cleared the channel but filled M7 over the slices (65,557 and 75,424 overflows, runs top-17 and top-18), and lifting buffers off the slices, or moving the scan ports to the channel's height, did not help (runs/top-15.rst).
+- The top's routing stage is set for a first pass to GDS, not for sign-off: global route ends congested (`-allow_congestion` on every global route of the stage), the tree's root nets lose their non-default rule, repair at global route and antenna repair are skipped, and detailed routing stops after one iteration (flow/mcr/config.mk, flow/mcr/grt_pre.tcl). These settings go once the floorplan routes.
 - The south band, finding R7's concern, is not clear: top-16's probe lists 811 gcell overflows there, 795 of them above the keep-out, among them nine nets from drivers east of the keep-out to ports west of it.
 - Flat timing has run only with placement parasitics on the top (run top-5), not on a routed top.
 - The layer RC correlation fails at global route on the slice (run 7: mean +10.09%, 76.9% of long nets within 10%). Fitted values that bring the mean within 3% are not adopted yet, and the long-net limit is out of reach of layer values alone (runs/rc-correlation.rst). The top has not been correlated.
