@@ -88,3 +88,11 @@ south band, above the keep-out     vertical        53       111
 north band                         horizontal      62        84
 other regions                      both            28        44
 =================================  ==========  ======  ========
+
+What the next floorplan needs
+-----------------------------
+
+- The reason the global router keeps only about a third of M7's tracks over the slices. The slice's abstract obstructs M1 to M6 in full and has its power pins on M6, and the top's M7 straps cover 19.9% of a slice's area (measured over slice 0), so neither explains it. If it is a fault of the router's model, the guides over the slices are too tight for a detailed router that could use the tracks.
+- Fewer nets across each slice's north-south halves: the lower row's 343 inputs per slice all drop over the west half of the upper slice, and the shared buffers that spread them join along the channel between the rows. A wider pin range on the slice's north edge, or buffers placed where the drop and the channel both have room, are the two ways left.
+- The scan nets between the slices' side edges and the die's edges, which cross the slices east-west at mid-height whatever the ports' height.
+- The south band above the keep-out, and the nine nets from drivers east of the keep-out to ports west of it.
