@@ -66,7 +66,11 @@ Detailed routing with 12 iterations started on that global route and was 30% thr
     Completing 20% with 7909 violations.
     Completing 30% with 9057 violations.
 
-At that pace 12 iterations would not have ended within the session, so the pass was restarted from the same global route with one iteration (``DETAILED_ROUTE_END_ITERATION = 1``). That iteration was 40% through after 25 minutes, with 10,914 violations, when this record was written; the top has no GDS yet.
+At that pace 12 iterations would not have ended within the session, so the pass was restarted from the same global route with one iteration (``DETAILED_ROUTE_END_ITERATION = 1``). That iteration was 40% through after 25 minutes with 10,914 violations, and 80% through after 52 minutes with 24,501, when this record was written; the top has no GDS yet::
+
+    Completing 40% with 10914 violations.
+    Completing 60% with 19794 violations.
+    Completing 80% with 24501 violations.
 
 M7 over the slices
 ------------------

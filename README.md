@@ -4,7 +4,7 @@ Abrasion-MCR is the multicast remote-store replicator of a mesh training process
 
 ![Slice after routing, run slice-7](runs/mcr_slice_route7.png)
 
-**The slice is signed off; the top is not.** `signoff run` on slice run 7 ends in SIGNOFF PASS, also on its layout rebuilt from the committed scripts on a new machine. The top's floorplan still congests its global route: run top-16 (the floorplan of `19d9551` with the held registers at their own places) left 5,063 gcell overflows in the congestion probe at placement, and its tree met setup and hold at the flow's margins. A routing pass that lets global route end congested (6,993 gcell overflows) and stops detailed routing after one iteration is to give the top a GDS and a whole sign-off run with every miss listed. When this was written that one iteration was 40% through after 25 minutes on 12 threads, with 10,914 violations, so the top still has no GDS and no sign-off run (runs/top-15.rst). RTL freeze is declared at `730f3ed`.
+**The slice is signed off; the top is not.** `signoff run` on slice run 7 ends in SIGNOFF PASS, also on its layout rebuilt from the committed scripts on a new machine. The top's floorplan still congests its global route: run top-16 (the floorplan of `19d9551` with the held registers at their own places) left 5,063 gcell overflows in the congestion probe at placement, and its tree met setup and hold at the flow's margins. A routing pass that lets global route end congested (6,993 gcell overflows) and stops detailed routing after one iteration is to give the top a GDS and a whole sign-off run with every miss listed. When this was written that one iteration was 80% through after 52 minutes on 12 threads, with 24,501 violations, so the top still has no GDS and no sign-off run (runs/top-15.rst). RTL freeze is declared at `730f3ed`.
 
 ## Targets and results
 
