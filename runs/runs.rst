@@ -25,7 +25,7 @@ top-12     mcr          730f3ed   placement       -21.2     -348     -17.0      
 top-13     mcr          730f3ed   placement       -134.5    -1,034   -17.6      53,000     --      60,466 placed            top-8.rst
 top-14     mcr          730f3ed   placement       -18.4     -61      -17.2      35,130     --      60,910 placed            top-8.rst
 top-15     mcr          730f3ed   placement       -0.2      -0.2     +0.3       6,095      --      59,765 placed            top-15.rst
-top-16     mcr          730f3ed   detailed route  +10.2     0        +9.7       5,063      --      63,256 after the tree    top-15.rst
+top-16     mcr          730f3ed   detailed route  +10.2     0        +9.7       5,063      39,661  63,256 after the tree    top-15.rst
 top-17     mcr          730f3ed   placement       +6.1      0        +0.1       65,557     --      61,804 placed            top-15.rst
 top-18     mcr          730f3ed   placement       -4.0      -9       -17.3      75,424     --      61,851 placed            top-15.rst
 top-19     mcr          730f3ed   placement       -5.3      -5       -17.2      5,079      --      59,898 placed            top-15.rst
@@ -45,4 +45,4 @@ Slice-6 and slice-7 figures are sign-off's (SS setup, FF hold), not the flow's. 
 
 Top-5 reads slice-6's views, top-6 and top-7 slice-7's. Their figures after the tree are the flow's, with propagated clocks and placement parasitics, hold at the fast corner. Top-5's global route was stopped while it still removed overflow, once top-7 had shown the cause of its hold buffers.
 
-From top-8 on, the overflow column is the congestion probe's total on the placed database (global route with three extra iterations), not a full global route. Top-8's probe ran before and after the change of the global router's layer range (140,973 and 23,105), and every later run has the new range. Hold at placement is with ideal clocks, after the tree at the fast corner with the flow's margin of 10 ps. Top-11 ran with a 40 um north band from a local copy of the geometry, as a bracket for top-12's 30 um, and that copy is not committed. Top-14 is the floorplan of ``19d9551``, without that commit's fix to the held registers' x, and its WNS is the first with the 320 ps transition limit. Top-15 to top-17 read early views of the slice written from its placed database, so their slack figures are estimates. Top-16's slack and hold are after its tree with the final views; its detailed routing, one iteration on a global route that ended with 6,993 overflows, had not ended when this table was written, so its DRC column is empty.
+From top-8 on, the overflow column is the congestion probe's total on the placed database (global route with three extra iterations), not a full global route. Top-8's probe ran before and after the change of the global router's layer range (140,973 and 23,105), and every later run has the new range. Hold at placement is with ideal clocks, after the tree at the fast corner with the flow's margin of 10 ps. Top-11 ran with a 40 um north band from a local copy of the geometry, as a bracket for top-12's 30 um, and that copy is not committed. Top-14 is the floorplan of ``19d9551``, without that commit's fix to the held registers' x, and its WNS is the first with the 320 ps transition limit. Top-15 to top-17 read early views of the slice written from its placed database, so their slack figures are estimates. Top-16's slack and hold are after its tree with the final views; its DRC column is the detailed router's count after its first iteration on a global route that ended with 6,993 overflows; the run had not reached a GDS when this table was written.

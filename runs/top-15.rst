@@ -66,11 +66,17 @@ Detailed routing with 12 iterations started on that global route and was 30% thr
     Completing 20% with 7909 violations.
     Completing 30% with 9057 violations.
 
-At that pace 12 iterations would not have ended within the session, so the pass was restarted from the same global route with one iteration (``DETAILED_ROUTE_END_ITERATION = 1``). That iteration was 40% through after 25 minutes with 10,914 violations, and 80% through after 52 minutes with 24,501, when this record was written; the top has no GDS yet::
+At that pace 12 iterations would not have ended within the session, so the pass was restarted from the same global route with one iteration (``DETAILED_ROUTE_END_ITERATION = 1``). That iteration was 40% through after 25 minutes with 10,914 violations, and 80% through after 52 minutes with 24,501, and the iteration ended after 66 minutes with 39,661 violations::
 
     Completing 40% with 10914 violations.
-    Completing 60% with 19794 violations.
     Completing 80% with 24501 violations.
+    Completing 100% with 31811 violations.
+    [INFO DRT-0199]   Number of violations = 39661.
+    Short                0   3192    169   1540     63   1251     45    866     37   1366     83    430     60    113
+    eolKeepOut           0   9873      0   1104      0   1086      0    403      0    212      0    648      0      0
+    Total wire length on LAYER M8 = 1139 um.
+
+``-droute_end_iter 1`` ends after iteration 1, not 0, so the router went on to a second iteration, and the top had no GDS when this record was written. The iteration laid 1,139 um of signal wire on M8, which the specification keeps for power: ``grt_pre.tcl`` sets the routing layers to M2 to M8 for the global router, the database keeps that range, and the flow's detailed routing takes its layers from the database. The detailed-routing stage must be held to M7 before the next run.
 
 M7 over the slices
 ------------------

@@ -4,7 +4,7 @@ Abrasion-MCR is the multicast remote-store replicator of a mesh training process
 
 ![Slice after routing, run slice-7](runs/mcr_slice_route7.png)
 
-**The slice is signed off; the top is not.** `signoff run` on slice run 7 ends in SIGNOFF PASS, also on its layout rebuilt from the committed scripts on a new machine. The top's floorplan still congests its global route: run top-16 (the floorplan of `19d9551` with the held registers at their own places) left 5,063 gcell overflows in the congestion probe at placement, and its tree met setup and hold at the flow's margins. A routing pass that lets global route end congested (6,993 gcell overflows) and stops detailed routing after one iteration is to give the top a GDS and a whole sign-off run with every miss listed. When this was written that one iteration was 80% through after 52 minutes on 12 threads, with 24,501 violations, so the top still has no GDS and no sign-off run (runs/top-15.rst). RTL freeze is declared at `730f3ed`.
+**The slice is signed off; the top is not.** `signoff run` on slice run 7 ends in SIGNOFF PASS, also on its layout rebuilt from the committed scripts on a new machine. The top's floorplan still congests its global route: run top-16 (the floorplan of `19d9551` with the held registers at their own places) left 5,063 gcell overflows in the congestion probe at placement, and its tree met setup and hold at the flow's margins. A routing pass that lets global route end congested (6,993 gcell overflows) and stops detailed routing after one iteration is to give the top a GDS and a whole sign-off run with every miss listed. Its first detailed-routing iteration ended after 66 minutes on 12 threads with 39,661 violations, and the router then went on to a second (`-droute_end_iter 1` ends after iteration 1, not 0), so the top still has no GDS and no sign-off run when this is written (runs/top-15.rst). That iteration also laid 1,139 um of signal wire on M8, which the specification keeps for power (see Open). RTL freeze is declared at `730f3ed`.
 
 ## Targets and results
 
@@ -43,6 +43,7 @@ Open:
 
 - The top's routing, GDS and sign-off. The global router still overflows at about 5,000 to 7,000 gcell overflows on top-16 (5,063 in the probe at placement, 6,993 at the end of the routing stage's global route), in three places: east-west along the channel between the rows, where one buffer feeds the north-edge pins of two or three lower slices; over the slices, where the router gives M7 about a third of its tracks and the drops into the lower row fill them; and east-west over the slices, on the slices' scan nets and on hops between repair buffers. Giving each lower-row pin its own driver in the north band cleared the channel but filled M7 over the slices (65,557 and 75,424 overflows, runs top-17 and top-18), and lifting buffers off the slices, or moving the scan ports to the channel's height, did not help (runs/top-15.rst).
 - The top's routing stage is set for a first pass to GDS, not for sign-off: global route ends congested (`-allow_congestion` on every global route of the stage), the tree's root nets lose their non-default rule, repair at global route and antenna repair are skipped, and detailed routing stops after one iteration (flow/mcr/config.mk, flow/mcr/grt_pre.tcl). These settings go once the floorplan routes.
+- The top's global-route hook sets the routing layers to M2 to M8 so that M7 keeps its tracks over the slices, and the database keeps that range, so detailed routing, which takes its layers from the database, used M8 for signals (1,139 um on top-16). The detailed-routing stage must be held to M7 before the next run.
 - The south band, finding R7's concern, is not clear: top-16's probe lists 811 gcell overflows there, 795 of them above the keep-out, among them nine nets from drivers east of the keep-out to ports west of it.
 - Flat timing has run only with placement parasitics on the top (run top-5), not on a routed top.
 - The layer RC correlation fails at global route on the slice (run 7: mean +10.09%, 76.9% of long nets within 10%). Fitted values that bring the mean within 3% are not adopted yet, and the long-net limit is out of reach of layer values alone (runs/rc-correlation.rst). The top has not been correlated.
