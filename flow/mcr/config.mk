@@ -112,8 +112,8 @@ export PRE_GLOBAL_ROUTE_TCL = flow/mcr/grt_pre.tcl
 # stopped falling (runs/top-15.rst). So that the top still reaches a GDS and a sign-off run whose
 # misses are all known, global route stops after 3 extra iterations and leaves what is left to
 # detailed routing. Its first iteration alone took about 50 minutes on 12 threads on top-16
-# (30% done after 16 minutes, 9,057 violations), so this pass stops after that one, with its
-# violations listed.
+# (30% done after 16 minutes, 9,057 violations; it ended after 66 minutes with 39,661). This pass
+# stops early, with its violations listed; -droute_end_iter 1 ends after iteration 1, the second.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -verbose -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 1
 # Repair at global route is skipped in this pass: on top-16's congested routes repair_design
