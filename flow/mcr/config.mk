@@ -126,6 +126,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_GLOBAL_ROUTE_TCL = flow/common/grt_post.tcl
+export PRE_DETAIL_ROUTE_TCL = flow/mcr/drt_pre.tcl
 
 # FINISH
 # The GDS takes the slice's own layout in place of its abstract.

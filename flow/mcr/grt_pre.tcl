@@ -2,8 +2,8 @@
 # With M7 at the top of its range, the global router gave M7 no capacity over the slices, whose
 # abstracts obstruct M1 to M6, and laid the wires across the slices on the blocked M2 to M5
 # instead (140,973 gcell overflows on run top-8's placement, M7 at 1.2% of its tracks). With M8 in
-# the range, M7 keeps its tracks over the slices. M8 gets no capacity, so no signal is routed
-# there, and detailed routing still stops at M7 (MAX_ROUTING_LAYER).
+# the range, M7 keeps its tracks over the slices. M8 gets no capacity, so no guide lies there.
+# The database keeps this range, and drt_pre.tcl sets the flow's own again for detailed routing.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
