@@ -1,9 +1,7 @@
 # LAYER RANGE FOR DETAILED ROUTING
-# grt_pre.tcl gives the global router M2 to M8 (see there), and the database keeps that range.
-# The detailed router takes its layers from the database, and with M8 in the range it laid
-# 1,139 um of signal wire there in top-16's first iteration, although no guide lies on M8
-# (the guides of top-16's global route: 1,681 boxes on M7 and none above). M8 is kept for power,
-# so the range goes back to the flow's own before detailed routing.
+# The detailed router takes its layers from the database. Top-16's global route left M2 to M8
+# there, and the router laid 1,139 um of signal wire on M8, which is kept for power, although no
+# guide lay above M7. So the flow's own range is set again, and a guide above it stops the stage.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set mcr_block [ord::get_db_block]

@@ -1,18 +1,39 @@
 # LAYER RANGE
-# With M7 at the top of its range, the global router gave M7 no capacity over the slices, whose
-# abstracts obstruct M1 to M6, and laid the wires across the slices on the blocked M2 to M5
-# instead (140,973 gcell overflows on run top-8's placement, M7 at 1.2% of its tracks). With M8 in
-# the range, M7 keeps its tracks over the slices. M8 gets no capacity, so no guide lies there.
-# The database keeps this range, and drt_pre.tcl sets the flow's own again for detailed routing.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-set_global_routing_layer_adjustment M8 1.0
 # Over the slices M7 carries only straight north-south wires, with no pins or vias along them, so
-# it keeps 90% of its tracks there and elsewhere. The router already gives M7 only about a third
-# of its tracks over the slices, and the drops into the lower row filled them (run top-16: 5,063
-# gcell overflows in the probe at 0.25, 4,981 at 0.10).
+# it keeps 90% of its tracks there and elsewhere.
 set_global_routing_layer_adjustment M7 0.10
+
+# SLICE CLASS DURING GLOBAL ROUTE
+# For a CLASS BLOCK master the global router copies the obstruction of the layer below the top
+# routing layer onto the top layer (GlobalRouter::extendObstructions), so the slice's M6
+# obstruction took every M7 track over the slices, and the wires across them went to the blocked
+# M3 and M5 (140,973 gcell overflows on top-8's placement). With M8 in the range instead, the
+# router still halved M7 over the slices as a transition layer (adjustTransitionLayers). While
+# global_route runs, the slice master is CLASS RING, whose obstructions block their own layers
+# only. It is BLOCK again for every other command, the written database included.
+if {[info commands ::mcr_global_route_block] eq ""} {
+  rename ::global_route ::mcr_global_route_block
+  proc ::global_route {args} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master getName] eq "mcr_slice" && $master ni $masters} {
+        lappend masters $master
+      }
+    }
+    foreach master $masters {
+      $master setType RING
+    }
+    catch {uplevel 1 [list ::mcr_global_route_block {*}$args]} result options
+    foreach master $masters {
+      $master setType BLOCK
+    }
+    return -options $options $result
+  }
+}
 
 # The tree's root nets carry a non-default rule (double spacing). With the top still congested,
 # the router drops that rule one net at a time and starts its extra iterations again each time
