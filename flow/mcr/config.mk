@@ -107,14 +107,12 @@ export GND_NETS_VOLTAGES = VSS 0.0
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/mcr/grt_pre.tcl
-# The top's global route does not clear its overflow yet: on run top-16's tree it stood at
-# 6,932 gcell overflows after 5 of 30 extra iterations, against 5,991 in the probe's 3, and had
-# stopped falling (runs/top-15.rst). So that the top still reaches a GDS and a sign-off run whose
-# misses are all known, global route stops after 3 extra iterations and leaves what is left to
-# detailed routing. Its first iteration alone took about 50 minutes on 12 threads on top-16
-# (30% done after 16 minutes, 9,057 violations; it ended after 66 minutes with 39,661). This pass
-# stops early, with its violations listed; -droute_end_iter 1 ends after iteration 1, the second.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -verbose -allow_congestion
+# With the slice as CLASS RING during global route (grt_pre.tcl), top-16's tree database ended
+# at 3,024 gcell overflows after 3 extra iterations and at 22 after 30 (the congestion probe, on 2
+# threads beside detailed routing, 71 minutes). The last few are left to detailed routing, with
+# -allow_congestion, until the floorplan clears them. Detailed routing stops after iteration 1,
+# the second, so that the top reaches a GDS and a sign-off run whose misses are all known.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 1
 # Repair at global route is skipped in this pass: on top-16's congested routes repair_design
 # alone took over 10 minutes for 283 slew violations, and the tree's timing met the flow's margins.
