@@ -63,3 +63,34 @@ what = "constant_output"
 names = ["rtr_n_flit[30]", "rtr_n_flit[31]", "rtr_e_flit[30]", "rtr_e_flit[31]",
          "rtr_s_flit[30]", "rtr_s_flit[31]", "rtr_w_flit[30]", "rtr_w_flit[31]"]
 reason = "reserved bits of the flit header, driven 0"
+
+# CLOCK-DOMAIN CROSSINGS
+# The register ring's handshake and the core reset state that the ring node watches
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_registers.ring_acknowledge", "u_core_reset.sync_rst_n"]
+to = ["u_registers.u_request_sync.stage1", "u_ring_node.u_acknowledge_sync.stage1", "u_ring_node.u_core_reset_sync.stage1"]
+reason = "request, acknowledge and core reset state of the ring access, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.request_write"]
+reason = "address and write data, held while the request is raised and taken once the core domain's request synchronizer shows it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.ring_response", "u_registers.ring_error"]
+reason = "read data and error bit, held while the acknowledge is raised and taken once the ring domain's acknowledge synchronizer shows it"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_slice[*].u_slice.scan_in"]
+modes = ["func"]
+reason = "scan data, shifted only with scan_en at 1, in shift mode, where it is timed against core_clk"
