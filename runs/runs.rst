@@ -29,6 +29,8 @@ top-16     mcr          730f3ed   detailed route  +10.2     0        +9.7       
 top-17     mcr          730f3ed   placement       +6.1      0        +0.1       65,557     --      61,804 placed            top-15.rst
 top-18     mcr          730f3ed   placement       -4.0      -9       -17.3      75,424     --      61,851 placed            top-15.rst
 top-19     mcr          730f3ed   placement       -5.3      -5       -17.2      5,079      --      59,898 placed            top-15.rst
+top-20     mcr          730f3ed   GDS, sign-off   -135.5    -10,693  -70.7      3,024      7,492   63,256 after the tree    top-20.rst
+top-21     mcr          730f3ed   global route    -252.9    -37,539  --         20         --      63,256 after the tree    top-20.rst
 =========  ===========  ========  ==============  ========  =======  =========  =========  ======  =======================  ==========================
 
 "early" marks runs made on the RTL before it was committed, which differs from ``10d2bb0`` in the slice's acknowledgment table and a few small fixes. Slice-1 and top-1 serve only the first cell counts.
@@ -46,3 +48,6 @@ Slice-6 and slice-7 figures are sign-off's (SS setup, FF hold), not the flow's. 
 Top-5 reads slice-6's views, top-6 and top-7 slice-7's. Their figures after the tree are the flow's, with propagated clocks and placement parasitics, hold at the fast corner. Top-5's global route was stopped while it still removed overflow, once top-7 had shown the cause of its hold buffers.
 
 From top-8 on, the overflow column is the congestion probe's total on the placed database (global route with three extra iterations), not a full global route. Top-8's probe ran before and after the change of the global router's layer range (140,973 and 23,105), and every later run has the new range. Hold at placement is with ideal clocks, after the tree at the fast corner with the flow's margin of 10 ps. Top-11 ran with a 40 um north band from a local copy of the geometry, as a bracket for top-12's 30 um, and that copy is not committed. Top-14 is the floorplan of ``19d9551``, without that commit's fix to the held registers' x, and its WNS is the first with the 320 ps transition limit. Top-15 to top-17 read early views of the slice written from its placed database, so their slack figures are estimates. Top-16's slack and hold are after its tree with the final views; its DRC column is the detailed router's count after its first iteration on a global route that ended with 6,993 overflows; the run had not reached a GDS when this table was written.
+
+Top-20 and top-21 are top-16's tree database routed again with the slice master as CLASS RING during global route (``9d6f291``). Their overflow column is the routing stage's own global route (3 and 30 extra iterations), not the probe. Top-20's slack and hold are sign-off's (SS), its DRC column the detailed router's count after two iterations. Top-21's WNS and TNS are the flow's estimate at global route, without repair.
+

@@ -4,28 +4,30 @@ Abrasion-MCR is the multicast remote-store replicator of a mesh training process
 
 ![Slice after routing, run slice-7](runs/mcr_slice_route7.png)
 
-**The slice is signed off; the top is not.** `signoff run` on slice run 7 ends in SIGNOFF PASS, also on its layout rebuilt from the committed scripts on a new machine. The top's floorplan still congests its global route: run top-16 (the floorplan of `19d9551` with the held registers at their own places) left 5,063 gcell overflows in the congestion probe at placement, and its tree met setup and hold at the flow's margins. A routing pass that lets global route end congested (6,993 gcell overflows) and stops detailed routing after one iteration is to give the top a GDS and a whole sign-off run with every miss listed. Its first detailed-routing iteration ended after 66 minutes on 12 threads with 39,661 violations, and the router then went on to a second (`-droute_end_iter 1` ends after iteration 1, not 0), so the top still has no GDS and no sign-off run when this is written (runs/top-15.rst). That iteration also laid 1,139 um of signal wire on M8, which the specification keeps for power (see Open). RTL freeze is declared at `730f3ed`.
+**The slice is signed off; the top is not.** `signoff run` on slice run 7 ends in SIGNOFF PASS, also on its layout rebuilt from the committed scripts on a new machine. The top has its first GDS and its first sign-off run in full (run top-20, runs/top-20.rst), from a routing pass that lets global route end congested and stops detailed routing after two iterations. It fails sign-off on timing, slew, clock skew, LVS shorts and the checks listed in signoff/pending. The global router's model of the slices is fixed: with the slice master as CLASS RING while global route runs, M7 keeps its tracks over the slices, and the top's tree database now ends global route at 20 gcell overflows (run top-21). RTL freeze is declared at `730f3ed`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (runs/runs.rst and the records beside it). The slice's figures are sign-off's, from slice run 7 (RTL unchanged since `10d2bb0`, flow of `0555cdb`, bench of `66b6786`). The top's are the flow's own, from run top-16 (RTL of `730f3ed`, placed with the flow of `24fa36a` against early views of the slice, tree with the final views and the flow of `ea2092b`, routing pass with the flow of `a307607`), except the outline and IR figures of run top-14, which has the same outline and grid.
+Figures come from the runs named in the last column (runs/runs.rst and the records beside it). The slice's figures are sign-off's, from slice run 7 (RTL unchanged since `10d2bb0`, flow of `0555cdb`, bench of `66b6786`). The top's are from run top-20 (RTL of `730f3ed`, placement and tree of run top-16, routing with the flow of `9d6f291`, sign-off with the configuration of `a237303` and its crossings again with that of `f22e5ab`), sign-off's where the row says so, except the outline of run top-14, which has the same outline.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock period, SS | 0.943 ns | slice: setup +48.4 ps, hold +6.2 ps at FF, signed off; top: setup +10.2 ps and hold +9.7 ps after the tree at the flow's margins of 40 and 10 ps, in the flow's estimate with placement parasitics | slice-7, top-16 |
+| Clock period, SS | 0.943 ns | slice: setup +48.4 ps, hold +6.2 ps at FF, signed off; top, sign-off: setup -135.5 ps, hold -70.7 ps at SS and -50.8 ps at FF; flat: setup -178.1 ps, hold -71.2 ps | slice-7, top-20 |
 | Copy flits per 1,000 cycles | at least 3,800 | 4,000 | bench, workload |
 | First copy latency | at most 12 cycles | 10 cycles | bench, latency |
-| Placed cells, whole design | about 193,000 | about 208,000 (8 x 19,240 + 53,619 logic cells after the top's tree, of which 1,290 hold buffers) | slice-7, top-16 |
+| Placed cells, whole design | about 193,000 | about 208,000 (207,579 in the flat netlist of top-20, 8 x 19,240 in the slices) | slice-7, top-20 |
 | SRAMs | 32 | 32 (4 per slice) | slice-7 |
 | SLVT share | at most 35% | slice 11.7%, top 4.7% after the tree | slice-7, top-16 |
 | Slice starting utilization | 53% | 57.7% after routing | slice-7 |
 | Top outline | 3:2, channels at most 12 um | 503.01 x 335.34 um, channels 11.93 to 11.98 um | top-14 |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.34% (sign-off); top 0.69% VDD and 0.91% VSS, the flow's own analysis at placement with 31.6 mW per slice | slice-7, top-14 |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.34%, top 0.92% (sign-off) | slice-7, top-20 |
+| Top global route | no overflow, none in the south band (finding R7) | 20 gcell overflows, 6 of them above the keep-out | top-21 |
+| Detailed routing | clean | slice clean; top 7,492 violations after two iterations, 263 shorts in sign-off's LVS | slice-7, top-20 |
 | Mutants | 26 of 30, 14 of 20 | slice 27 of 30, 17 of 20 | slice-7 |
 | Coverage | 90% lines and branches | slice 99.3% lines, 99.2% branches | slice-7 |
-| Layer RC, mean capacitance error | within 3% at each stage | slice -1.06%, -0.89%, +10.09% (placement, tree, global route) | slice-7 |
-| Layer RC, nets over 10 um within 10% at global route | 90% | slice 76.9% | slice-7 |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS; top not run | slice-7 |
+| Layer RC, mean capacitance error | within 3% at each stage | slice -1.06%, -0.89%, +10.09%; top -2.77%, -1.69%, +8.01% (placement, tree, global route) | slice-7, top-20 |
+| Layer RC, nets over 10 um within 10% at global route | 90% | slice 76.9%, top 56.6% | slice-7, top-20 |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS; top FAIL: 22 checks passed; routing, drc, lvs, slack, clocks, electrical and record failed, and crossings passes since its entries were added | slice-7, top-20 |
 
 ## What is closed and what is open
 
@@ -35,18 +37,19 @@ Closed:
 - Two Murphi models of the acknowledgment protocol and table pipeline (`make model`), run before the table's RTL.
 - The full-size RTL of both levels, with `NUM_SLICES` = 8, and the self-checking bench (eleven runs). RTL freeze is declared at `730f3ed` (doc/spec.rst, RTL freeze), after the crossbar queues stopped holding the flit's reserved bits 31:30. The top's early check finds every endpoint constrained with the slice's typical view.
 - The slice, from synthesis to GDS, signed off in full (runs/slice-signoff-3.rst), with its figures recorded in runs/signoff.csv. Its layout, rebuilt from the committed scripts on a new machine on 2026-12-21, gives the same 19,240 cells, 2,260 SLVT cells and +48.36 ps, and passes sign-off again (28 checks, the record check among them).
-- The project's own checks, each seen to fail on a broken input under tests/cases: scan shift (`make scan-shift`, 23 chains passed on the routed slice and the placed top), four-state simulation (`make four-state`, no unknown control output), IR feed points (`make ir-feed`, passed on top-14's outline), flat timing (`make flat-timing`), layer RC correlation (`make rc-correlation`) and the floorplan check (doc/checks.rst).
+- The project's own checks, each seen to fail on a broken input under tests/cases: scan shift (`make scan-shift`, 23 chains passed on the routed slice and the routed top), four-state simulation (`make four-state`, no unknown control output), IR feed points (`make ir-feed`, passed on the routed top of run top-20), flat timing (`make flat-timing`), layer RC correlation (`make rc-correlation`) and the floorplan check (doc/checks.rst).
 - The north registers at their own places (run top-16): the probe at placement fell from 35,130 to 5,063 gcell overflows and setup is met after the tree.
-- The cause of the top's global-route overflow up to run top-7: with M7 at the top of its range, the router gave M7 no tracks over the slices. The top's global route now takes M8 into its range with no capacity (flow/mcr/grt_pre.tcl), which took the probe on top-8's placement from 140,973 to 23,105 overflows.
+- The cause of the top's global-route overflow over the slices. For a CLASS BLOCK master the global router copies the obstruction of the layer below the top routing layer onto the top layer, and with M8 in the range it still halves M7 over the block. The top's global route now keeps M7 as its top layer and makes the slice master CLASS RING while `global_route` runs (flow/mcr/grt_pre.tcl). On top-16's tree database the routing stage's global route fell from 6,993 to 3,024 gcell overflows with 3 extra iterations (run top-20) and to 20 with 30 (run top-21). Detailed routing is held to M7 (flow/mcr/drt_pre.tcl), and top-20 has no wire on M8.
+- The top's first GDS and first sign-off run in full (run top-20), with the clock-domain crossings listed in signoff/mcr.toml, and the project's own checks on the routed top: scan shift passes all 23 chains, the IR feed points pass, and flat timing and the layer RC correlation run and fail (see Open).
 
 Open:
 
-- The top's routing, GDS and sign-off. The global router still overflows at about 5,000 to 7,000 gcell overflows on top-16 (5,063 in the probe at placement, 6,993 at the end of the routing stage's global route), in three places: east-west along the channel between the rows, where one buffer feeds the north-edge pins of two or three lower slices; over the slices, where the router gives M7 about a third of its tracks and the drops into the lower row fill them; and east-west over the slices, on the slices' scan nets and on hops between repair buffers. Giving each lower-row pin its own driver in the north band cleared the channel but filled M7 over the slices (65,557 and 75,424 overflows, runs top-17 and top-18), and lifting buffers off the slices, or moving the scan ports to the channel's height, did not help (runs/top-15.rst).
-- The top's routing stage is set for a first pass to GDS, not for sign-off: global route ends congested (`-allow_congestion` on every global route of the stage), the tree's root nets lose their non-default rule, repair at global route and antenna repair are skipped, and detailed routing stops after one iteration (flow/mcr/config.mk, flow/mcr/grt_pre.tcl). These settings go once the floorplan routes.
-- The top's global-route hook sets the routing layers to M2 to M8 so that M7 keeps its tracks over the slices, and the database keeps that range, so detailed routing, which takes its layers from the database, used M8 for signals (1,139 um on top-16). The detailed-routing stage must be held to M7 before the next run.
-- The south band, finding R7's concern, is not clear: top-16's probe lists 811 gcell overflows there, 795 of them above the keep-out, among them nine nets from drivers east of the keep-out to ports west of it.
-- Flat timing has run only with placement parasitics on the top (run top-5), not on a routed top.
-- The layer RC correlation fails at global route on the slice (run 7: mean +10.09%, 76.9% of long nets within 10%). Fitted values that bring the mean within 3% are not adopted yet, and the long-net limit is out of reach of layer values alone (runs/rc-correlation.rst). The top has not been correlated.
+- The top fails sign-off (run top-20): setup -135.5 ps and hold -70.7 ps, 314 pins over the slew limit at SS, port skew and clock slew, 263 shorts in LVS and 7,003 routing violations left by two detailed-routing iterations, and 405 DRC markers on the windows that the deck ran. Each stands in signoff/pending with its figure, and the top has no row in runs/signoff.csv yet.
+- The top's routing stage is set for a first pass, not for sign-off: global route may end congested (`-allow_congestion`), the tree's root nets lose their non-default rule, repair at global route and antenna repair are skipped, and detailed routing stops after its second iteration (flow/mcr/config.mk, flow/mcr/grt_pre.tcl). These settings go once the floorplan routes.
+- The last 20 gcell overflows of top-21's global route: hold buffers that the tree stage leaves in the column channels, whose nets run east-west over a slice, and the drivers of `rtr_w_flit` east of the keep-out, whose nets cross it. Finding R7 is not met until those above the keep-out are gone.
+- With 30 extra iterations global route goes round the slices, and the flow's setup estimate at global route falls from -142.1 ps (top-20) to -252.9 ps (top-21), partly on a register-tree net with about 155 ps of wire delay. Repair at global route, and priority for the tree's nets, are the next steps.
+- Flat timing on the routed top fails: setup -178.1 ps, hold -71.2 ps (run top-20).
+- The layer RC correlation fails at global route at both levels (slice run 7: mean +10.09%, 76.9% of long nets within 10%; top-20: +8.01%, 56.6%), and 24 of the top's endpoints that met the global-route target fail setup after routing. Fitted values that bring the slice's mean within 3% are not adopted yet, and the long-net limit is out of reach of layer values alone (runs/rc-correlation.rst).
 - The whole design has about 208,000 cells against about 193,000 planned, mostly from the top's tree, repair and hold buffers.
 - The top's outline grew from the plan's 495 x 330 um to 503.01 x 335.34 um, because the north band had to go from 15 to 30 um.
 
@@ -67,7 +70,7 @@ The tools are the machine's: yosys, OpenROAD and OpenROAD-flow-scripts (`FLOW_HO
 | `make -k signoff` | both levels from the checkout to GDS, `signoff run` on each, and the project's own checks |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make ir-feed`, `make rc-correlation` | the project's own checks (doc/checks.rst) |
 
-CI runs `.ci/run`, which calls `make ci`. A clean clone of `1e0c445`, with an empty HOME, passed it in 25 minutes (ci: 4 passed, 0 failed). The commits after it change the top's flow, which CI runs only up to synthesis, and documents and records.
+CI runs `.ci/run`, which calls `make ci`. A clean clone of `f22e5ab`, with an empty HOME, passed it in 21.5 minutes (ci: 4 passed, 0 failed). The commits after it change documents, records and signoff/pending.
 
 ## Layout
 
