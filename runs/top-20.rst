@@ -124,11 +124,21 @@ The routing stage now has 30 extra iterations (``a237303``). Top-21 ran that sta
     M7             3105731        381104           12.27%             1 /  0 /  1
     Total         13484490       2632106           19.52%             4 /  0 / 20
 
-Its timing at global route is worse than top-20's, because the wires that left the slices go round them: the flow's estimate reads setup -252.9 ps (TNS -37,538.5 ps) against -142.1 ps (TNS -7,617.9 ps) for top-20 and -121.5 ps for top-16, with repair at global route still skipped. The worst path's launch clock passes a register-tree net (``clkbuf_4_6_0_core_clk_regs``, 60.8 fF) with about 155 ps of wire delay, so the tree's own nets are detoured too. Top-21 has not been routed in detail.
+Its timing at global route is worse than top-20's, because the wires that left the slices go round them: the flow's estimate reads setup -252.9 ps (TNS -37,538.5 ps) against -142.1 ps (TNS -7,617.9 ps) for top-20 and -121.5 ps for top-16, with repair at global route still skipped. The worst path's launch clock passes a register-tree net (``clkbuf_4_6_0_core_clk_regs``, 60.8 fF) with about 155 ps of wire delay, so the tree's own nets are detoured too. Summed guide lengths (a box's longer side) of three register-tree nets show it:
+
+==============================  ======  ======
+Net                             top-20  top-21
+==============================  ======  ======
+clknet_4_6_0_core_clk_regs          96     371
+net27145                           115     336
+net27132                           202     317
+==============================  ======  ======
+
+Lengths in um. Over all 2,151 clock nets the guides grew only from 87,579 to 89,710 um, so the extra iterations rerouted a few of the tree's long nets round the congestion that the slices' detours left. Top-21 has not been routed in detail.
 
 What the next run needs
 -----------------------
 
-- Repair at global route again, now that global route nearly converges, and priority or the non-default rule for the tree's nets, so that they are not detoured.
+- Repair at global route again, now that global route nearly converges, and the tree's nets routed first and kept, or given back their non-default rule, so that the extra iterations do not detour them.
 - The last overflows: the hold buffers that the tree stage leaves in the column channels, and the drivers of ``rtr_w_flit`` east of the keep-out, whose nets cross it.
 - Detailed routing to the end, without the first-pass settings, and repair after it.
