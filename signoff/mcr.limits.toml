@@ -57,3 +57,7 @@ min = 3800
 [[goal]]
 figure = "bench_first_copy_latency_cycles"   # acceptance to first copy, no contention
 max = 12
+
+[[goal]]
+figure = "die_area_um2"               # 3:2 outline of two rows of four slices, 168,679 um2 at RTL freeze
+max = 169000

@@ -25,3 +25,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0                      # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"               # outline at the 53% starting utilization, 11,044 um2 at RTL freeze
+max = 11100
