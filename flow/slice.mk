@@ -107,6 +107,12 @@ $(SLICE_VIEWS)/mcr_slice_%.lib: $(SLICE_RESULTS)/6_final.gds flow/common/abstrac
 $(SLICE_VIEWS)/mcr_slice.lef: $(SLICE_VIEWS)/mcr_slice_slow.lib
 	@test -f $@
 
+# The slice's own tree delay at one corner (mean, least and most), for the top's tree balance
+$(SLICE_VIEWS)/mcr_slice_%.tree: $(SLICE_RESULTS)/6_final.gds flow/mcr_slice/tree_mean.tcl flow/mcr_slice/mcr_slice.sdc
+	@mkdir -p $(@D)
+	SLICE_ABSTRACT=1 TREE_CORNER=$* TREE_OUT=$(SLICE_VIEWS) \
+		$(SLICE_ORFS) run RUN_SCRIPT=flow/mcr_slice/tree_mean.tcl RUN_LOG_NAME_STEM=tree_mean_$*
+
 # EARLY VIEWS
 # Views of an earlier stage (4_cts by default), for the top's floorplan work while the slice
 # routes. Figures of the top that rest on them are estimates, and its records say so.

@@ -48,7 +48,7 @@ top-place:
 	$(call top_needs,$(TOP_RESULTS)/2_floorplan.odb)
 	$(TOP_ORFS) do-place
 
-top-cts:
+top-cts: $(TOP_SLICE_VIEWS)/mcr_slice_slow.tree
 	$(call top_needs,$(TOP_RESULTS)/3_place.odb)
 	$(TOP_ORFS) do-cts
 
@@ -98,12 +98,17 @@ TOP_PICTURE_DB ?= $(TOP_RESULTS)/6_final.odb
 # PORT REGISTER CLOCKS
 # top-port-clocks reports the clock arrival at the registers on port paths at a stage before
 # routing, with placement parasitics, against a window of 5% of the period around their mean.
+# It also sets the slices' register mean (clock pin plus the slice's own tree, from the routed
+# slice) against the top's, one corner to a session (TOP_PORT_CLOCKS_CORNER, slow or fast).
 TOP_PORT_CLOCKS_STAGE ?= 4_cts
-top-port-clocks:
+TOP_PORT_CLOCKS_CORNER ?= slow
+top-port-clocks: $(TOP_SLICE_VIEWS)/mcr_slice_$(TOP_PORT_CLOCKS_CORNER).tree
 	$(call top_needs,$(TOP_RESULTS)/$(TOP_PORT_CLOCKS_STAGE).odb)
 	PORT_CLOCKS_STAGE=$(TOP_PORT_CLOCKS_STAGE) PORT_CLOCKS_CLOCK=core_clk PORT_CLOCKS_WINDOW_PS=47.15 \
-		$(TOP_ORFS) NUM_CORES=1 run RUN_SCRIPT=flow/mcr/port_clocks.tcl RUN_LOG_NAME_STEM=port_clocks
-	grep '^port_clocks:' $(TOP_WORK)/logs/asap7/mcr/base/port_clocks.log
+		PORT_CLOCKS_TREE=$(TOP_SLICE_VIEWS)/mcr_slice_$(TOP_PORT_CLOCKS_CORNER).tree PORT_CLOCKS_BALANCE_PS=10 \
+		$(TOP_ORFS) NUM_CORES=1 CORNERS=$(TOP_PORT_CLOCKS_CORNER) run RUN_SCRIPT=flow/mcr/port_clocks.tcl \
+		RUN_LOG_NAME_STEM=port_clocks_$(TOP_PORT_CLOCKS_CORNER)
+	grep '^port_clocks:' $(TOP_WORK)/logs/asap7/mcr/base/port_clocks_$(TOP_PORT_CLOCKS_CORNER).log
 
 top-picture:
 	$(call top_needs,$(TOP_PICTURE_DB))

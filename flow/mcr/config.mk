@@ -86,14 +86,20 @@ export SCAN_CHAINS = core_clk scan_in[16] scan_out[16] core_clk scan_in[17] scan
 # The top's 64 clock gates each drive a queue entry of up to 288 flops. With the stock tree their
 # registers were clocked up to 450 ps apart from the free ones (run top-5), so the tree keeps the
 # same number of levels across the gates.
-# The clock gates and slices are clustered by fours within 60 um. With the tree builder's own
+# The tree builder builds the top's own tree without the slices (cts_pre.tcl takes their clock
+# pins off). cts_post.tcl then hangs each slice on that tree so that its registers (pin arrival
+# plus the slice's own tree, SLICE_TREE_SLOW) meet the mean of the top's registers, and brings the
+# clock gates' groups and the free registers towards the same mean (slice_clocks.tcl).
+# The clock gates are clustered by fours within 60 um. With the tree builder's own
 # 218 um, the gated trees of the east channels were clocked 80 ps after those of the west, and 395
 # of 1,641 port registers lay more than 47.15 ps from their mean (probe on top-23's placement,
 # before repair); with 60 um 85 did, and the mean fell from 797 to 626 ps.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 	-macro_clustering_max_diameter 60 -macro_clustering_size 4 -buf_list {$(CTS_BUF_LIST)}
-export PRE_CTS_TCL = flow/common/cts_pre.tcl
-export POST_CTS_TCL = flow/common/cts_post.tcl
+export PRE_CTS_TCL = flow/mcr/cts_pre.tcl
+export POST_CTS_TCL = flow/mcr/cts_post.tcl
+# The slice's own tree delay at the slow corner, for hanging the slices on the tree
+export SLICE_TREE_SLOW = $(SLICE_VIEWS)/mcr_slice_slow.tree
 export SKIP_CTS_REPAIR_TIMING = 1
 # The routed slice lost up to 79 ps of setup from the tree's estimate to its extraction. The top's
 # worst paths are long wires, so its setup is repaired to 40 ps until the correlated layer RC

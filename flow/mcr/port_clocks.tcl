@@ -92,3 +92,78 @@ foreach quantile {0 0.05 0.25 0.5 0.75 0.95 1} {
   lassign [lindex $sorted [expr {min($count - 1, int($quantile * $count))}]] arrival name
   puts [format "port_clocks: quantile %.2f %.1f ps %s" $quantile $arrival $name]
 }
+
+# BALANCE OF THE SLICES AGAINST THE TOP
+# A slice's registers are clocked at the arrival at its clock pin plus its own tree's mean delay,
+# which PORT_CLOCKS_TREE gives for the corner loaded (flow/mcr_slice/tree_mean.tcl, from the routed
+# slice). Their mean is set against the mean over all the top's own registers on the clock.
+proc port_clocks_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  set start [$path start_path]
+  if {[get_full_name [$start pin]] ne $::env(PORT_CLOCKS_CLOCK)} {
+    return ""
+  }
+  return [expr {([$path arrival] - [$start arrival]) * 1e12}]
+}
+
+set channel [open $::env(PORT_CLOCKS_TREE) r]
+set tree_mean ""
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^corner (\S+) sinks \d+ mean (\S+) } $line -> tree_corner tree_mean]} {
+    break
+  }
+}
+close $channel
+if {$tree_mean eq ""} {
+  error "port_clocks: no mean in $::env(PORT_CLOCKS_TREE)"
+}
+set loaded [sta::scenes]
+if {[llength $loaded] != 1 || [lindex $loaded 0] ne $tree_corner} {
+  error "port_clocks: the slice's tree file is for $tree_corner, the session has corners $loaded"
+}
+
+set top_arrivals {}
+set slice_arrivals {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {!([$master isSequential] || [$master isBlock]) || [regexp {^ICG} [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || !([$iterm isClocked] || [[$iterm getMTerm] getName] in {CLK clk})} {
+      continue
+    }
+    set arrival [port_clocks_arrival [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    if {$arrival ne ""} {
+      if {[$master isBlock]} {
+        lappend slice_arrivals [list $arrival [$inst getName]]
+      } else {
+        lappend top_arrivals $arrival
+      }
+    }
+    break
+  }
+}
+if {[llength $top_arrivals] < 1000 || [llength $slice_arrivals] < 1} {
+  error "port_clocks: [llength $top_arrivals] top registers and [llength $slice_arrivals] slices on $::env(PORT_CLOCKS_CLOCK)"
+}
+set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+set sorted_top [lsort -real $top_arrivals]
+set pins [lmap entry $slice_arrivals {lindex $entry 0}]
+set pin_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+foreach entry [lsort -index 1 $slice_arrivals] {
+  lassign $entry arrival name
+  puts [format "port_clocks: slice %s clock pin %.1f ps, registers %.1f ps, %+.1f ps from the top's mean" \
+    $name $arrival [expr {$arrival + $tree_mean}] [expr {$arrival + $tree_mean - $top_mean}]]
+}
+set offset [expr {$pin_mean + $tree_mean - $top_mean}]
+set limit $::env(PORT_CLOCKS_BALANCE_PS)
+puts [format "port_clocks: %s corner: %d top registers, mean %.1f ps (5%% %.1f, 95%% %.1f); %d slices, clock pin mean %.1f ps + tree %.1f ps = %.1f ps" \
+  $tree_corner [llength $top_arrivals] $top_mean \
+  [lindex $sorted_top [expr {int(0.05 * [llength $sorted_top])}]] [lindex $sorted_top [expr {int(0.95 * [llength $sorted_top])}]] \
+  [llength $pins] $pin_mean $tree_mean [expr {$pin_mean + $tree_mean}]]
+puts [format "port_clocks: balance %+.1f ps (slices' registers less the top's), limit %.1f ps: %s" \
+  $offset $limit [expr {abs($offset) <= $limit ? "met" : "MISSED"}]]

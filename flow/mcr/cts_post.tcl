@@ -1,0 +1,5 @@
+# TOP CLOCK TREE, AFTER THE TREE BUILDER
+# The slices go back on the tree at the arrival their own tree asks for, and then the common hook
+# repairs timing as at the slice.
+source flow/mcr/slice_clocks.tcl
+source flow/common/cts_post.tcl
