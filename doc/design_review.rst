@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture plan was reviewed before any design work, from the requirements and the plan alone. Concrete cases were worked through it step by step in ordinary operation, at its limits, under errors, resets and mode changes, and against its area, pin and timing budgets, and only faults shown by a failing case were kept. Rows R1 to R11 come from that review and rows S1 to S6 from a second pass over the fixed plan. Rows T1 to T4 come from a review of the top's floorplan change after runs top-8 to top-12 (a 30 um north band, free channels and side margins, M8 in the global router's range, north registers held during placement), made apart from the change, from the requirements, the plan and top-12's placed database alone. Every fix is in the specification.
+The architecture plan was reviewed before any design work, from the requirements and the plan alone. Concrete cases were worked through it step by step in ordinary operation, at its limits, under errors, resets and mode changes, and against its area, pin and timing budgets, and only faults shown by a failing case were kept. Rows R1 to R11 come from that review and rows S1 to S6 from a second pass over the fixed plan. Rows T1 to T4 come from a review of the top's floorplan change after runs top-8 to top-12 (a 30 um north band, free channels and side margins, M8 in the global router's range, north registers held during placement), made apart from the change, from the requirements, the plan and top-12's placed database alone. Every fix of those rows is in the specification. Rows C1 to C8 come from a review of the top's closure after run top-24, read from its records, its constraints and its layout pictures, with no flow run; their fixes are in the flow, and the last column names the run that closes each or says that it is open.
 
 .. list-table::
    :header-rows: 1
@@ -118,5 +118,45 @@ The architecture plan was reviewed before any design work, from the requirements
      - low
      - Channels drawn 11.95 um wide, and the floorplan fails a channel over 12 um.
      - run top-14's floorplan (channels 11.93 to 11.98 um)
+   * - C1
+     - The clock tree did not balance the slices against the top: on top-20's routed layout the top's registers were clocked at 661.2 ps on average and the slices' at 577.9 ps (SS), which gave flat setup -178.1 ps into slice 3 and hold misses of -65 to -71 ps from the slices into the crossbar queues. The tree builder hangs a hard macro at (rise + fall) / 2 of its largest clock arcs, 258.4 ps at SS, not at the slice's register mean of 234.1 ps, and puts the slices on one macro tree with the clock gates.
+     - high
+     - The tree is built without the slice pins, and flow/mcr/slice_clocks.tcl hangs each slice so that its registers meet the top's mean, then trims the gate groups. make top-port-clocks fails outside 10 ps.
+     - runs top-25 (-2.0 ps SS, -0.0 ps FF at the tree stage) and top-31 (rebuilt from the committed flow); after routing: no run yet
+   * - C2
+     - Port skew: sign-off wants every port register within 47.15 ps of their mean. Top-24's tree had 83 of 1,639 outside before routing, and routing moved a gated branch by 66 ps on top-20 (the net into the queue entries' gates grew from 27.0 to 40.6 fF).
+     - high
+     - The ungated registers' late leaves are hung earlier and the gate groups trimmed to the mean (flow/mcr/slice_clocks.tcl); 61 outside on top-25, 21 on top-27, none before repair on top-28's probe. A non-default rule on the gate-feeding and trunk nets is not in yet.
+     - open: make top-port-clocks on top-31; after routing: no run yet
+   * - C3
+     - Clock slew of 164.9 ps against 60 ps at TT on 78 pins of top-20 (worst the ring node's reply_error register); the tree's root nets lose their non-default rule before global route.
+     - high
+     - Not fixed yet.
+     - open
+   * - C4
+     - The top's first-pass routing settings: -allow_congestion, the tree's rule taken off and antenna repair skipped. Top-25's global route ends at 8 gcell overflows (M6 4, M7 4) with -allow_congestion.
+     - medium
+     - Not fixed yet. The hold buffers in the column channels fell from 1,677 at the tree to 12 at global route with C1's fix (top-25).
+     - open
+   * - C5
+     - Shorts between VDD and VSS in top-20's LVS. The detailed router's report of top-20 lists 373 shorts, all between signal wires and VDD or VSS, none between two grid shapes, most on M6 at x 50 to 150 um, y 100 to 200 um (over the west slices) and on M3 and M4 near x 200 to 250 um in the south. LVS merges VDD and VSS through signal nets that touch both, so the shorts come from signal routing left unfinished after two iterations, not from the grid. The layout itself was not inspected.
+     - high
+     - No change to flow/mcr/pdn.tcl; a routed run to the router's end is needed to confirm.
+     - open: the router's report of top-20 only
+   * - C6
+     - Slew on scan inputs: the worst slew pin at SS is a channel 3 flit register's scan input (547 ps), and flat hold in shift misses by -71.2 ps (top-20).
+     - medium
+     - Not fixed yet.
+     - open
+   * - C7
+     - The layer RC values and the top's stage margins: the fitted values are not adopted, 56.6% of the top's nets over 10 um are within 10% at global route against 90%, and the 40 ps setup margin is a guess.
+     - medium
+     - Not fixed yet.
+     - open
+   * - C8
+     - Size: about 208,000 cells against about 193,000 planned, the top about 60,000 placed against 17,000 planned.
+     - medium
+     - C1's fix cut the top's cells after the tree from 53,074 (top-24) to 52,203 (top-25). The planned sizes are not corrected yet.
+     - open
 
 One finding needed no change to the plan. OpenSTA passes no rising edge through a clock gate whose ``SE`` is held at 1 by case analysis, so the flow's timing in ``shift`` leaves the gated registers untimed. Sign-off times them.

@@ -101,14 +101,16 @@ TOP_PICTURE_DB ?= $(TOP_RESULTS)/6_final.odb
 # It also sets the slices' register mean (clock pin plus the slice's own tree, from the routed
 # slice) against the top's, one corner to a session (TOP_PORT_CLOCKS_CORNER, slow or fast).
 TOP_PORT_CLOCKS_STAGE ?= 4_cts
+# It fails when a port register lies outside the window or the slices miss the balance.
 TOP_PORT_CLOCKS_CORNER ?= slow
-top-port-clocks: $(TOP_SLICE_VIEWS)/mcr_slice_$(TOP_PORT_CLOCKS_CORNER).tree
+TOP_PORT_CLOCKS_TREE ?= $(TOP_SLICE_VIEWS)/mcr_slice_$(TOP_PORT_CLOCKS_CORNER).tree
+top-port-clocks: $(TOP_PORT_CLOCKS_TREE)
 	$(call top_needs,$(TOP_RESULTS)/$(TOP_PORT_CLOCKS_STAGE).odb)
 	PORT_CLOCKS_STAGE=$(TOP_PORT_CLOCKS_STAGE) PORT_CLOCKS_CLOCK=core_clk PORT_CLOCKS_WINDOW_PS=47.15 \
-		PORT_CLOCKS_TREE=$(TOP_SLICE_VIEWS)/mcr_slice_$(TOP_PORT_CLOCKS_CORNER).tree PORT_CLOCKS_BALANCE_PS=10 \
+		PORT_CLOCKS_TREE=$(TOP_PORT_CLOCKS_TREE) PORT_CLOCKS_BALANCE_PS=10 \
 		$(TOP_ORFS) NUM_CORES=1 CORNERS=$(TOP_PORT_CLOCKS_CORNER) run RUN_SCRIPT=flow/mcr/port_clocks.tcl \
-		RUN_LOG_NAME_STEM=port_clocks_$(TOP_PORT_CLOCKS_CORNER)
-	grep '^port_clocks:' $(TOP_WORK)/logs/asap7/mcr/base/port_clocks_$(TOP_PORT_CLOCKS_CORNER).log
+		RUN_LOG_NAME_STEM=port_clocks_$(TOP_PORT_CLOCKS_CORNER); status=$$?; \
+	grep '^port_clocks:' $(TOP_WORK)/logs/asap7/mcr/base/port_clocks_$(TOP_PORT_CLOCKS_CORNER).log; exit $$status
 
 top-picture:
 	$(call top_needs,$(TOP_PICTURE_DB))

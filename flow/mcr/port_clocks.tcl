@@ -167,3 +167,6 @@ puts [format "port_clocks: %s corner: %d top registers, mean %.1f ps (5%% %.1f, 
   [llength $pins] $pin_mean $tree_mean [expr {$pin_mean + $tree_mean}]]
 puts [format "port_clocks: balance %+.1f ps (slices' registers less the top's), limit %.1f ps: %s" \
   $offset $limit [expr {abs($offset) <= $limit ? "met" : "MISSED"}]]
+if {$outside > 0 || abs($offset) > $limit} {
+  error [format "port_clocks: FAIL, %d port registers outside the window, balance %+.1f ps" $outside $offset]
+}
