@@ -34,6 +34,13 @@ top-21     mcr          730f3ed   global route    -252.9    -37,539  --         
 top-22     mcr          730f3ed   global route    -163.8    -672     -158.9     20         --      53,619 logic, tree       top-22.rst
 top-23     mcr          730f3ed   global route    -25.5     -106     -69.2      9          --      56,715 logic, tree       top-22.rst
 top-24     mcr          730f3ed   global route    +40.2     0        +10.0      11         --      53,074 logic, tree       top-22.rst
+top-25     mcr          730f3ed   global route    +22.3     0        -22.2      8          --      53,250 logic, GRT        top-25.rst
+top-26     mcr          730f3ed   clock tree      --        --       --         --         --      --                       top-25.rst
+top-27     mcr          730f3ed   clock tree      +40.6     0        +9.95      --         --      --                       top-25.rst
+top-28     mcr          730f3ed   clock tree      --        --       --         --         --      stopped                  top-25.rst
+top-29     mcr          730f3ed   clock tree      --        --       --         --         --      --                       top-25.rst
+top-30     mcr          730f3ed   clock tree      +39.3     0        +10.0      --         --      52,531 logic, tree       top-25.rst
+top-31     mcr          730f3ed   clock tree      +39.3     0        +10.0      --         --      52,531 logic, tree       top-25.rst
 =========  ===========  ========  ==============  ========  =======  =========  =========  ======  =======================  ==========================
 
 "early" marks runs made on the RTL before it was committed, which differs from ``10d2bb0`` in the slice's acknowledgment table and a few small fixes. Slice-1 and top-1 serve only the first cell counts.
@@ -55,3 +62,5 @@ From top-8 on, the overflow column is the congestion probe's total on the placed
 Top-20 and top-21 are top-16's tree database routed again with the slice master as CLASS RING during global route (``9d6f291``). Their overflow column is the routing stage's own global route (3 and 30 extra iterations), not the probe. Top-20's slack and hold are sign-off's (SS), its DRC column the detailed router's count after two iterations. Top-21's WNS and TNS are the flow's estimate at global route, without repair.
 
 Top-22 is top-21's routing stage again with repair at global route (``4146803``), top-23 a new placement with the corridor above the keep-out free of cells (``6c5ed32``), its tree and the same routing stage. Their WNS and TNS are the flow's at global route after its setup repair, with global-route parasitics; their hold column is the worst hold slack found before the hold repair at global route. Top-22 was stopped in that hold repair. Top-24 is top-23's placement with the tree of ``1218944``; its slack and hold are the flow's after the tree with placement parasitics, its overflow that of its routing stage's global route. Their cells column counts logic cells after the tree, without taps.
+
+Top-25 to top-30 are top-24's placement with the trees of runs/top-25.rst, on a machine since replaced. Top-25's slack is the flow's at global route after its repair, and its hold column the worst hold slack after the hold repair at global route (-71.7 ps before it). Top-27 and top-30 give the flow's figures after the tree. Top-31 is the whole top rebuilt from the committed flow of ``f3f527a`` on a new machine (synthesis, floorplan, placement and tree on 4 threads), against the slice rebuilt there, which passed sign-off again; its tree stage repeats top-30's figures exactly (balance +8.2 ps at SS, 2,036 hold buffers, 52,531 cells).
