@@ -50,3 +50,8 @@ A run fails on any negative slack, on a parasitics file that does not apply to i
 OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift mode each ICG's SE is held at 0 instead, and the SE pins are then not timed. The ``scan_in`` ports are false paths in ``func``, so the first SI pin of each chain is accepted as unconstrained there alone.
 
 ``tests/cases/flat_timing`` holds two broken inputs: an unrouted top, and a clock of 900 ps in place of 943 ps.
+
+Port clocks
+-----------
+
+``make top-port-clocks`` reads the top's tree database at one corner (``TOP_PORT_CLOCKS_CORNER``, slow or fast) with placement parasitics. It fails when a port register's clock lies more than 47.15 ps from the port registers' mean, or when the slices' register mean (clock pin plus the slice's own tree delay from ``flow/mcr_slice/tree_mean.tcl``) lies more than 10 ps from the mean of the top's registers. ``tests/cases/port_clocks/run.sh`` gives it a tree file of the wrong corner and one 100 ps too long, and passes only when the check fails on both with the expected messages (run on top-31's tree).

@@ -122,12 +122,12 @@ The architecture plan was reviewed before any design work, from the requirements
      - The clock tree did not balance the slices against the top: on top-20's routed layout the top's registers were clocked at 661.2 ps on average and the slices' at 577.9 ps (SS), which gave flat setup -178.1 ps into slice 3 and hold misses of -65 to -71 ps from the slices into the crossbar queues. The tree builder hangs a hard macro at (rise + fall) / 2 of its largest clock arcs, 258.4 ps at SS, not at the slice's register mean of 234.1 ps, and puts the slices on one macro tree with the clock gates.
      - high
      - The tree is built without the slice pins, and flow/mcr/slice_clocks.tcl hangs each slice so that its registers meet the top's mean, then trims the gate groups. make top-port-clocks fails outside 10 ps.
-     - runs top-25 (-2.0 ps SS, -0.0 ps FF at the tree stage) and top-31 (rebuilt from the committed flow); after routing: no run yet
+     - runs top-25 (-2.0 ps SS, -0.0 ps FF at the tree stage) and top-31 (+8.0 ps at SS and FF, rebuilt from the committed flow); after routing: no run yet
    * - C2
      - Port skew: sign-off wants every port register within 47.15 ps of their mean. Top-24's tree had 83 of 1,639 outside before routing, and routing moved a gated branch by 66 ps on top-20 (the net into the queue entries' gates grew from 27.0 to 40.6 fF).
      - high
      - The ungated registers' late leaves are hung earlier and the gate groups trimmed to the mean (flow/mcr/slice_clocks.tcl); 61 outside on top-25, 21 on top-27, none before repair on top-28's probe. A non-default rule on the gate-feeding and trunk nets is not in yet.
-     - open: make top-port-clocks on top-31; after routing: no run yet
+     - open: top-31's tree has none outside at SS and 2 at FF; after routing: no run yet
    * - C3
      - Clock slew of 164.9 ps against 60 ps at TT on 78 pins of top-20 (worst the ring node's reply_error register); the tree's root nets lose their non-default rule before global route.
      - high

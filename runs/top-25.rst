@@ -65,3 +65,19 @@ Top-25's tree went through the routing stage's global route and its repair (4 th
 - 53,250 cells, SLVT 6.3%.
 
 C1 is therefore met at the tree stage at both corners on top-25 and at SS on top-30, and not yet shown after routing.
+
+Run top-31: the top rebuilt from the committed flow
+---------------------------------------------------
+
+The machine was replaced, so the slice and the top were built again from ``f3f527a``: the slice to GDS on 8 threads (its sign-off passed again, 29 checks, setup +48.36 ps, hold +6.15 ps, die 11,044 um2), the top's synthesis, floorplan, placement and tree on 4 threads. The tree stage repeats top-30's figures exactly. ``make top-port-clocks`` on its tree, one corner a session:
+
+==========  ====================  ============================  =====================  ===================================
+Corner      Top registers, mean   Slices less top (per slice)   Port regs outside      Port registers, least to most
+==========  ====================  ============================  =====================  ===================================
+slow        634.3 ps              +8.0 ps (-4.9 to +18.9)       0 of 1,641             606.5 to 653.0 ps, mean 633.3 ps
+fast        375.0 ps              +8.0 ps (-6.7 to +17.1)       2 of 1,641             356.9 to 423.8 ps, mean 374.7 ps
+==========  ====================  ============================  =====================  ===================================
+
+The balance is met at both corners. At SS every port register has at least 20 ps to spare in the window. At FF two of the acknowledgment demux's ``slice_ack_valid`` registers are late (423.8 ps, 49.1 ps after the mean), so the check fails there, and the fast corner is not yet part of the script's trim. ``tests/cases/port_clocks/run.sh`` passed: the check failed on both bad inputs with the expected messages.
+
+Top-31's global route on 12 threads (the routing stage's thread count) ended at 35 gcell overflows (M6 29, M4 6), against top-25's 8 on 4 threads; they were not located. repair_design added 199 buffers on 142 nets. Setup repair at global route started from 626 endpoints and ended at +6.2 ps against its 40 ps target, with 958 cells resized. Hold repair started from 839 endpoints at -94.9 ps, TNS -5.02 ns (worst a scan input in steering's credit table), and was still running at -60.4 ps, TNS -0.54 ns, when this record was written.

@@ -4,11 +4,11 @@ Abrasion-MCR is the multicast remote-store replicator of a mesh training process
 
 ![Slice after routing, run slice-7](runs/mcr_slice_route7.png)
 
-**The slice is signed off; the top is not.** `signoff run` on slice run 7 ends in SIGNOFF PASS, also on its layout rebuilt from the committed scripts on a new machine. The top has its first GDS and its first sign-off run in full (run top-20, runs/top-20.rst), from a routing pass that let global route end congested and stopped detailed routing after two iterations. It fails sign-off on timing, slew, clock skew, LVS shorts and the checks listed in signoff/pending. Since then the corridor above the keep-out holds no cells, and the top's global route ends with no overflow in the south band (finding R7) and 9 gcell overflows in all (run top-23). The routing stage repairs at global route, and the final stage repairs setup by threshold-voltage swaps on the routed layout. None of these runs has been routed in detail yet. RTL freeze is declared at `730f3ed`.
+**The slice is signed off; the top is not.** `signoff run` on slice run 7 ends in SIGNOFF PASS, also on its layout rebuilt from the committed scripts on two new machines (the last on 2026-12-22, commit `f3f527a`, 29 checks passed). The top has its first GDS and its first sign-off run in full (run top-20, runs/top-20.rst), from a routing pass that let global route end congested and stopped detailed routing after two iterations. It fails sign-off on timing, slew, clock skew, LVS shorts and the checks listed in signoff/pending. Since then the corridor above the keep-out holds no cells, and the top's global route ends with no overflow in the south band (finding R7) and 9 gcell overflows in all (run top-23). The routing stage repairs at global route, and the final stage repairs setup by threshold-voltage swaps on the routed layout. None of these runs has been routed in detail yet. RTL freeze is declared at `730f3ed`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (runs/runs.rst and the records beside it). The slice's figures are sign-off's, from slice run 7 (RTL unchanged since `10d2bb0`, flow of `0555cdb`, bench of `66b6786`). The top's are from run top-20 (RTL of `730f3ed`, placement and tree of run top-16, routing with the flow of `9d6f291`, sign-off with the configuration of `a237303` and its crossings again with that of `f22e5ab`), sign-off's where the row says so, except the outline of run top-14, which has the same outline, the global route of run top-23 (flow of `4146803` and `6c5ed32`), and the setup after the post-route repair, which is top-20's layout repaired by the final stage of `f5f7f11`.
+Figures come from the runs named in the last column (runs/runs.rst and the records beside it). The slice's figures are sign-off's, from slice run 7 (RTL unchanged since `10d2bb0`, flow of `0555cdb`, bench of `66b6786`). The top's are from run top-20 (RTL of `730f3ed`, placement and tree of run top-16, routing with the flow of `9d6f291`, sign-off with the configuration of `a237303` and its crossings again with that of `f22e5ab`), sign-off's where the row says so, except the outline of run top-14, which has the same outline, the global route of run top-23 (flow of `4146803` and `6c5ed32`), and the setup after the post-route repair, which is top-20's layout repaired by the final stage of `f5f7f11`. The tree-stage balance and port window figures are run top-31's (flow of `f3f527a`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -43,6 +43,7 @@ Closed:
 - The top's first GDS and first sign-off run in full (run top-20), with the clock-domain crossings listed in signoff/mcr.toml, and the project's own checks on the routed top: scan shift passes all 23 chains, the IR feed points pass, and flat timing and the layer RC correlation run and fail (see Open).
 - The corridor above the keep-out: the floorplan cuts the rows there, as over the keep-out itself, so that only the flit lanes cross it (flow/mcr/footprint.tcl). Top-21's placer had spread two west queues and a west channel over it, and 1,734 nets crossed the band's middle. Top-23's global route ends at 9 gcell overflows, none in the south band, so finding R7 is met at global route (runs/top-22.rst).
 - Setup repair after routing, in the top's final stage (flow/mcr/route_eco.tcl): threshold-voltage swaps on the extracted layout that move no cell and change no wire, stopped by an error if either happens or hold gets worse. On top-20's layout sign-off's setup went from -135.5 to -36.1 ps with 397 swaps.
+- The slices are balanced against the top's own registers at the tree stage (review row C1, runs/top-25.rst). The tree is built without the slice pins, and `flow/mcr/slice_clocks.tcl` hangs each slice at the slice's own tree delay and trims the clock gates' groups. On the top rebuilt from `f3f527a` (run top-31) the slices' registers lie +8.0 ps from the top's mean at SS and at FF (limit 10 ps), against -31.7 and -15.4 ps on top-24, and none of 1,641 port registers lies outside the 47.15 ps window at SS. `make top-port-clocks` fails on a missed balance or port window, and on the two bad inputs of tests/cases/port_clocks.
 - `make top-port-clocks` reports the clock arrival at the top's port registers before routing. With the tree's clock gates clustered by fours within 60 um (flow/mcr/config.mk), 83 of 1,639 lie more than 47.15 ps from their mean on top-24's tree, against 379 on top-23's.
 
 Open:
@@ -51,7 +52,8 @@ Open:
 - The top's routing stage still lets global route end congested (`-allow_congestion`), takes the non-default rule off the tree's root nets and skips antenna repair (flow/mcr/config.mk, flow/mcr/grt_pre.tcl). Repair at global route now runs and detailed routing runs to the router's end, but no run has been routed in detail with these settings.
 - 7 gcell overflows are left in top-23's global route after repair_design, each a single wire over slice 2 or 6 beside a channel.
 - Hold after global route: top-23's repair found 4,364 endpoints with hold violations (-69.2 ps), the worst from the slices into the crossbar queues, and its hold repair was still running at the time of writing. Top-24's tree starts hold repair at global route from 2,048 endpoints (TNS -10.8 ns against -65.8 ns), but with a worst of -133.8 ps into steering's registers in the north band. On top-20 the capture clock of such a path is 66 ps later after routing than at the tree stage, because the wire of the net that feeds the queue entries' clock gates grew from 27.0 to 40.6 fF, while all clock nets together grew by 3.6%.
-- Port skew: sign-off needs the port registers within 47.15 ps of their mean. On top-24's tree, before routing, 83 of 1,639 lie outside, from a gap of about 45 ps between the west and east channels' gated trees and late registers in the acknowledgment demux, steering and the completion merge.
+- Port skew: sign-off needs the port registers within 47.15 ps of their mean. On top-31's tree, before routing, none of 1,641 lies outside at SS and 2 at FF (the acknowledgment demux's `slice_ack_valid` registers, 49.1 ps late); no run with this tree has been routed in detail (review row C2).
+- Review rows C3 to C8 (clock slew and the tree's routing rule, first-pass routing settings, the VDD to VSS shorts, scan input slew, layer RC and stage margins, size) are open; doc/design_review.rst gives each one's state. Top-31's global route on 12 threads ended at 35 gcell overflows and its hold repair had not finished when this was written.
 - Flat timing on the routed top fails: setup -178.1 ps, hold -71.2 ps (run top-20).
 - The layer RC correlation fails at global route at both levels (slice run 7: mean +10.09%, 76.9% of long nets within 10%; top-20: +8.01%, 56.6%), and 24 of the top's endpoints that met the global-route target fail setup after routing. Fitted values that bring the slice's mean within 3% are not adopted yet, and the long-net limit is out of reach of layer values alone (runs/rc-correlation.rst).
 - The whole design has about 208,000 cells against about 193,000 planned, mostly from the top's tree, repair and hold buffers.
