@@ -80,4 +80,4 @@ fast        375.0 ps              +8.0 ps (-6.7 to +17.1)       2 of 1,641      
 
 The balance is met at both corners. At SS every port register has at least 20 ps to spare in the window. At FF two of the acknowledgment demux's ``slice_ack_valid`` registers are late (423.8 ps, 49.1 ps after the mean), so the check fails there, and the fast corner is not yet part of the script's trim. ``tests/cases/port_clocks/run.sh`` passed: the check failed on both bad inputs with the expected messages.
 
-Top-31's global route on 12 threads (the routing stage's thread count) ended at 35 gcell overflows (M6 29, M4 6), against top-25's 8 on 4 threads; they were not located. repair_design added 199 buffers on 142 nets. Setup repair at global route started from 626 endpoints and ended at +6.2 ps against its 40 ps target, with 958 cells resized. Hold repair started from 839 endpoints at -94.9 ps, TNS -5.02 ns (worst a scan input in steering's credit table), and was still running at -60.4 ps, TNS -0.54 ns, when this record was written.
+Top-31's global route on 12 threads (the routing stage's thread count) ended at 35 gcell overflows (M6 29, M4 6), against top-25's 8 on 4 threads; they were not located. repair_design added 199 buffers on 142 nets. Setup repair at global route started from 626 endpoints and ended at +6.2 ps against its 40 ps target, with 958 cells resized. Hold repair started from 839 endpoints at -94.9 ps, TNS -5.02 ns (worst a scan input in steering's credit table), against top-25's -71.7 ps and -2.29 ns, and ended after 65 minutes at +6.8 ps, TNS 0, with 5 hold buffers (worst ``u_crossbar.g_queue[1].u_queue.g_entry[1].flit[276]/D``). The stage took 1 h 49 min and left 53,914 cells, SLVT 4.7%. Detailed routing was not started: the overflows come first (C4).

@@ -53,7 +53,7 @@ Open:
 - 7 gcell overflows are left in top-23's global route after repair_design, each a single wire over slice 2 or 6 beside a channel.
 - Hold after global route: top-23's repair found 4,364 endpoints with hold violations (-69.2 ps), the worst from the slices into the crossbar queues, and its hold repair was still running at the time of writing. Top-24's tree starts hold repair at global route from 2,048 endpoints (TNS -10.8 ns against -65.8 ns), but with a worst of -133.8 ps into steering's registers in the north band. On top-20 the capture clock of such a path is 66 ps later after routing than at the tree stage, because the wire of the net that feeds the queue entries' clock gates grew from 27.0 to 40.6 fF, while all clock nets together grew by 3.6%.
 - Port skew: sign-off needs the port registers within 47.15 ps of their mean. On top-31's tree, before routing, none of 1,641 lies outside at SS and 2 at FF (the acknowledgment demux's `slice_ack_valid` registers, 49.1 ps late); no run with this tree has been routed in detail (review row C2).
-- Review rows C3 to C8 (clock slew and the tree's routing rule, first-pass routing settings, the VDD to VSS shorts, scan input slew, layer RC and stage margins, size) are open; doc/design_review.rst gives each one's state. Top-31's global route on 12 threads ended at 35 gcell overflows and its hold repair had not finished when this was written.
+- Review rows C3 to C8 (clock slew and the tree's routing rule, first-pass routing settings, the VDD to VSS shorts, scan input slew, layer RC and stage margins, size) are open; doc/design_review.rst gives each one's state. Top-31's global route on 12 threads ended at 35 gcell overflows; after its repair setup is +6.2 ps and hold +6.8 ps with 5 hold buffers (flow's figures at global route), and it has not been routed in detail.
 - Flat timing on the routed top fails: setup -178.1 ps, hold -71.2 ps (run top-20).
 - The layer RC correlation fails at global route at both levels (slice run 7: mean +10.09%, 76.9% of long nets within 10%; top-20: +8.01%, 56.6%), and 24 of the top's endpoints that met the global-route target fail setup after routing. Fitted values that bring the slice's mean within 3% are not adopted yet, and the long-net limit is out of reach of layer values alone (runs/rc-correlation.rst).
 - The whole design has about 208,000 cells against about 193,000 planned, mostly from the top's tree, repair and hold buffers.
