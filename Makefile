@@ -9,6 +9,7 @@ include flow/top.mk
 include flow/checks/checks.mk
 include flow/checks/flat_timing.mk
 include flow/checks/rc.mk
+include flow/handoff.mk
 include murphi/model.mk
 
 SIGNOFF_JOBS ?= 8
