@@ -20,7 +20,7 @@ HANDOFF_MODES ?= func shift
 HANDOFF_CORNERS ?= slow typical fast
 HANDOFF_RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
-.PHONY: handoff handoff-level handoff-manifest
+.PHONY: handoff handoff-level handoff-manifest handoff-check handoff-check-sessions handoff-check-bad
 
 # LIBERTY AND LEF LISTS
 # Taken from each level's flow configuration. The top's lists hold the slice views that it was
@@ -97,3 +97,76 @@ handoff-manifest:
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RUN='$(HANDOFF_RUN)' HANDOFF_LEVELS='$(HANDOFF_LEVELS)' \
 		$(foreach level,$(HANDOFF_LEVELS),HANDOFF_$(level)_RESULTS=$(HANDOFF_$(level)_RESULTS)) \
 		tclsh flow/handoff/manifest.tcl
+
+# READ-BACK
+# Every view is read back once, in sessions of one thread side by side, and the summary compares
+# their figures: the LEF and GDS against the database's outline and pins, the Liberty against its
+# ports, the netlist with power pins against its instances, and each mode and corner timed three
+# ways (see flow/handoff/readback.tcl). A session that gives no result fails the check.
+HANDOFF_CHECK_DIR = $(HANDOFF_WORK)/check
+HANDOFF_TOLERANCE_PS ?= 1
+HANDOFF_PYTHON ?= $(PYTHON_EXE)
+
+HANDOFF_CHECK_SESSIONS = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_CHECK_DIR)/$(level)_,\
+	layout.txt gds.txt power.txt \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(foreach side,flow database netlist,$(mode)_$(corner)_$(side).txt)))))
+
+handoff-check:
+	rm -rf $(HANDOFF_CHECK_DIR)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	-@$(MAKE) --no-print-directory -k -j $(HANDOFF_THREADS) handoff-check-sessions
+	@HANDOFF_DIR=$(HANDOFF_DIR) READBACK_DIR=$(HANDOFF_CHECK_DIR) READBACK_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+		HANDOFF_LEVELS='$(HANDOFF_LEVELS)' HANDOFF_MODES='$(HANDOFF_MODES)' HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
+		tclsh flow/handoff/readback_summary.tcl
+
+handoff-check-sessions: $(HANDOFF_CHECK_SESSIONS)
+
+# The check must fail on a damaged copy of the slice's views
+handoff-check-bad:
+	HANDOFF_DIR=$(HANDOFF_DIR) tests/cases/handoff/run.sh
+
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+HANDOFF_READBACK = timeout $(HANDOFF_TIMEOUT) openroad -no_init -no_splash -exit -threads 1 flow/handoff/readback.tcl
+
+# handoff_database_session LEVEL MODE_CORNER SIDE: one mode and corner timed on the database
+define handoff_database_session
+	@echo "handoff-check: $(1) $(subst _, ,$(2)) on the database ($(3))"
+	@READBACK_DESIGN=$(1) READBACK_STEP=timing READBACK_OUT=$@ HANDOFF_DIR=$(HANDOFF_DIR) READBACK_SIDE=$(3) \
+		READBACK_MODE=$(call handoff_mode,$(2)) READBACK_DB=$(HANDOFF_$(1)_RESULTS)/6_final.odb \
+		READBACK_SDC=$(HANDOFF_$(1)_SDC) READBACK_LIB_FILES='$(call handoff_libs,$(1),$(call handoff_corner,$(2)))' \
+		$(HANDOFF_READBACK) > $(basename $@).log 2>&1
+endef
+
+define handoff_check_level
+$(HANDOFF_CHECK_DIR)/$(1)_layout.txt:
+	@echo "handoff-check: $(1) LEF and Liberty"
+	@READBACK_DESIGN=$(1) READBACK_STEP=layout READBACK_OUT=$$@ READBACK_PORTS=$(HANDOFF_CHECK_DIR)/$(1)_ports.txt \
+		READBACK_DB=$(HANDOFF_$(1)_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
+		$(HANDOFF_READBACK) > $$(basename $$@).log 2>&1
+
+$(HANDOFF_CHECK_DIR)/$(1)_gds.txt: $(HANDOFF_CHECK_DIR)/$(1)_layout.txt
+	@echo "handoff-check: $(1) GDS"
+	@READBACK_DESIGN=$(1) READBACK_OUT=$$@ READBACK_PORTS=$(HANDOFF_CHECK_DIR)/$(1)_ports.txt HANDOFF_DIR=$(HANDOFF_DIR) \
+		timeout $(HANDOFF_TIMEOUT) $(HANDOFF_PYTHON) flow/handoff/readback_gds.py > $$(basename $$@).log 2>&1
+
+$(HANDOFF_CHECK_DIR)/$(1)_power.txt:
+	@echo "handoff-check: $(1) netlist with power pins"
+	@READBACK_DESIGN=$(1) READBACK_STEP=power READBACK_OUT=$$@ HANDOFF_DIR=$(HANDOFF_DIR) \
+		READBACK_LEF_FILES='$$(call handoff_lefs,$(1))' $(HANDOFF_READBACK) > $$(basename $$@).log 2>&1
+
+$(HANDOFF_CHECK_DIR)/$(1)_%_flow.txt:
+	$$(call handoff_database_session,$(1),$$*,flow)
+
+$(HANDOFF_CHECK_DIR)/$(1)_%_database.txt:
+	$$(call handoff_database_session,$(1),$$*,database)
+
+$(HANDOFF_CHECK_DIR)/$(1)_%_netlist.txt:
+	@echo "handoff-check: $(1) $$(subst _, ,$$*) on the netlist"
+	@READBACK_DESIGN=$(1) READBACK_STEP=timing READBACK_OUT=$$@ HANDOFF_DIR=$(HANDOFF_DIR) READBACK_SIDE=netlist \
+		READBACK_MODE=$$(call handoff_mode,$$*) \
+		READBACK_LIB_FILES='$$(call handoff_libs,$(1),$$(call handoff_corner,$$*))' \
+		timeout $(HANDOFF_TIMEOUT) sta -no_splash -threads 1 -exit flow/handoff/readback.tcl > $$(basename $$@).log 2>&1
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_check_level,$(level))))
