@@ -76,6 +76,7 @@ The tools are the machine's: yosys, OpenROAD and OpenROAD-flow-scripts (`FLOW_HO
 | `make -k signoff` | both levels from the checkout to GDS, `signoff run` on each, and the project's own checks |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make ir-feed`, `make rc-correlation` | the project's own checks (doc/checks.rst) |
 | `make top-port-clocks` | the clock arrival at the top's port registers before routing (TOP_PORT_CLOCKS_STAGE, 4_cts by default) |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels into build/handoff with a manifest, and their read-back (doc/flow.rst); tried on the slice only, since the top has no routed database yet |
 
 CI runs `.ci/run`, which calls `make ci`. A clean clone of `1218944`, with an empty HOME, passed it in 23.5 minutes (ci: 4 passed, 0 failed). The commits after it change documents, records and signoff/pending.
 
