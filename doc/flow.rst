@@ -1,25 +1,247 @@
 Implementation flow
 ===================
 
-The block is built in two levels with OpenROAD-flow-scripts and our own Tcl hooks. The slice ``mcr_slice`` is built first, from synthesis to GDS, and its abstract views are written one corner per session. The top ``mcr`` then reads those views and is built the same way. The Makefile runs each stage of each level as its own target (see the README).
+The block is built in two levels with OpenROAD-flow-scripts (ORFS) and our own Tcl hooks. The slice ``mcr_slice`` is built first, from synthesis to GDS, and its abstract views are written one corner per session. The top ``mcr`` then reads those views and is built the same way. Both levels start from a technology set-up that a script generates from the installed platform. The Makefile runs each stage of each level as its own target (see the README).
 
-Hand-off views
+ORFS is called through its ``do-`` targets, one stage at a time, so each stage starts from the database that the stage before it saved and can be repeated alone. A hook is a Tcl file that ORFS sources at a fixed point of a stage, named by a ``*_TCL`` variable in the level's configuration (``flow/mcr_slice/config.mk``, ``flow/mcr/config.mk``). Hooks run from the repository's root. File names below are relative to ``flow/``, except those in ``build/``.
+
+Technology set-up
+-----------------
+
+``make tech`` runs ``setup/tech_setup.tcl`` on the platform folder (``$(FLOW_HOME)/platforms/asap7``) and writes two files into ``build/tech``. ``asap7.mk`` holds the ``TECH_*`` variables, which both configurations include. ``asap7.tcl`` sets the array ``::tech`` for the hooks, which find it through ``TECH_TCL``. The files are made again when the generator changes, and every slice stage stamp hashes ``asap7.mk``, so a changed list rebuilds the slice from synthesis.
+
+The generator reads every cell and its LEF class from the LEFs of the three flavours, and the don't-use list from the platform's ``config.mk``. It stops with an error when it reads fewer than 600 cells, when a cell that it names is missing, when the platform's list no longer bars ``SDF*``, or when it finds no tie, tap, fill or decap cell. The first flavour of its list, LVT, gives the flops, clock buffers, taps and ties.
+
+==================  =======================  ========================================
+List                Variable                 Rule
+==================  =======================  ========================================
+Flavours            ``TECH_VT_LIST``         LVT, RVT and SLVT, in that order (``ASAP7_USE_VT``)
+Don't-use           ``TECH_DONT_USE``        the platform's list without ``SDF*``, plus ``SDFL*``, ``DFFHQx4_ASAP7*`` and ``DFFLQ*``
+Clock-tree buffers  ``TECH_CTS_BUFFERS``     ``BUFx4``, ``BUFx8`` and ``BUFx12`` of the first flavour (``CTS_BUF_LIST``)
+Hold-fix cells      ``TECH_HOLD_BUFFERS``    ``HB1xp67`` to ``HB4xp67`` and ``BUFx2`` of the first flavour
+Tie                 ``TECH_TIE_HIGH``, _LOW  the first CORE TIEHIGH and CORE TIELOW cell of the first flavour, with its output pin
+Tap                 ``TECH_TAP``             the CORE WELLTAP cell ``TAPCELL`` of the first flavour
+Fill                ``TECH_FILL``            every CORE SPACER cell named ``FILLER*`` of the first flavour
+Decap               ``TECH_DECAP``           every CORE SPACER cell named ``DECAP*`` of the first flavour (``FILL_CELLS`` takes fill and decap)
+SLVT cap            ``TECH_SLVT_CAP_PCT``    35, the specification's share of SLVT cells
+Scan pairs          ``::tech(scan_pairs)``   ``DFFHQNx1`` to ``DFFHQNx3`` with the ``SDFHx*`` of the same drive, in every flavour
+Port buffer         ``::tech(port_buffer)``  ``BUFx2`` of the first flavour, for the scan ports that the flow wires itself
+==================  =======================  ========================================
+
+The platform bars every scan flop. We free ``SDFH*`` so that the resizer can size the scan flops that our swap inserts, and synthesis never maps to them because they hold a multiplexer. Falling-edge flops stay barred, since the design has none and a chain must not mix edges. ``DFFHQx4`` is barred because it has a Q output and no scan twin, and yosys maps every flop to it when it is free.
+
+The hold-fix delay cells fall under the platform's ``*xp*`` pattern. The tree stage releases them for its repair (``unset_dont_use`` in ``common/cts_post.tcl``). Note that ORFS sets the don't-use list again before its repair at global route, so the hold repair there works without them. ``DONT_USE_CELLS`` goes on make's command line in ``slice.mk``, ``top.mk`` and ``checks/rc.mk``, because the platform's configuration overwrites a value set in the design's.
+
+The layer range of each level:
+
+=============  ========  ========  =========  ====================
+Level          Signal    Clock     Supply to  Pins (``asap7.tcl``)
+=============  ========  ========  =========  ====================
+``mcr_slice``  M2 to M6  M4 to M6  M6         M5, M3
+``mcr``        M2 to M7  M4 to M7  M9         M5, M4
+=============  ========  ========  =========  ====================
+
+``asap7.mk`` gives them as ``TECH_MCR_SLICE_MIN_LAYER``, ``_MAX_LAYER``, ``_MIN_CLOCK_LAYER`` and ``_SUPPLY_MAX_LAYER``, and likewise ``TECH_MCR_*``. The configurations take the routing ranges from them, and the slice's grid takes its top layer from ``::tech(layers)``. The top's grid names M8 and M9 itself. No hook reads the pin layers yet. The slice's pins go on M5 and M4 (``IO_PLACER_V`` and ``IO_PLACER_H``), not M3, and ``mcr/footprint.tcl`` puts the top's on M5 and M4.
+
+The SLVT share counts every instance except macros, taps, fill and decaps, by the master's suffix (``common/vt_share.tcl``). After the tree and after repair at global route, the SLVT cells with the most setup slack are swapped back to LVT until the share meets the cap. The cell report after synthesis, the tree, global route, the top's post-route repair and the final report each fail when the share is above it.
+
+Slice stages
+------------
+
+``slice.mk`` runs ``tech``, ``slice-synth``, ``slice-floorplan``, ``slice-place``, ``slice-cts``, ``slice-route`` and ``slice-final``, each on the database of the one before, on 8 threads (``NUM_CORES``). A stage runs again when the hash of its inputs changes, not when a file is only touched. The hash covers the configuration up to the next stage's section (comments left out), ``asap7.mk`` and the stage's own scripts.
+
+Synthesis reads the files that ``common/rtl_files.tcl`` finds below ``mcr_slice`` with the slang front end and maps at the slow corner. It runs with ``-noabc -nofsm``, without the stock adder map, and with the Liberty-driven ABC pass at 943 ps. The constraints file is copied into the synthesis results unchanged. ``slice-abstract`` then writes the LEF and the slow, typical and fast Liberty views in one session a corner (``common/abstract.tcl``). ``mcr_slice_slow.tree`` holds the slice's own mean tree delay for the top (``mcr_slice/tree_mean.tcl``).
+
+The hooks, in the order they run:
+
+=========================  ===========================  ========================================
+Variable                   File                         What it does and why
+=========================  ===========================  ========================================
+``TECH_TCL``               ``build/tech/asap7.tcl``     The generated lists, sourced by the hooks below.
+``PRE_FLOORPLAN_TCL``      ``mcr_slice/outline.tcl``    Sets die and core from the synthesized cell and macro area at 53% (``SLICE_UTILIZATION``) and an aspect of 114 to 106, in whole sites and row pairs so that both edges end on a VSS rail.
+``POST_FLOORPLAN_TCL``     ``mcr_slice/floorplan.tcl``  Places the four macros, found by master and instance name, mirrored and never rotated, with the payload macros' pins facing the logic between them, then runs the scan swap.
+(sourced)                  ``common/scan_swap.tcl``     Replaces each ``DFFHQNx*`` by the ``SDFHx*`` of the same drive and flavour under the same name, with ``SE`` on ``scan_en``, because ``scan_replace`` fails on ASAP7.
+``PDN_TCL``                ``mcr_slice/pdn.tcl``        Lays M1 and M2 rails, M5 and M6 straps at 2.7 um and M5 straps over each SRAM. The M6 straps are the slice's power pins, on which the top's M7 lands.
+``PRE_IO_PLACEMENT_TCL``   ``mcr_slice/pins.tcl``       Puts the inputs in the west half of the north edge and the outputs in the east half of the south edge, so the top reaches the two rows in separate x ranges of M7, and scan from west to east.
+``POST_GLOBAL_PLACE_TCL``  ``common/scan_stitch.tcl``   Chains the scan flops of each clock by location, in horizontal bands walked column by column, with a buffer at each scan port, and writes the chain order to ``scan_chains.txt``.
+``PRE_CTS_TCL``            ``common/cts_pre.tcl``       Takes the SRAM clock pins off the clock net, because the tree builder would put them on a macro tree clocked well before the registers.
+``POST_CTS_TCL``           ``common/cts_post.tcl``      Puts each SRAM clock pin back one level above its nearest leaf, reads the constraints again with the tree built, repairs setup and hold, and holds SLVT to the cap.
+``POST_GLOBAL_ROUTE_TCL``  ``common/grt_post.tcl``      Swaps SLVT cells back to LVT after repair at global route, keeping each footprint so that the detailed router sees legal cells.
+``PRE_FINAL_REPORT_TCL``   ``common/final_pre.tcl``     Fails the final stage when the SLVT share is above the cap.
+=========================  ===========================  ========================================
+
+The port budgets in the constraints count from the mean clock arrival at the registers, which exists only once the tree is built. ORFS's own repair after the tree is therefore skipped (``SKIP_CTS_REPAIR_TIMING``) and ``common/cts_post.tcl`` repairs after reading the constraints again. ``CTS_REPAIR=none`` leaves the tree unrepaired, to read a new floorplan's clocking before any buffer is spent on it. The slice's tree takes ORFS's default arguments.
+
+Top stages
+----------
+
+``top.mk`` runs ``top-synth``, ``top-floorplan``, ``top-place``, ``top-cts``, ``top-route`` and ``top-final`` once the slice's views exist. Every stage runs on 4 threads except routing, which runs on 12, and each count is pinned on make's command line because the router's result depends on it. Synthesis runs when its inputs are newer than its netlist. Each later stage target checks that the database of the stage before it exists, and runs whenever it is called.
+
+Synthesis sees each slice as a black box whose ports come from the slice's slow Liberty view, and keeps the crossbar queues as flops (``SYNTH_MEMORY_MAX_BITS``). ``top-cts`` needs the slice's tree-delay file. ``top-final`` writes the GDS with the slice's own layout in place of its abstract.
+
+=========================  ========================  ========================================
+Variable                   File                      What it does and why
+=========================  ========================  ========================================
+``TECH_TCL``               ``build/tech/asap7.tcl``  As at the slice.
+``PRE_FLOORPLAN_TCL``      ``mcr/die.tcl``           Sets a 3:2 die from the slice LEF's size, a 75 um south band, a north band of at least 30 um, 11.95 um channels and side margins (``mcr/geometry.tcl``).
+``FOOTPRINT_TCL``          ``mcr/footprint.tcl``     Makes the sensor keep-out, cuts the rows over it and over the corridor above it, puts soft blockages on the channels and side margins, and places every pin on its track, so ORFS skips its own pin placement.
+``POST_FLOORPLAN_TCL``     ``mcr/scan.tcl``          Runs the scan swap and has ORFS copy the constraints file instead of writing it, because ``write_sdc`` would write the exceptions that named the old flops broken.
+``MACRO_PLACEMENT_TCL``    ``mcr/slices.tcl``        Numbers each slice by its tied ``slice_id``, places it in R0 in two rows of four, and fails on a channel over the specification's 12 um.
+``PDN_TCL``                ``mcr/pdn.tcl``           Lays rails, M5 and M6 straps, M7 at 5.4 um onto the slices' M6 straps, and an M8 and M9 mesh at 5 um, so every bump pad spans three straps of its net.
+``PRE_GLOBAL_PLACE_TCL``   ``mcr/place_pre.tcl``     Packs the registers of steering, the completion merge, the register block and the ring node into the north band at the mean x of their nearest placed pins, and holds them there.
+``POST_GLOBAL_PLACE_TCL``  ``mcr/place_post.tcl``    Frees those registers and stitches the chains with the flops behind one clock gate kept together (``SCAN_ORDER_BY_GATE``).
+``POST_DETAIL_PLACE_TCL``  ``mcr/place_repair.tcl``  Repairs setup after detailed placement. Hold waits for the tree, since before it the slices' clock insertion shows as hold misses.
+``PRE_CTS_TCL``            ``mcr/cts_pre.tcl``       Runs the common hook, then takes the eight slice clock pins off the net, so that the tree is built for the top's own registers and clock gates.
+``POST_CTS_TCL``           ``mcr/cts_post.tcl``      Hangs the slices on the tree, then runs the common hook's repair.
+(sourced)                  ``mcr/slice_clocks.tcl``  Brings the clock gates' groups and the ungated registers to the top registers' mean, then hangs each slice through BUFx12 every 60 um so that its registers meet that mean, and trims with BUFx4.
+``PRE_GLOBAL_ROUTE_TCL``   ``mcr/grt_pre.tcl``       Sets M2 to M7 (clock from M4) at 25% adjustment and 10% on M7, makes the slice CLASS RING during ``global_route``, drops the tree's non-default rule and keeps ``-allow_congestion``.
+``POST_GLOBAL_ROUTE_TCL``  ``common/grt_post.tcl``   As at the slice.
+``PRE_DETAIL_ROUTE_TCL``   ``mcr/drt_pre.tcl``       Sets the layer range again and fails when the database's top layer or any guide lies above M7.
+``PRE_FINAL_REPORT_TCL``   ``mcr/final_pre.tcl``     Checks the SLVT cap, gives M8 and M9 their resistance and runs the post-route repair.
+(sourced)                  ``mcr/route_eco.tcl``     Extracts with OpenRCX and repairs setup by threshold-voltage swaps alone, and fails if a cell moved, a wire changed or hold got worse.
+=========================  ========================  ========================================
+
+Other settings of the top that differ from the slice's:
+
+==========================  ==================================================  ========================================
+Setting                     Value                                               Reason
+==========================  ==================================================  ========================================
+``CTS_ARGS``                ``-balance_levels``, clock gates by fours in 60 um  With the stock tree the gated registers were clocked up to 450 ps from the free ones (top-5). With 60 um instead of the builder's 218 um, 85 rather than 395 of 1,641 port registers lay outside the skew window in a probe on top-23's placement.
+``TNS_END_PERCENT``         20                                                  Setup repair after the tree on all 1,180 failing endpoints took over 30 minutes (top-5 and top-6).
+``GPL_ROUTABILITY_DRIVEN``  0                                                   The placer's congestion estimate spreads each net over the slices, where the top has M7 alone, and never converges.
+``GLOBAL_ROUTE_ARGS``       30 extra iterations, ``-allow_congestion``          Top-16's tree ended at 3,024 overflows after 3 iterations and at 20 after 30 (top-20, top-21).
+``SKIP_ANTENNA_REPAIR``     1, also after detailed routing                      See the workarounds below.
+==========================  ==================================================  ========================================
+
+Layer RC
+--------
+
+``common/layer_rc.tcl`` serves both levels (``LAYER_PARASITICS_FILE``), and also the abstract views, the tree-delay file and the correlation check. It sources the platform's ``setRC.tcl``, which gives the resistance and capacitance of M1 to M7 and the vias for the global-route estimate, and one value for signal wires and one for clock wires for the placement estimate. The file then takes the clock wire's values from M5, because the tree runs on M5 at 19 ohm/um while the platform's clock value is 51 ohm/um. The platform gives M8 and M9 no values.
+
+``make rc-correlation`` (``checks/rc.mk``, ``RC_DESIGN=mcr_slice`` by default or ``mcr``) measures the file against a routed run. It reads the run's databases at placement, after the tree, at global route and after routing, one ORFS session each on ``RC_THREADS`` (3) with a time-out of an hour, and never writes to them. ``RC_LAYER_FILE`` names the file under test. Net by net, each stage's estimate is compared with OpenRCX extraction of the routed database, on nets that have the same pins in both, and both sides take the routed database's pin capacitance. The check fails on a mean net-capacitance error above 3% at any stage, on fewer than 90% of the nets over 10 um within 10% at global route, on a fitted value that is not positive, and on an endpoint that met the global-route target (``SETUP_SLACK_MARGIN``) and fails setup after routing.
+
+The fit rests on the estimates being linear in the layer values. A session with a unit capacitance on one layer gives each net's estimated length on that layer, so the figures for any other values follow without a new run. The global-route capacitances are fitted so that the mean error over all nets is zero and, within that, the relative error of the nets over 10 um is least. Resistances are fitted to each layer's routed wire, the vias keep their values, and layers without wire keep theirs. The placement estimate gets one value per direction, for signal and clock nets apart. The check writes the result as a complete layer file, ``build/rc/DESIGN/layer_rc_fitted.tcl``, beside its report.
+
+The fitted values are not adopted, and ``common/layer_rc.tcl`` has not changed since the slice flow was first committed. On slice-7 they would bring the mean error to -0.17%, +0.13% and -0.00% at the three stages and leave 59.4% of the long nets within 10% at global route. They pass the means and still fail the long-net limit, which layer values alone cannot meet. The global-route estimate adds about 0.3 um of wire per pin, most of it on M2, so short nets carry the mean error, while long nets scatter with their surroundings. The figures with the present file are in the README's table of targets, and the fit and its causes in the record *RC correlation and stage margins of the slice* (runs slice-6 and slice-7).
+
+Stage margins
+-------------
+
+Setup is repaired to these margins:
+
+========================  =====  =====  ========================================
+Stage                     Slice  Top    Set in
+========================  =====  =====  ========================================
+Floorplan, without wires  80 ps  40 ps  ORFS's repair after the floorplan, ``SETUP_SLACK_MARGIN``
+Placement                 none   40 ps  ``mcr/place_repair.tcl``
+Clock tree                80 ps  40 ps  ``common/cts_post.tcl``
+Global route              80 ps  40 ps  ORFS's repair at global route
+After routing             none   0 ps   ``mcr/route_eco.tcl`` (``ECO_SETUP_MARGIN``)
+========================  =====  =====  ========================================
+
+Hold is repaired to 10 ps at the tree and at global route at both levels. The slice's inputs are also repaired against an arrival 20 ps before the budget's zero, because the mean clock arrival that the budgets count from moved that much between the tree and the extracted layout.
+
+The slice's 80 ps comes from slice-2, whose worst path lost about 79 ps between the tree and the extracted routed layout and ended at -43.5 ps. Slice-6 then measured every endpoint's loss from each stage to the first extraction, before any repair after routing (placement with ideal clocks):
+
+============  =========  ==========  =====  ======
+Stage         Endpoints  Worst loss  99%    Median
+============  =========  ==========  =====  ======
+Placement     8,617      216.7       190.9  32.3
+Clock tree    8,617      105.9       70.6   5.2
+Global route  8,617      119.7       46.8   -4.3
+============  =========  ==========  =====  ======
+
+Losses are in ps. The margin that a stage needs is its worst loss, 217 ps at placement, 106 ps after the tree and 120 ps at global route with the present layer RC. With the fitted values the global-route estimate turns optimistic on long nets, and its worst loss grows to 144 ps, while the tree's falls to 98 ps. The 39 endpoints that lose more than 60 ps from global route are write-data pins of two payload macros. Their loss comes from the routed shape of one net with 116 loads, which layer values cannot correct.
+
+The flow keeps one margin of 80 ps for the tree and global route. The requirement holds with it on slice-6 (the worst path goes from +121.5 ps at global route to +1.8 ps) and on slice-7 (no endpoint that met 80 ps fails, worst routed slack +48.4 ps). The record's proposal, the fitted file with at least 144 ps at global route and about 100 ps after the tree, is not adopted.
+
+The top's 40 ps in ``mcr/config.mk`` is not derived from a measured loss distribution. It stands until the correlated layer RC gives a figure (review row C7, open). The only measurement is top-20's, which skipped repair at global route: 24 endpoints that met 40 ps at global route fail setup after routing. No loss table by stage has been recorded for the top.
+
+Run times
+---------
+
+Times and thread counts from the run records:
+
+=======  =========================================================  ============  ====================================
+Run      Work                                                       Threads       Time
+=======  =========================================================  ============  ====================================
+top-31   top's global route with its repair                         12            1 h 49 min, 65 min of it hold repair
+top-25   top's global route with its repair, on top-24's placement  4             2 h 37 min, 84 min of it hold repair
+top-23   top's global route, 30 extra iterations, before repair     4             68 min
+top-21   top's global route, 30 extra iterations, no repair         3             78 min
+top-24   top's tree with its repair                                 3             19 min
+top-20   top's detailed routing, two iterations                     12            1 h 57 min
+top-16   top's detailed routing, one iteration                      12            66 min
+top-20   post-route repair on the routed top                        not recorded  8 min
+top-20   ``signoff run`` on the top                                 ``-j 8``      92 min
+slice-7  ``signoff run`` on the slice                               ``-j 4``      28 min
+slice-6  ``make rc-correlation``                                    3             6 to 7 min
+slice-7  ``make handoff-check``                                     4 sessions    1.5 min
+=======  =========================================================  ============  ====================================
+
+The records give the slice flow's thread count (8, slice-2 and top-31) and the top's up to the tree (4, top-31), but no time for either, so none is given here. Routing takes most of the top's time.
+
+Workarounds
+-----------
+
+Each of these works round a fault or limit of the tools or the kit. Those that rest on a tool's internals must be checked again on each OpenROAD update.
+
+=======================================  ===============================================  ========================================
+Workaround                               Where                                            Reason
+=======================================  ===============================================  ========================================
+Slice CLASS RING during global route     ``mcr/grt_pre.tcl``                              For a CLASS BLOCK master the router copies the obstruction of the layer below the top layer onto the top layer, and with M8 in range it still halves M7 over the block. On top-16's tree global route fell from 6,993 to 3,024 overflows (top-20).
+SRAM clock pins off the tree and back    ``common/cts_pre.tcl``, ``cts_post.tcl``         The tree builder clocks SRAMs on a macro tree well before the registers. On a leaf net their 25 fF would clock them about 40 ps late against the fakeram's 50 ps input hold, so they join one level higher (first in slice-2).
+Slices hung at their own tree delay      ``mcr/cts_pre.tcl``, ``slice_clocks.tcl``        The tree builder hangs a hard macro at (rise + fall) / 2 of its largest Liberty clock arcs, 258.4 ps at SS, against the slice's register mean of 234.1 ps. On top-24 the slices' registers came 31.7 ps early on average, on top-31 +8.0 ps at SS and FF (limit 10 ps).
+Detailed routing held to M7              ``mcr/drt_pre.tcl``                              The database kept an earlier M2 to M8 range of global route, and the router laid 1,139 um of signal wire on M8 (top-16). Top-20 has none.
+Tree's non-default rule taken off        ``mcr/grt_pre.tcl``                              The congested router dropped it one net at a time and restarted its extra iterations each time (GRT-0273, top-16). Clock slew stays open (review row C3).
+``-allow_congestion`` on every route     ``mcr/grt_pre.tcl``                              An incremental route parses its flags again and clears it, then rips up for up to 31 rounds and stops the stage (GRT-0232, top-16). Open as review row C4.
+Antenna repair skipped                   ``mcr/config.mk``                                It reroutes through the incremental global router, which ends the stage while congested (GRT-0232). Sign-off has no antenna check on this kit.
+``DFFHQx4`` barred, scan by our scripts  ``setup/tech_setup.tcl``, ``common/scan_*.tcl``  ``scan_replace`` fails on ASAP7 (the specification, Scan and clock gating), and yosys maps every flop to ``DFFHQx4``, which has no scan twin, when it is free. ``SDFHx*`` has only QN, so the shifted bit inverts at each flop.
+Chains ordered by clock gate             ``SCAN_ORDER_BY_GATE``                           Chains in location order hopped between gated branches clocked far apart. Top-7 had 5,433 hold endpoints with it, against 12,634 on top-6.
+Constraints copied after the swap        ``mcr/scan.tcl``                                 ``write_sdc`` writes the exceptions that named the replaced flops broken.
+M8 and M9 resistance                     ``mcr/final_pre.tcl``, ``mcr/ir.tcl``            The platform gives them none, which stops the final report's drop analysis (PSM-0021). The values are the extraction rules'.
+Views one corner per session             ``common/abstract.tcl``                          A session with several corners gives every view the slow delays. The clock port loses its driver, whose delay ``write_timing_model`` would add to every arc.
+Don't-use list on the command line       ``slice.mk``, ``top.mk``                         The platform's configuration overwrites the design's value.
+Hold-fix cells released at the tree      ``common/cts_post.tcl``                          They fall under the platform's ``*xp*`` pattern.
+FSM recoding off (``-nofsm``)            both configurations                              Yosys recoded the copy generator's walk phase, and sign-off's comparison with the RTL failed on 18 registers (slice-6's sign-off run).
+Repair called below its wrapper          ``mcr/route_eco.tcl``                            On a routed design ``repair_timing`` switches to the incremental router's parasitics and crashes on the first swap (``GlobalRouter::addDirtyNet``). The call follows OpenROAD 26Q2's argument order.
+North registers held, not fenced         ``mcr/place_pre.tcl``, ``place_post.tcl``        A fence region got a density of 0 with the slices counted against it (GPL-0302, GPL-0304, top-8).
+Rows cut over the keep-out and corridor  ``mcr/footprint.tcl``                            Taps ignore placement blockages. On top-21 the placer spread west queues over the corridor and 1,734 nets crossed it.
+Soft blockages on channels and margins   ``mcr/footprint.tcl``                            Hard blockages left 571 cells that detailed placement could not move (top-8).
+Channels drawn 11.95 um                  ``mcr/geometry.tcl``                             ``place_macro`` moves each slice onto its pin tracks, and 12.0 um came out as 12.030 um (review row T4).
+Cut pitches above M6                     ``mcr/pdn.tcl``                                  The platform's default via arrays break the deck's cut spacing.
+=======================================  ===============================================  ========================================
+
+Starting a new block
+--------------------
+
+We keep no second design in the repository. ``template/config.mk`` is a commented ORFS configuration with our hooks and settings, and a new level starts from it. It has not been run. Every value in angle brackets is the owner's choice: design name, RTL files, constraints, die and core, macro views at both corners, thread count, clock period for ABC, placement density, scan chains and setup margin.
+
+1. Add the level to the ``layers`` dictionary of ``setup/tech_setup.tcl`` and run ``make tech``. Its variables are then ``TECH_NAME_MIN_LAYER`` and so on, with the name in capitals.
+2. Copy the template to ``NAME/config.mk`` and fill it in. ``common/rtl_files.tcl`` follows only modules named ``mcr_*``, so the RTL files are listed.
+3. Write the constraints as ``mcr_slice/mcr_slice.sdc`` is written: one file for every mode, selected by ``SIGNOFF_MODE`` and in the flow's own mode when it is unset, with port budgets that count from the mean clock arrival once ``::clock_tree_built`` is set.
+4. Write the level's own hooks for the outline, macros, pins and grid. The post-floorplan hook places the macros by query and then sources ``common/scan_swap.tcl``. The common hooks serve as they are.
+5. Write a make file for the level after ``slice.mk``, with the don't-use list on the command line, a pinned thread count and the stage stamps, and add the level's targets to the floorplan check (``checks/floorplan.tcl``) and a sign-off configuration for it.
+6. After the first routed run, run ``make rc-correlation`` on it and set each stage's margin to the worst loss that it reports.
+
+A level that holds hardened blocks takes the top's hooks as its model: the geometry read from the child's LEF, the child's clock pins hung at its own tree delay, CLASS RING during global route and detailed routing held to the top layer.
+
 --------------
 
 ``make handoff HANDOFF_RUN=NAME`` writes the views of both levels into one folder, ``build/handoff``, from the routed databases of the flow. ``HANDOFF_mcr_slice_RESULTS`` and ``HANDOFF_mcr_RESULTS`` name the databases' folders and default to ``build/flow`` and ``build/mcr``. The folder is emptied first. A level whose database is missing fails the target, and no manifest is written then. ``HANDOFF_LEVELS=mcr_slice`` hands off the slice alone.
 
-=========================  ================================================================
-File                       Contents
-=========================  ================================================================
-``LEVEL.gds``              the flow's final GDS, copied
-``LEVEL.lef``              abstract LEF (``write_abstract_lef -bloat_occupied_layers``)
-``LEVEL_slow.lib``         timing model at the slow corner, likewise ``typical`` and ``fast``
-``LEVEL.v``                netlist without power pins, taps, fill and decaps
-``LEVEL_pg.v``             netlist with power pins and every instance
-``LEVEL.spef``             OpenRCX extraction with the kit's rules file
-``LEVEL_func.sdc``         constraints of the functional mode, likewise ``shift``
-``manifest.txt``           every file with its size, checksum, generator and database
-=========================  ================================================================
+==================  ========================================
+File                Contents
+==================  ========================================
+``LEVEL.gds``       the flow's final GDS, copied
+``LEVEL.lef``       abstract LEF (``write_abstract_lef -bloat_occupied_layers``)
+``LEVEL_slow.lib``  timing model at the slow corner, likewise ``typical`` and ``fast``
+``LEVEL.v``         netlist without power pins, taps, fill and decaps
+``LEVEL_pg.v``      netlist with power pins and every instance
+``LEVEL.spef``      OpenRCX extraction with the kit's rules file
+``LEVEL_func.sdc``  constraints of the functional mode, likewise ``shift``
+``manifest.txt``    every file with its size, checksum, generator and database
+==================  ========================================
 
 The manifest also holds the run's name, the commit and whether the checkout had changes.
 
@@ -48,15 +270,15 @@ Results on the slice
 
 We ran both targets on the routed slice of run slice-7, rebuilt on the current machine. ``make handoff`` took under a minute, and its three timing models equal the slice views that the top reads, byte for byte. ``make handoff-check`` passed 10 of 10 items in 1.5 minutes. Slack in ps:
 
-=====  =======  ==================  =================  ===========  ==================  =================  ===========
-Mode   Corner   Setup, repository   Setup, database    Setup, net   Hold, repository    Hold, database     Hold, net
-=====  =======  ==================  =================  ===========  ==================  =================  ===========
-func   slow     48.36               48.36              48.36        23.59               23.59              23.59
-func   typical  144.93              144.94             144.94       14.41               14.41              14.41
-func   fast     185.45              184.71             184.71       6.15                6.15               6.15
-shift  slow     4732.03             4732.38            4732.38      23.59               23.59              23.59
-shift  typical  4803.34             4803.14            4803.14      15.45               15.45              15.45
-shift  fast     4839.84             4839.33            4839.33      6.60                6.60               6.60
-=====  =======  ==================  =================  ===========  ==================  =================  ===========
+=====  =======  =================  ===============  ==========  ================  ==============  =========
+Mode   Corner   Setup, repository  Setup, database  Setup, net  Hold, repository  Hold, database  Hold, net
+=====  =======  =================  ===============  ==========  ================  ==============  =========
+func   slow     48.36              48.36            48.36       23.59             23.59           23.59
+func   typical  144.93             144.94           144.94      14.41             14.41           14.41
+func   fast     185.45             184.71           184.71      6.15              6.15            6.15
+shift  slow     4732.03            4732.38          4732.38     23.59             23.59           23.59
+shift  typical  4803.34            4803.14          4803.14     15.45             15.45           15.45
+shift  fast     4839.84            4839.33          4839.33     6.60              6.60            6.60
+=====  =======  =================  ===============  ==========  ================  ==============  =========
 
 The netlist gives the database's slack exactly. The hand-off SDC differs from the repository's constraints by up to 0.74 ps (func, fast), because a session of one corner picks its own reference register while the hand-off SDC keeps the one chosen at both corners. The top has no routed database yet, so its part of both targets was run only up to the missing database, where each fails with the database's path.
