@@ -73,6 +73,7 @@ top-all: slice-abstract
 	$(MAKE) --no-print-directory top-floorplan
 	$(MAKE) --no-print-directory top-place
 	$(MAKE) --no-print-directory top-cts
+	$(MAKE) --no-print-directory top-grt
 	$(MAKE) --no-print-directory top-route
 	$(MAKE) --no-print-directory top-final
 

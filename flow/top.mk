@@ -23,7 +23,7 @@ define top_needs
 	@test -f $(1) || { echo "top: $(1) is missing, run the stage before this one first"; exit 1; }
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check top-ir top-timing top-picture \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-ir top-timing top-picture \
 	top-power-sources ir-feed top-congestion-probe top-congestion-map top-port-clocks
 
 # SLICE STUB
@@ -52,11 +52,19 @@ top-cts: $(TOP_SLICE_VIEWS)/mcr_slice_slow.tree
 	$(call top_needs,$(TOP_RESULTS)/3_place.odb)
 	$(TOP_ORFS) do-cts
 
-# Routing takes most of the top's time and runs on 12 threads; each count is pinned, because
-# the router's result depends on it.
-top-route:
+# Global route and detailed route each run on a pinned thread count, because the routers'
+# results depend on it. Global route and its repair gain little from more than 6 threads, so two
+# variants can run side by side; detailed routing takes 12.
+TOP_GRT_THREADS ?= 6
+TOP_DRT_THREADS ?= 12
+
+top-grt:
 	$(call top_needs,$(TOP_RESULTS)/4_cts.odb)
-	$(TOP_ORFS) NUM_CORES=12 do-route
+	$(TOP_ORFS) NUM_CORES=$(TOP_GRT_THREADS) do-5_1_grt
+
+top-route:
+	$(call top_needs,$(TOP_RESULTS)/5_1_grt.odb)
+	$(TOP_ORFS) NUM_CORES=$(TOP_DRT_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final:
 	$(call top_needs,$(TOP_RESULTS)/5_route.odb)

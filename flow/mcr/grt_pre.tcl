@@ -35,14 +35,40 @@ if {[info commands ::mcr_global_route_block] eq ""} {
   }
 }
 
-# The tree's root nets carry a non-default rule (double spacing). With the top still congested,
-# the router drops that rule one net at a time and starts its extra iterations again each time
-# (GRT-0273, run top-16), so the rule is taken off here and the root nets route at the default
-# spacing.
+# CLOCK TRUNK RULE
+# The tree's root nets carry a non-default rule (double spacing). With MCR_CLOCK_NDR at 1 the rule
+# stays, and the nets that feed the clock gates get it too, so that routing cannot move a gated
+# branch against the free one (a gate-feeding net grew from 27.0 to 40.6 fF in routing on
+# top-20). Otherwise it is taken off: with the top congested, the router dropped it one net at a
+# time and started its extra iterations again each time (GRT-0273, run top-16).
+set clock_rule NULL
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
+    set clock_rule [$net getNonDefaultRule]
+    if {![info exists ::env(MCR_CLOCK_NDR)] || $::env(MCR_CLOCK_NDR) != 1} {
+      $net setNonDefaultRule NULL
+    }
   }
+}
+if {[info exists ::env(MCR_CLOCK_NDR)] && $::env(MCR_CLOCK_NDR) == 1} {
+  if {$clock_rule eq "NULL"} {
+    utl::error FLW 890 "grt_pre: no clock net carries a non-default rule"
+  }
+  set ruled 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]
+          && [[$iterm getMTerm] getName] eq "CLK"} {
+        $net setNonDefaultRule $clock_rule
+        incr ruled
+        break
+      }
+    }
+  }
+  utl::info FLW 891 "grt_pre: [$clock_rule getName] kept on the tree's root nets and given to $ruled gate-feeding nets"
 }
 
 # With -allow_congestion in GLOBAL_ROUTE_ARGS, every later global_route of the stage (the
