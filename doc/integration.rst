@@ -3,14 +3,43 @@ Integration notes for the multicast remote-store replicator
 
 The block sits in every one of the 128 tiles, between the tile's core on its north edge and the tile's router on its south edge, with the register ring passing through it from west to east. It is delivered as one hard macro ``mcr``, which contains eight placed copies of the hard slice ``mcr_slice``. Ports and formats are given in *Interface of the multicast remote-store replicator*, and the design in *Multicast remote-store replicator*. These notes list what the tile and the chip must do around it.
 
+The slice is signed off (run slice-7). The top is not, and the last section lists what still fails.
+
 Placement in the tile
 ---------------------
 
-The macro is 503.01 x 335.34 um, wide east-west. The core's store and completion ports are on the north edge, the four injection channels and the acknowledgment port on the south edge, the ring input and scan inputs on the west edge, and the ring output and scan outputs on the east edge. The router must be adjacent to the south edge, because the channel budgets of 330 ps leave no room for a long route.
+The macro is 503.01 x 335.34 um (168,680 um2), wide east-west, the outline of run top-14 that every later run keeps. The core's store and completion ports are on the north edge, the four injection channels and the acknowledgment port on the south edge, the ring input and scan inputs on the west edge, and the ring output and scan outputs on the east edge. The router must be adjacent to the south edge, because the channel budgets of 330 ps leave no room for a long route.
 
-The process monitor and thermal sensor of the tile sit in the 25 x 25 um keep-out centered on the south edge. The block places no cell and draws no wire there, power included. The west channel, the acknowledgment port and the north channel have their pins west of the keep-out, in that order from west to east, and the south and east channels east of it.
+The macro is placed in R0 only. A mirrored copy (MY) would take the ring in on the east edge and put the west and north channels east of the keep-out, away from the router's matching ports, and MX or R180 would turn the core's ports towards the router. The power pattern does not survive a mirror either. The IR analysis feeds the M9 straps at bump positions counted from the R0 origin (see Power), and 503.01 and 335.34 um are not multiples of the 50 um bump pitch, so the bumps of a mirrored block would fall elsewhere on its straps than where they were analysed.
 
-The block routes signals up to M7. M8 and M9 inside its outline carry its power grid only.
+The process monitor and thermal sensor of the tile sit in the 25 x 25 um keep-out centred on the south edge, from x = 239.005 to 264.005 um and y = 0 to 25 um of the block. The floorplan puts a placement blockage and an obstruction on every routing layer there and cuts the rows around it, so the block places no cell and draws no wire in it, power included. The nearest pins stand 2.3 um west and 2.0 um east of it. Note that the abstract LEF is written with its occupied layers bloated to the outline (see Hand-off views). The slice's abstract is one obstruction per layer over its whole outline, so the top's will cover the keep-out as well, and the chip must allow the sensor to overlap the macro there.
+
+The block routes signals up to M7. M8 and M9 inside its outline carry its power grid only, and the abstract obstructs every layer, so the chip routes no signal over the block.
+
+Pins
+----
+
+Every pin stands on a track of its layer, in bus order, and is fixed by the floorplan. North and south pins are on M5, west and east pins on M4. Positions are pin centres along the edge, from the block's south-west corner, computed from the pin placement script (``flow/mcr/footprint.tcl``) and the kit's track grid for the outline above. They were not read back from a database. Bus ranges are written in pin order, so ``core_st_data[0]`` is the westernmost north pin and ``ring_in_data[7]`` the southernmost of the ring pins.
+
+=====  ====  ====================  ==========  ============================================================================================================================================
+Edge   Pins  Centres (um)          Pitch (um)  Ports, in pin order
+=====  ====  ====================  ==========  ============================================================================================================================================
+north  256   x = 31.07 to 248.65   about 0.85  ``core_st_data[0:255]``
+north  1     x = 251.48            --          ``core_clk``
+north  85    x = 251.96 to 292.28  0.48        ``core_rst_n``, ``core_st_valid``, ``core_st_ready``, ``core_st_cmd[0:63]``, ``core_cpl_valid``, ``core_cpl_ready``, ``core_cpl_data[0:15]``
+south  290   x = 60.16 to 143.39   0.288       ``rtr_w_valid``, ``rtr_w_credit``, ``rtr_w_flit[0:287]``
+south  34    x = 143.68 to 153.18  0.288       ``ack_valid``, ``ack_credit``, ``ack_data[0:31]``
+south  290   x = 153.47 to 236.70  0.288       ``rtr_n_valid``, ``rtr_n_credit``, ``rtr_n_flit[0:287]``
+south  --    x = 239.0 to 264.0    --          keep-out
+south  290   x = 266.03 to 349.26  0.288       ``rtr_s_valid``, ``rtr_s_credit``, ``rtr_s_flit[0:287]``
+south  290   x = 349.55 to 432.78  0.288       ``rtr_e_valid``, ``rtr_e_credit``, ``rtr_e_flit[0:287]``
+west   11    y = 332.36 to 322.76  0.96        ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0:7]``
+west   22    y = 151.84 to 182.08  1.44        ``scan_en``, ``scan_in[0:20]``
+east   9     y = 332.36 to 324.68  0.96        ``ring_out_valid``, ``ring_out_data[0:7]``
+east   21    y = 153.28 to 182.08  1.44        ``scan_out[0:20]``
+=====  ====  ====================  ==========  ============================================================================================================================================
+
+The edges hold 342, 1,194, 33 and 30 pins, 1,599 in all. The store data spreads over the west half of the north edge so that its ingress registers do not crowd above one slice, which is why its pitch is not a whole number of tracks. The ring pins stay within the north band, where the ring node sits, and ``ring_clk`` is the northernmost west pin. ``scan_out[k]`` is level with ``scan_in[k]``.
 
 Clocks and resets
 -----------------
@@ -27,6 +56,44 @@ Port            Edge   Requirement
 Both resets are synchronized inside the block, and the logic behind them uses synchronous reset, so the clock must run while a reset is held. Hold ``core_rst_n`` low for at least four ``core_clk`` cycles and ``ring_rst_n`` low for at least four ``ring_clk`` cycles.
 
 The router must take the same ``core_rst_n`` as the block, synchronized into ``core_clk`` by a two-flop synchronizer of its own. A core reset then clears the router's buffers along with the block's credits, and the two release at most one cycle apart.
+
+Clock arrival at the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's registers, not from the ``core_clk`` pin. The chip's clock must therefore reach the block's pin early by the block's insertion delay, so that the port registers of the core and the router are clocked with the block's. Sign-off holds every port register of the block within 47.15 ps of their mean.
+
+The only figures for the tile's tree are those of run top-31 (runs/top-25.rst), measured after the tree stage with placement parasitics, before routing. Arrivals are counted from the ``core_clk`` pin.
+
+======  ==================  ====================  =====================  ===============================================
+Corner  Port registers      Mean arrival          Least to most          Outside the 47.15 ps window
+======  ==================  ====================  =====================  ===============================================
+SS      1,641               633.3 ps              606.5 to 653.0 ps      none
+FF      1,641               374.7 ps              356.9 to 423.8 ps      2 (``u_ack_demux.slice_ack_valid``, 423.8 ps)
+======  ==================  ====================  =====================  ===============================================
+
+No record gives these figures at the typical corner. Routing will move them, and no run with this tree has been routed in detail, so the routed insertion delay and skew are open (review row C2). The only routed tree so far, top-20's, was built before the slices were balanced against the top and had a port skew of 99.9 ps at SS. The insertion delay of ``ring_clk`` has not been measured.
+
+Reset order
+~~~~~~~~~~~
+
+At power-up both resets are asserted with both clocks running, and they may be released in either order. The router leaves reset with the block, since they share ``core_rst_n``. The ring node takes a frame whose first byte arrives two or more ``ring_clk`` cycles after ``ring_rst_n`` rises. A frame that completes while the core domain is still in reset is answered with its error bit set, and software sends it again. The block is then brought up by software as described below.
+
+As soon as ``core_rst_n`` falls, the synchronizer's asynchronous clear drops ``core_st_ready``, ``core_cpl_valid``, the four channel valids and ``ack_credit``, without waiting for a clock edge. The registers behind them reset at the next ``core_clk`` edge. Likewise ``ring_out_valid`` drops as soon as ``ring_rst_n`` falls.
+
+A core reset alone, with the ring running, does the following:
+
+* Every store, transaction and credit in the block is cleared. Stores that were accepted get no completion.
+* Every register of the map returns to 0, so ``TILE_POS`` and ``CTRL`` must be written again. The store port stays not ready until ``CTRL.enable`` is set, and acknowledgments are dropped and counted until the first enable.
+* The channel credit counters are held at zero and credit pulses are ignored. After the reset the block waits one idle cycle and pulses ``ack_credit`` four times.
+* The ring node keeps forwarding frames. An access to this tile that arrives during the reset, or that the reset meets before the core domain has answered, is answered with its error bit set.
+
+A ring reset alone, with ``core_clk`` traffic running, does the following:
+
+* The ring node returns to idle. A request in flight gets no response, and the core-domain side of the handshake returns to idle too. A write that the core domain had already taken is kept.
+* While the reset is held, ``ring_out_valid`` is 0 and incoming bytes are dropped, so frames for tiles further along the chain are lost as well.
+* Stores, completions, acknowledgments and every register are untouched.
+
+We checked each statement of this section by reading the RTL (``mcr``, ``mcr_reset_sync``, ``mcr_ring_node``, ``mcr_registers``, ``mcr_steering``, ``mcr_completion_merge``, ``mcr_crossbar_channel`` and ``mcr_ack_demux``). The testbench's ``core_reset`` and ``ring_reset`` runs apply each reset alone in mid-traffic and make an access in the first cycle after each reset ends.
 
 Router credit rule
 ------------------
@@ -47,9 +114,9 @@ Bring-up by software
 
 After a core reset the store port stays closed, and acknowledgments are dropped until the block is first enabled. Software brings the block up over the register ring in this order.
 
-#. Write ``TILE_POS`` with the tile's column and row.
+#. Write ``TILE_POS`` (address 0x00) with the tile's column and row.
 #. Wait until the mesh has drained, so that no copy sent before the reset can still be acknowledged.
-#. Write ``CTRL.enable`` to 1. The store port opens and ``STATUS`` bit 8 is set.
+#. Write ``CTRL`` (address 0x01) with bit 0, the enable, set. The store port opens and ``STATUS`` (address 0x02) bit 8 is set.
 
 ``TILE_POS`` must not change while the block is enabled. An acknowledgment from before the reset that arrives after the enable can be counted against a new store, which is why the mesh is drained first.
 
@@ -71,6 +138,8 @@ Software keeps one frame on the ring at a time and waits for the response at the
 
 The response's error bit is set for an address outside the register map, and for an access that met a core reset. A write that has taken effect before a ring reset is kept.
 
+The register map, with addresses, fields and access, is given in *Interface of the multicast remote-store replicator*, section Registers. Ten registers occupy addresses 0x00 to 0x09. Every one is 32 bits in the core domain and reads 0 after a core reset, and a ring reset leaves them as they are. An access to 0x0A to 0x3F changes nothing and is answered with the error bit. A write to ``STATUS`` changes nothing. The response to a write carries the register's value after the write, which is 0 for a counter, because a write clears it.
+
 Scan
 ----
 
@@ -88,11 +157,11 @@ The block has 21 chains, and no chain mixes the two clock domains.
 Chains    Clock   Contents
 ========  ======  ===================================================
 0 to 15   core    two per slice, chains 2k and 2k+1 in slice ``k``
-16 to 19  core    the top's core-domain flops
-20        ring    the top's ring-domain flops
+16 to 19  core    the top's core-domain flops, 3,011 or 3,012 each
+20        ring    the top's ring-domain flops, 80
 ========  ======  ===================================================
 
-Shift runs at 100 MHz on both ``core_clk`` and ``ring_clk`` with ``scan_en`` held at 1, which also opens every clock gate of the block. Every port is timed at half the 10 ns period in shift. The flops of the two reset synchronizers are not in any chain. The SRAMs have no test logic of their own.
+The lengths of chains 16 to 20 are those of run top-20. Shift runs at 100 MHz on both ``core_clk`` and ``ring_clk`` with ``scan_en`` held at 1, which also opens every clock gate of the block. Every port is timed at half the 10 ns period in shift. The scan flops (``SDFHx*``) have only an inverted output, so a chain of odd length shifts out the complement of what went in. The flops of the two reset synchronizers are not in any chain. The SRAMs have no test logic of their own.
 
 Power
 -----
@@ -110,36 +179,85 @@ top         1.5%    from the M9 feed points to the slice pins and the top's cell
 
 The top's analysis loads each slice instance with the slice's total power, its cells and its SRAMs. The SRAMs count 3 mW for each payload macro and 2 mW for each acknowledgment macro. The chip's own drop down to the feed points comes on top of these figures and is not part of the block's budget.
 
+Sign-off measures power on the final netlist with extracted parasitics, at the typical corner, in functional mode at 1.06 GHz, with the activity of the testbench's workload run, which keeps all four channels issuing. The top's figure takes each slice instance at the slice's own sign-off figure, as the top's sign-off configuration names the slice's report.
+
+=========  ============  =================  ========  ============================
+Level      Power         Static IR drop     Limit     Run
+=========  ============  =================  ========  ============================
+slice      31.6 mW       0.34%              0.5%      slice-7, signed off
+top        271.4 mW      0.92%              1.5%      top-20, not signed off
+=========  ============  =================  ========  ============================
+
+Of the slice's 31.6 mW, 25.8 mW is its SRAMs'. Top-20's layout failed sign-off on other checks, and its routing was a first pass, so its power and drop will move with the next routed run. Taken for all 128 tiles, top-20's figure gives about 34.7 W, an estimate until the top is signed off.
+
 Timing at the boundary
 ----------------------
 
-The block is closed against these external delays, counted from the mean clock arrival at its registers.
+The block is constrained with these external delays against ``core_clk`` and ``ring_clk``, counted from the mean clock arrival at its registers (see Clock arrival at the port registers). The minimum input and output delay is 0 throughout. Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes, with 5% on-chip variation on cells and wires.
 
-================================  ===================  =====================
-Interface                         Input and output     Clock
-================================  ===================  =====================
-core store and completion         420 ps               ``core_clk``
-router channels, acknowledgments  330 ps               ``core_clk``
-register ring                     5 ns                 ``ring_clk``
-every port in shift               5 ns                 both, 10 ns period
-================================  ===================  =====================
+================================  ============  ==========  =========  =====================================
+Interface                         Clock         ``func``    ``shift``  Ports
+================================  ============  ==========  =========  =====================================
+core store and completion         ``core_clk``  420 ps      5 ns       ``core_st_*``, ``core_cpl_*``
+router channels, acknowledgments  ``core_clk``  330 ps      5 ns       ``rtr_*``, ``ack_*``
+register ring                     ``ring_clk``  5 ns        5 ns       ``ring_in_*``, ``ring_out_*``
+scan chains 0 to 19               ``core_clk``  false path  5 ns       ``scan_in[19:0]``, ``scan_out[19:0]``
+scan chain 20                     ``ring_clk``  false path  5 ns       ``scan_in[20]``, ``scan_out[20]``
+scan enable                       --            held at 0   held at 1  ``scan_en``
+================================  ============  ==========  =========  =====================================
 
-Inputs are assumed to be driven by ``BUFx4_ASAP7_75t_R`` and outputs to drive 5 fF. Every port of the block is registered, so no path runs from an input port to an output port.
+``core_clk`` has a period of 943 ps in ``func`` and 10 ns in ``shift``, and ``ring_clk`` 10 ns in both. In ``func`` the scan ports carry no functional data, since ``scan_en`` at 0 deselects every scan input. ``scan_en`` is constant in both modes, so its changes are not timed, and the tester must leave dead cycles between shift and capture for it to settle.
+
+``core_rst_n`` and ``ring_rst_n`` have no input delay. Each must reach the clear pins of its own reset synchronizer within 943 ps of the port, clock latency not counted, and hold is not checked on them, because the synchronizer's second stage resolves a release near the clock edge.
+
+Inputs are assumed to be driven by ``BUFx4_ASAP7_75t_R`` and outputs to drive 5 fF, and every net of the block is held to a 320 ps transition. Every output leaves a register, gated only by the synchronized reset as described under Reset order, so no path runs from a data or control input to an output.
 
 Hand-off views
 --------------
 
-The Makefile builds these views for each level from the final routed database.
+``make handoff`` writes the views of both levels into one folder with a manifest, from each level's routed database, and ``make handoff-check`` reads every view back against the database. *Implementation flow* describes both targets.
 
-=========  ==============================  ================================================
-View       Levels                          Notes
-=========  ==============================  ================================================
-GDS        ``mcr_slice``, ``mcr``          the top's GDS contains the eight slices
-LEF        ``mcr_slice``, ``mcr``          abstract with pins, obstructions and power pins
-Liberty    ``mcr_slice``, ``mcr``          slow and fast corners, one corner per session
-netlist    ``mcr_slice``, ``mcr``          final Verilog with scan
-SPEF       ``mcr_slice``, ``mcr``          one per corner, from OpenRCX
-SDC        ``mcr_slice``, ``mcr``          one per mode, ``func`` and ``shift``
-=========  ==============================  ================================================
+============  ===============================================  ================================================
+View          Files, per level                                 Notes
+============  ===============================================  ================================================
+GDS           ``LEVEL.gds``                                    the flow's final GDS; the top's contains the eight slices
+LEF           ``LEVEL.lef``                                    abstract with pins and power pins, every occupied layer obstructed over the outline
+Liberty       ``LEVEL_slow.lib``, ``_typical``, ``_fast``      one corner per session; supply pins appear as plain inputs
+netlist       ``LEVEL.v``, ``LEVEL_pg.v``                      without power pins, taps, fill and decaps; with power pins and every instance
+SPEF          ``LEVEL.spef``                                   OpenRCX with the kit's rules file, which has one extraction model, so one SPEF
+SDC           ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``          the repository's constraints for each mode, written back by ``write_sdc``
+manifest      ``manifest.txt``                                 every file with its size, checksum, generator and database, and the run's name and commit
+============  ===============================================  ================================================
 
-Each Liberty view is written with one corner loaded, because with several loaded the fast view takes the slow clock-to-output and hides hold at the next level. The views are written from a constraint file without a driving cell on the clock port, so that the driver's delay is not counted into every arc.
+Each Liberty view is written with one corner loaded, because a session with several corners gives every view the slow delays. The clock ports get no driving cell there, so that the driver's delay is not counted into every arc. The hand-off SDC needs neither the sign-off command's procedures nor an environment variable. Its port budgets count from the register nearest the mean clock arrival at the slow and fast corners together, and it names that register's clock pin as the reference.
+
+Both targets have been run on the slice alone (run slice-7). ``make handoff-check`` passed every item there, and the netlist gave the database's slack exactly in both modes at all three corners. The top's views have not been written, because no routed database of the top is at hand.
+
+Known limitations and open items
+--------------------------------
+
+The top is not signed off. Its only sign-off run in full, on run top-20's layout (runs/top-20.rst), failed on these checks, each of which stands in signoff/pending with its figure.
+
+============  ==============================================================================
+Check         Figure, run top-20
+============  ==============================================================================
+slack         setup -135.5 ps (``func``, SS), hold -70.7 ps at SS, -55.7 ps at TT and -50.8 ps at FF
+electrical    314 pins over the 320 ps slew limit at SS, 134 at TT and 104 at FF
+clocks        ``core_clk`` port skew 99.9 ps at SS against 47.15 ps, clock slew 164.9 ps against 60 ps on 78 pins at TT
+lvs           263 shorts in the traced layout, VDD to VSS among them
+routing       7,003 violations left by two detailed-routing iterations
+drc           405 markers of 13 rules on the 347 of 1,734 windows that the deck ran
+record        no row for the top in runs/signoff.csv
+============  ==============================================================================
+
+Top-20 was a first routing pass, with global route allowed to end congested and detailed routing stopped after two iterations. Repairing setup by threshold-voltage swaps on that layout brought setup to -36.1 ps. The project's own checks on the same layout also fail: flat timing across the hierarchy gives setup -178.1 ps (``func``, slow corner) and hold down to -71.2 ps (``shift``, slow corner), and the layer RC correlation misses at global route at both levels (runs/rc-correlation.rst).
+
+Since top-20 the slices have been balanced against the top's tree (review row C1), with the figures of Clock arrival at the port registers. The rebuilt top, run top-31, has reached global route (35 gcell overflows, setup +6.2 ps and hold +6.8 ps in the flow's figures) and has not been routed in detail. Until it is, the following are open for integration:
+
+* the routed insertion delay and port skew (review row C2), and the two FF port registers outside the window at the tree stage;
+* clock slew and the tree's routing rule (review row C3), and slew on scan inputs (review row C6);
+* the routing settings of the first pass, antenna repair among them (review row C4), and the VDD to VSS shorts (review row C5);
+* the top's power, IR drop and hand-off views, which are top-20's or missing;
+* a cut-out of the keep-out in the abstract LEF, which is not made.
+
+The outline grew from the plan's 495 x 330 um to 503.01 x 335.34 um, because the north band had to go from 15 to 30 um, and the whole design has about 208,000 cells against about 193,000 planned (review row C8).
