@@ -226,6 +226,7 @@ We keep no second design in the repository. ``template/config.mk`` is a commente
 
 A level that holds hardened blocks takes the top's hooks as its model: the geometry read from the child's LEF, the child's clock pins hung at its own tree delay, CLASS RING during global route and detailed routing held to the top layer.
 
+Hand-off views
 --------------
 
 ``make handoff HANDOFF_RUN=NAME`` writes the views of both levels into one folder, ``build/handoff``, from the routed databases of the flow. ``HANDOFF_mcr_slice_RESULTS`` and ``HANDOFF_mcr_RESULTS`` name the databases' folders and default to ``build/flow`` and ``build/mcr``. The folder is emptied first. A level whose database is missing fails the target, and no manifest is written then. ``HANDOFF_LEVELS=mcr_slice`` hands off the slice alone.
