@@ -35,7 +35,9 @@ $(TECH_MK): flow/setup/tech_setup.tcl
 # STAMPS
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes. The
 # configuration is cut at the stage's section, so a later stage's settings don't rerun it, and its
-# comment lines are left out.
+# comment lines are left out. Each make writes its own temporary file, because two makes that
+# shared one (top-port-clocks at both corners side by side) once rewrote a stamp and rebuilt the
+# slice from its floorplan.
 slice-stamp-force:
 
 slice_config_upto = awk '/^\# $(1)$$$$/ { exit } !/^\#/ { print }' $(SLICE_CONFIG)
@@ -43,8 +45,8 @@ slice_config_upto = awk '/^\# $(1)$$$$/ { exit } !/^\#/ { print }' $(SLICE_CONFI
 define slice_stamp
 $(SLICE_STAMPS)/$(1).sha: slice-stamp-force $(TECH_MK)
 	@mkdir -p $$(@D)
-	@{ $(call slice_config_upto,$(2)); cat $(TECH_MK) $(3); } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$@.$$$$$$$$; { $(call slice_config_upto,$(2)); cat $(TECH_MK) $(3); } | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 SLICE_RTL = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) \
