@@ -53,9 +53,9 @@ top-cts: $(TOP_SLICE_VIEWS)/mcr_slice_slow.tree
 	$(TOP_ORFS) do-cts
 
 # Global route and detailed route each run on a pinned thread count, because the routers'
-# results depend on it. Global route and its repair gain little from more than 6 threads, so two
+# results depend on it. Global route and its repair gain little from more than 5 threads, so two
 # variants can run side by side; detailed routing takes 12.
-TOP_GRT_THREADS ?= 6
+TOP_GRT_THREADS ?= 5
 TOP_DRT_THREADS ?= 12
 
 top-grt:

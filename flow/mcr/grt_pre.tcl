@@ -85,3 +85,16 @@ if {[info exists ::env(GLOBAL_ROUTE_ARGS)] && "-allow_congestion" in $::env(GLOB
     uplevel 1 [list ::mcr_global_route {*}$args]
   }
 }
+
+# HOLD CELLS AT GLOBAL ROUTE
+# The stage applies DONT_USE_CELLS again after this hook, which bars the HB delay cells that the
+# tree stage freed for hold repair, so the stage's repair gets them back here. Without them, top-31's
+# hold repair at global route took 65 minutes with buffers alone.
+if {[info commands ::mcr_repair_timing_helper] eq ""} {
+  source $::env(TECH_TCL)
+  rename ::repair_timing_helper ::mcr_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    unset_dont_use $::tech(hold_buffers)
+    uplevel 1 [list ::mcr_repair_timing_helper {*}$args]
+  }
+}

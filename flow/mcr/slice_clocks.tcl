@@ -20,6 +20,11 @@ namespace eval slice_clocks {
     variable stage_ps 40.0
     variable wire_ps_per_um 0.30
     variable segment_um 60.0
+    # Registers hung on an earlier tap get buffers twice as close. With 60 um between them, wire
+    # was half the chain's delay, which the fast corner does not shrink: one acknowledgment
+    # register with 129 ps of clock wire against 61 ps for its neighbours met the window at SS
+    # and lay 49 ps late at FF (top-31).
+    variable leaf_segment_um 30.0
     variable counter 0
     # Buffers and nets laid for each slice pin, by instance name
     variable chains [dict create]
@@ -155,16 +160,15 @@ proc slice_clocks::unhang {iterm} {
 # Hang one slice pin: choose the tap and lay the chain.
 proc slice_clocks::hang {iterm root target} {
     lassign [center [$iterm getBBox]] px py
-    return [hang_at [list $iterm] $px $py [[$iterm getInst] getName] $root $target ""]
+    return [hang_at [list $iterm] $px $py [[$iterm getInst] getName] $root $target "" $slice_clocks::segment_um]
 }
 
-# Hang clock pins at (px, py) on the free tree below root: choose the tap and lay the chain. A net
-# named in `own` (the pins' present net) is no tap.
-proc slice_clocks::hang_at {iterms px py owner root target own} {
+# Hang clock pins at (px, py) on the free tree below root: choose the tap and lay the chain, one
+# buffer every `segment_um`. A net named in `own` (the pins' present net) is no tap.
+proc slice_clocks::hang_at {iterms px py owner root target own segment_um} {
     variable block
     variable stage_ps
     variable wire_ps_per_um
-    variable segment_um
     set dbu [$block getDbUnitsPerMicron]
     set best ""
     set best_estimate -inf
@@ -449,7 +453,7 @@ proc slice_clocks::run {pins} {
                     incr leaf_trims
                 } elseif {$early < -20.0} {
                     lassign [register_iterms [dict get $leaves $leaf]] iterms x y
-                    hang_at $iterms $x $y $leaf $root $top_mean $leaf
+                    hang_at $iterms $x $y $leaf $root $top_mean $leaf $slice_clocks::leaf_segment_um
                     incr leaf_hangs
                 }
             }
