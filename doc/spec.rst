@@ -3,7 +3,7 @@ Multicast remote-store replicator
 
 Abrasion-MCR copies a core's remote stores to a rectangle of tiles of the mesh. The core hands the block a store of 4 to 8 flits of 32 bytes, with a 64-bit command, on the north edge. One of eight identical slices buffers the store, walks the rectangle and issues one copy for every destination tile. A crossbar in the top puts the copies onto the router's four injection channels on the south edge. Every destination acknowledges its copy, and the slice returns one completion to the core when the last acknowledgment has arrived.
 
-The block closes at 1.06 GHz at the slow corner (SS, 0.63 V, 100 C) on ASAP7, with about 193,000 placed cells and 32 SRAMs. We build it at two levels. The slice ``mcr_slice`` is hardened once and placed eight times, and the top ``mcr`` holds the slices and the shared logic. The parameter ``NUM_SLICES`` sets the slice count. It is planned at 8, and 6 to 8 is accepted once the first synthesis gives the area.
+The block closes at 1.06 GHz at the slow corner (SS, 0.63 V, 100 C) on ASAP7, with about 193,000 placed cells and 32 SRAMs (207,094 as built, see Sizes). We build it at two levels. The slice ``mcr_slice`` is hardened once and placed eight times, and the top ``mcr`` holds the slices and the shared logic. The parameter ``NUM_SLICES`` sets the slice count, and it is 8.
 
 Ports, formats and registers are fixed in *Interface of the multicast remote-store replicator*, and this note refers to it instead of repeating them.
 
@@ -288,12 +288,14 @@ Scan and clock gating
 Flops are synthesized as ``DFFHQNx*`` and swapped for ``SDFHx*`` and stitched by our script on the database, because ``scan_replace`` fails on ASAP7. Chains do not mix clock domains and do not end on the first stage of a synchronizer. The flops of the reset synchronizers keep their asynchronous clear and stay out of the chains.
 
 ==========  =========  ====================================  ============================
-Chains      Domain     Placed in                             Length (estimate)
+Chains      Domain     Placed in                             Length
 ==========  =========  ====================================  ============================
-0 to 15     core       slice ``k`` holds chains 2k and 2k+1  about 1,750 flops each
-16 to 19    core       top                                   about 3,000 flops each
-20          ring       top                                   a few hundred flops
+0 to 15     core       slice ``k`` holds chains 2k and 2k+1  1,316 flops each
+16 to 19    core       top                                   3,011 or 3,012 flops
+20          ring       top                                   80 flops
 ==========  =========  ====================================  ============================
+
+The lengths are the stitching script's, on slice run 7 and on the top of run top-32.
 
 The shift runs at 100 MHz on both clocks, so the longest chain loads in about 30 us.
 
@@ -313,7 +315,7 @@ The slice outline follows from its macros and cells at the specification's 53% s
 * The height is that of the 84 um macros plus 15 um of rows above and below them for the input and output registers, 114 um.
 * The width is 12,015 / 114 = 105.4 um, rounded up to 106 um.
 
-The slice is 106 x 114 um (12,084 um2, 52.7% used). These figures are recomputed from the first synthesis. Measured at first synthesis: pending the first synthesis run.
+This first estimate gave 106 x 114 um (12,084 um2, 52.7% used). The slice as built is 101.25 x 109.08 um (11,044 um2): its synthesis has 2,632 flops and 16,218 cells in 2,176.5 um2 (slice run 7), fewer than estimated, and it routes at 57.7% utilization.
 
 The two 256x128 macros stand at the west and east edges, with their M4 pins facing the logic between them. Their pins lie on one side of the macro, so the western one is flipped. The 256x34 and the register file stand near the ECC and acknowledgment logic, with their pins toward it. Macros take the orientations R0, MX and MY only, so they are flipped but not rotated.
 
@@ -396,17 +398,32 @@ The IR analysis takes 3 mW for each payload macro and 2 mW for each acknowledgme
 Sizes
 -----
 
-================  ==================  ============  ===================================================
-Level             Cells (estimate)    Macros        Notes
-================  ==================  ============  ===================================================
-``mcr_slice``     22,000              4 SRAMs       about 3,500 flops, 106 x 114 um
-``mcr`` logic     17,000              8 slices      about 12,000 flops, 9,216 of them the crossbar queues (8 x 4 x 288), 503 x 335 um
-whole design      193,000             32 SRAMs      8 slices
-================  ==================  ============  ===================================================
+The plan estimated 22,000 cells for a slice, 17,000 for the top's logic and 193,000 for the whole design. These are the counts of the built design with ``NUM_SLICES`` at 8. Cells are standard cells without taps and fill.
 
-The queues may push the top's count above its estimate at the first synthesis.
+================  ===========  ===========  ============  ==========================================================
+Level             Synthesis    Placed       Macros        Notes
+================  ===========  ===========  ============  ==========================================================
+``mcr_slice``     16,218       19,240       4 SRAMs       2,632 flops, 101.25 x 109.08 um, routed (slice run 7)
+``mcr`` logic     37,520       53,174       8 slices      12,129 flops, 503.01 x 335.34 um, after the tree (top-32)
+whole design      167,264      207,094      32 SRAMs      8 slices
+================  ===========  ===========  ============  ==========================================================
 
-SLVT cells are at most 35% of the cells, and LVT is unrestricted. We hold each level to the cap, at most 7,700 SLVT cells in a slice and 5,950 in the top logic at the estimated sizes, which keeps the whole design under 67,550. The flow writes its cell lists and the cap from the installed platform by script.
+The slice is 2,760 cells below its estimate, because it has 2,632 flops against the 3,500 planned. The top is where the whole design exceeds the plan. Its synthesis already has 37,520 cells, 12,129 of them flops, since the crossbar queues alone hold 9,216 flops with their write and read selection. From synthesis to the tree, repair takes out 1,002 of the synthesized cells and adds 16,656 buffers, counted by their instance names on top-32's tree database:
+
+=====================================================  =======
+Added between synthesis and the tree                   Cells
+=====================================================  =======
+buffers of the repair after placement                  8,039
+hold buffers                                           3,289
+clock tree buffers, trims and dummy loads              2,340
+port buffers                                           1,568
+wire buffers of the tree and of repair                 1,310
+other repair buffers                                   110
+=====================================================  =======
+
+The repair after placement buffers the high-fanout select and broadcast nets of the crossbar and the long wires across the 503 um die. Repair at global route added another 1,047 cells on top-25 and 1,383 on top-31. Neither level is padded or cut to meet the estimate.
+
+SLVT cells are at most 35% of the cells, and LVT is unrestricted. We hold each level to the cap, which at the built sizes is 6,734 SLVT cells in a slice and 18,610 in the top logic. The flow writes its cell lists and the cap from the installed platform by script.
 
 RTL freeze
 ----------
