@@ -123,3 +123,114 @@ The check fails on a layer file with every wire capacitance halved (``tests/case
     FAIL cts_mean_error: mean net-capacitance error -15.68% over 19549 nets (limit 3%); ...
     FAIL grt_mean_error: mean net-capacitance error -10.04% over 19718 nets (limit 3%); ...
     FAIL grt_long_nets: 7.6% of 3432 nets longer than 10 um within 10% (limit 90%); wire capacitance alone 1.0%
+
+Slice run 7 rebuilt, and slice run 8 with the fitted values
+-----------------------------------------------------------
+
+Slice run 7 was rebuilt from the committed flow on 2026-12-22. Its ``6_final.odb`` has the same sha256 (``7da23109f230``), and ``make rc-correlation RC_DESIGN=mcr_slice`` on it gave every figure of the section above again, to the last digit, in 2 minutes on three threads. Its fitted file predicts means of -0.17%, +0.13% and -0.00% at the three stages.
+
+Slice run 8 is the same flow with that fitted file as its layer RC, given on make's command line (``LAYER_PARASITICS_FILE``), built on four threads in its own work folder. RTL, constraints, floorplan and the 80 ps setup margin are run 7's. The check on run 8, with the fitted file under test, ended in 5 passed and 1 failed::
+
+    PASS place_mean_error: mean net-capacitance error -0.14% over 15494 nets (limit 3%); ...
+    PASS cts_mean_error: mean net-capacitance error -0.09% over 20222 nets (limit 3%); ...
+    PASS grt_mean_error: mean net-capacitance error -0.52% over 20340 nets (limit 3%); ...
+    FAIL grt_long_nets: 57.2% of 3640 nets longer than 10 um within 10% (limit 90%); wire capacitance alone 26.2%
+    PASS fit: every fitted value is positive
+    PASS grt_target_held: 0 endpoints met the global-route target of 80 ps and fail setup after routing (0 fail there in all; worst routed slack 59.7 ps)
+
+============  ====================  ===================  ==================
+Stage         Run 7, flow's values  Run 7, fitted        Run 8, fitted
+                                    values (predicted)   values (measured)
+============  ====================  ===================  ==================
+Placement     -1.06%                -0.17%               -0.14%
+Clock tree    -0.89%                +0.13%               -0.09%
+Global route  +10.09%               -0.00%               -0.52%
+Long nets     76.9% of 3,293        59.4%                57.2% of 3,640
+============  ====================  ===================  ==================
+
+The means land within 0.6 points of the prediction on a run that the values were not fitted to, so the fit holds. Fitted again on run 8, the global-route capacitances move by at most 0.013 fF/um (M6) and predict 58.0% of long nets.
+
+Sign-off (``signoff run signoff/mcr_slice.toml -D work=build/slice-rcfit -j 4``, 13 minutes) passed every check but the record::
+
+    FAIL  record       15 of 16 items passed, 0 s
+            fail wire_length_um: 1.3195e+05, recorded as 1.2868e+05 (within 2.57e+03)
+    SIGNOFF FAIL mcr_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+==========================  ===========  ===========
+Figure (sign-off's)         Run 7        Run 8
+==========================  ===========  ===========
+Setup slack, SS, ``func``   +48.4 ps     +55.6 ps
+Hold slack, FF              +6.2 ps      +8.3 ps
+Cells                       19,240       19,874
+Area                        6,065 um2    6,110 um2
+SLVT share                  11.7%        12.7%
+Routed wire                 128,683 um   131,950 um
+Power                       31.59 mW     31.56 mW
+Routing violations          0            0
+==========================  ===========  ===========
+
+The flow's own final report gives +55.34 ps of setup and +6.41 ps of hold (run 7: +48.36 and +5.15). Most of the 634 extra cells are hold buffers inserted after the tree, where the estimate now uses the fitted placement values (2,842 buffers for 932 endpoints, against 2,117 for 897). With them the routed wire grows by 2.5%, beyond the record check's 2%, so run 8 is not signed off until its figures are recorded again.
+
+Long nets at global route
+-------------------------
+
+The 90% limit for nets over 10 um is missed on both runs. We read the global-route estimate in OpenROAD (``MakeWireParasitics.cpp`` of the ``est`` module) and took its errors apart on run 7's databases. The figures in this list are from run 7, with the estimate against run 7's OpenRCX extraction.
+
+- Pin stubs. The estimate joins every pin to the centre of its 0.57 um gcell with a wire on the layer above the pin. Its debug output (``set_debug_level EST est_rc 1``) lists 20,682 um of these on M2 for 67,714 pins, 0.32 um a pin and 36% of the estimate's M2. Without them the flow's values give a mean of -1.19% instead of +10.09%, and 74.7% of long nets within 10% instead of 76.9%. The stubs make the mean error but not the scatter of long nets.
+- Layer assignment. Stubs aside, the global route has 36,800 um of M2 and 19,600 um of M4 where the detailed router laid 28,900 and 27,900 um. It has 124,700 um of wire against 128,600 um routed, and long nets come out 3.1% short at the median and 10% short at the 10th percentile.
+- Surroundings. Coupling is 55% of the extracted wire capacitance, and 40% to 68% of a long net's (10th to 90th percentile). Long nets below 40% coupling are estimated 14% to 28% high on average, those above 60% are 5% low. Even the routed wire itself, each net's length per layer and vias from the detailed route with values fitted to the long nets, brings only 81.9% of them within 10%, and what is left correlates with the coupling share (-0.75).
+
+No estimate that knows only the length on each layer can reach 90% on this slice. The three attempts went after the parts that a flow setting can reach. Each was measured with the check's global-route stage (three threads) against run 7's extraction.
+
+Attempt 1, values for the long nets within the mean's limit. Fitted with the mean at zero, M2 falls to 0.100 fF/um to pay for the stubs, and long nets come out 6.5% low. We searched the five values directly for the largest share of long nets with the mean held within 2%, which leaves a point for the next run. The best is M2 0.101, M3 0.183, M4 0.182, M5 0.151 and M6 0.183 fF/um, with 68.8% of long nets within 10% (71.6% with the mean at the 3% limit), against 59.4% with the fitted values.
+
+Attempt 2, less M2 in the global route. The global router lays 27% more M2 than the detailed router, so M2's value covers both the stubs and real wire. With M2's layer adjustment at 0.6 instead of the platform's 0.25, the global router moves wire from M2 to M4 and M6, the estimate's M2 becomes mostly stubs, and M2's value can absorb them without undervaluing long nets. Run 7's ``5_1_grt.odb`` routed again with the setting has 42,800 um of M2 (about 20,700 um of it stubs), and values fitted to it give a mean of 0.00% and 68.9% of long nets within 10%. The same database routed again without the change gives 59.1%, close to the original 59.4%. An adjustment of 0.8 gives 68.6%. With attempt 1's search on top, 75.7% at a mean of +2.0%.
+
+To see whether the detailed router follows, we routed run 7's tree database again with the setting (slice run 9, global and detailed route and the final report on four threads, 33 minutes). The router then lays 21,100 um of M2 and 31,900 um of M4 (run 7: 28,900 and 27,900 um) with no violation left, and the flow's final report gives +68.08 ps of setup and +5.79 ps of hold. The check on run 9 gives 74.5% of long nets within 10% with the flow's values (mean +10.96%), 70.2% with values fitted to it (mean 0.00%) and 76.1% with attempt 1's search (mean +1.97%). The routed wire itself reaches 80.1% there.
+
+Attempt 3, the other global router. CUGR (``global_route -use_cugr``) assigns layers in its own three-dimensional pattern routing with a cost for vias, and could come closer to the detailed router's layers and lengths. On run 7's database it ended with 1,137 wire overflows where FastRoute has none, and the estimate found no route to more than 1,000 pins (EST-0026), so the check could not use it::
+
+    FAIL inputs: could not finish: the global-route estimate is not linear in the layer values (off by 281.77%)
+
+Running pin access again before it changed nothing. CUGR cannot serve the flow in this version.
+
+=================================================  ========  ======================
+Global-route estimate                              Mean      Long nets within 10%
+=================================================  ========  ======================
+Run 7, flow's values                               +10.09%   76.9%
+Run 7, fitted values (predicted)                   -0.00%    59.4%
+Run 8, fitted values (measured)                    -0.52%    57.2%
+Attempt 1 on run 7, values searched, mean in 2%    +1.98%    68.8%
+Attempt 2 on run 7's route redone, fitted values   +0.00%    68.9%
+Attempt 2 on run 9, fitted values                  +0.00%    70.2%
+Attempt 2 on run 9 with attempt 1's search         +1.97%    76.1%
+Attempt 3 on run 7, CUGR                           --        no usable estimate
+Run 7's routed wire itself, values fitted          +0.02%    81.9%
+=================================================  ========  ======================
+
+All three attempts miss. The best figure with the mean inside its limit is 76.1% (run 9 with the searched values), and what limits it is each net's surroundings, which no layer value can see. Run 9's setting is not adopted here. It changes the routing of every net, its values were searched on the run they are judged on, and it stays 14 points short.
+
+Stage margins
+-------------
+
+Setup slack lost from each stage to the routed, extracted database, in ps. Placement is timed with ideal clocks, and the flow repairs no setup there.
+
+============  ======================================  ======================================
+Stage         Run 7, flow's values                    Run 8, fitted values
+              (worst, 99.9%, 99%, median)             (worst, 99.9%, 99%, median)
+============  ======================================  ======================================
+Placement     231.3, 189.5, 176.1, 48.6               256.8, 187.4, 179.8, 27.9
+Clock tree    84.4, 78.5, 62.8, 6.0                   41.0, 37.2, 31.1, -0.3
+Global route  38.3, 36.1, 19.6, -3.3                  65.1, 62.5, 46.9, 8.8
+============  ======================================  ======================================
+
+As before, the margin a stage needs is its worst loss. With the fitted values that is about 260 ps at placement, 45 ps after the tree and 70 ps at global route (with the flow's values on run 7, 235, 85 and 40 ps). The loss moves from the tree to global route because the fitted global-route estimate is optimistic on long nets. Run 8's worst global-route loss is ``u_ack_table.u_done_queue.status[54][1]$_SDFFE_PP1P_/D`` (265.7 to 200.6 ps), far from the target. The flow's single margin of 80 ps serves the tree and global route on both runs, and on both no endpoint that met it at global route fails after routing. No endpoint fails there at all.
+
+The top's margins need the top routed with the current flow, and no such run exists (top-31 reached global route). Top-20's check (runs/top-20.rst) came from an earlier tree and a route with 7,003 violations, so its losses give no margin. The 40 ps in the top's configuration remains unfounded.
+
+Open points after run 8
+-----------------------
+
+- The values are fitted on the slice alone. M7, which only the top routes, keeps the platform's value, and the top's correlation with the fitted file has not been run.
+- Run 9 had no sign-off, and attempt 1's searched values were judged on the runs they were searched on.
+- The check reads the constraints again in each stage's session, and the SDC picks the register at the mean clock arrival as the reference of the port delays in that session. On run 8 the check's worst routed slack is 59.7 ps on a macro's write data, while the flow's final report has 55.34 ps on ``in_data[136]``, which the check times at 61.9 ps. On run 7 the two agree. Port endpoints' losses therefore carry a difference of reference as well as of parasitics.

@@ -11,6 +11,8 @@ slice-2    mcr_slice    10d2bb0   GDS             -43.5     -3,369   +24.4      
 slice-3    mcr_slice    10d2bb0   GDS             met       0        +0.5       0          0       18,294 (6,045 um2)       slice-2.rst
 slice-6    mcr_slice    10d2bb0   GDS             +1.8      0        +4.1       0          0       19,275 (6,066 um2)       slice-signoff-2.rst
 slice-7    mcr_slice    10d2bb0   GDS             +48.4     0        +6.2       0          0       19,240 (6,065 um2)       slice-signoff-3.rst
+slice-8    mcr_slice    10d2bb0   GDS             +55.6     0        +8.3       0          0       19,874 (6,110 um2)       rc-correlation.rst
+slice-9    mcr_slice    10d2bb0   detailed route  +68.1     0        +5.8       0          0       19,015 (6,048 um2)       rc-correlation.rst
 top-1      mcr          early     placement       -35.2     -818     -0.2       --         --      38,086 synthesized       first-synthesis.rst
 top-2      mcr          10d2bb0   placement       -61.7     -440     -0.1       --         --      42,763 (7,587 um2)       top-2.rst
 top-3      mcr          14ae0c1   placement       -126.8    -1,520   +1.2       --         --      37,754 synthesized       top-2.rst
@@ -54,6 +56,8 @@ Slice-3 is slice-2 with setup repaired to an 80 ps margin at the clock tree and 
 Top-1 to top-3 placed the top against an abstract of the slice written by hand for the top's flow, not against views of the routed slice. Top-4 is the first run against slice-3's own LEF and Liberty, with the flow of commit ``8d16ecf``, which adds setup repair after detailed placement. Before that repair it missed by 54.0 ps on 34 endpoints; after it, WNS is +3.4 ps and TNS 0 at the slow corner. Its hold figure is with ideal clocks, where the slices' clock insertion shows as misses that the tree removes. The worst paths still start at ``core_cpl_ready`` (+3.4, +6.3 and +9.6 ps), so the register at the north edge stays the next RTL fix.
 
 Slice-6 and slice-7 figures are sign-off's (SS setup, FF hold), not the flow's. Slice-7 passes sign-off in full, and ``signoff run --record`` wrote its figures to signoff.csv beside this file.
+
+Slice-8 is slice-7's flow with the layer RC that ``make rc-correlation`` fitted to slice-7, given on make's command line. Its figures are sign-off's as well. Sign-off passes every check but the record, because its routed wire is 2.5% longer than slice-7's recorded length. Slice-9 is slice-7's tree routed again with M2's global-route layer adjustment at 0.6, a test of the long-net estimate. Its figures are the flow's final report, and it had no sign-off.
 
 Top-5 reads slice-6's views, top-6 and top-7 slice-7's. Their figures after the tree are the flow's, with propagated clocks and placement parasitics, hold at the fast corner. Top-5's global route was stopped while it still removed overflow, once top-7 had shown the cause of its hold buffers.
 
