@@ -4,7 +4,8 @@ include build/tech/asap7.mk
 export PLATFORM = asap7
 export DESIGN_NAME = mcr_slice
 export DESIGN_NICKNAME = mcr_slice
-export NUM_CORES = 8
+# Slice run 8, signed off, was built on 4 threads, and the flow repeats a run only at its own count.
+export NUM_CORES = 4
 
 export SDC_FILE = flow/mcr_slice/mcr_slice.sdc
 export FLOW_SDC = $(SDC_FILE)
