@@ -126,18 +126,18 @@ The architecture plan was reviewed before any design work, from the requirements
    * - C2
      - Port skew: sign-off wants every port register within 47.15 ps of their mean. Top-24's tree had 83 of 1,639 outside before routing, and routing moved a gated branch by 66 ps on top-20 (the net into the queue entries' gates grew from 27.0 to 40.6 fF).
      - high
-     - The ungated registers' late leaves are hung earlier and the gate groups trimmed to the mean (flow/mcr/slice_clocks.tcl); 61 outside on top-25, 21 on top-27, none before repair on top-28's probe. A non-default rule on the gate-feeding and trunk nets is not in yet.
-     - open: top-31's tree has none outside at SS and 2 at FF; after routing: no run yet
+     - The ungated registers' late leaves are hung earlier and the gate groups trimmed to the mean (flow/mcr/slice_clocks.tcl); 61 outside on top-25, 21 on top-27, none before repair on top-28's probe. The chains that hang the top's own registers have a buffer every 30 um, so that their clock has the tree's share of wire and tracks it at FF (two acknowledgment registers with twice the usual wire were 49 ps late at FF on top-31). The tree's rule stays on its root nets and goes on the 49 gate-feeding nets through global route (MCR_CLOCK_NDR, flow/mcr/grt_pre.tcl).
+     - top-32 at the tree stage: none outside at SS or FF, at least 17.1 ps to spare; after routing: no run yet
    * - C3
      - Clock slew of 164.9 ps against 60 ps at TT on 78 pins of top-20 (worst the ring node's reply_error register); the tree's root nets lose their non-default rule before global route.
      - high
-     - Not fixed yet.
-     - open
+     - The tree's rule is kept on the root nets and given to the gate-feeding nets through global route (top-33, no cost in overflow). Clock slew after routing is not measured yet.
+     - open: top-33 not routed in detail at the time of writing
    * - C4
      - The top's first-pass routing settings: -allow_congestion, the tree's rule taken off and antenna repair skipped. Top-25's global route ends at 8 gcell overflows (M6 4, M7 4) with -allow_congestion.
      - medium
-     - Not fixed yet. The hold buffers in the column channels fell from 1,677 at the tree to 12 at global route with C1's fix (top-25).
-     - open
+     - The hold buffers in the column channels fell from 1,677 at the tree to 12 at global route with C1's fix (top-25). Top-33's 17 overflows are located (runs/top-32.rst): north-band nets of steering detoured down the column channel beside slice 6, and the row channel beside slice 6's south-edge outputs filled by clock chains. A partial blockage in the north band and chains laid along the column channels are the next fixes, not yet run. Antenna repair stays skipped: the kit's technology LEF has no antenna rules and sign-off reports its antenna check as not applicable.
+     - open: 17 overflows with -allow_congestion (top-33)
    * - C5
      - Shorts between VDD and VSS in top-20's LVS. The detailed router's report of top-20 lists 373 shorts, all between signal wires and VDD or VSS, none between two grid shapes, most on M6 at x 50 to 150 um, y 100 to 200 um (over the west slices) and on M3 and M4 near x 200 to 250 um in the south. LVS merges VDD and VSS through signal nets that touch both, so the shorts come from signal routing left unfinished after two iterations, not from the grid. The layout itself was not inspected.
      - high
@@ -151,12 +151,12 @@ The architecture plan was reviewed before any design work, from the requirements
    * - C7
      - The layer RC values and the top's stage margins: the fitted values are not adopted, 56.6% of the top's nets over 10 um are within 10% at global route against 90%, and the 40 ps setup margin is a guess.
      - medium
-     - Not fixed yet.
-     - open
+     - The fitted layer values are adopted for both levels (flow/common/layer_rc.tcl), and slice run 8, built with them, passes sign-off with means of -0.14%, -0.09% and -0.52%. Three attempts at the long-net limit missed, the best 76.1% (runs/rc-correlation.rst). The top's stage margins need a routed top with the fitted values.
+     - slice run 8 for the means; open for the long nets (signoff/pending) and for the top's margins
    * - C8
      - Size: about 208,000 cells against about 193,000 planned, the top about 60,000 placed against 17,000 planned.
      - medium
-     - C1's fix cut the top's cells after the tree from 53,074 (top-24) to 52,203 (top-25). The planned sizes are not corrected yet.
-     - open
+     - C1's fix cut the top's cells after the tree from 53,074 (top-24) to 52,203 (top-25). The specification's sizes now give the built counts, 207,094 cells with the top after the tree, and where the top's growth lies (doc/spec.rst, Sizes).
+     - top-32 and slice run 7 counted; the top's count after routing still to be added
 
 One finding needed no change to the plan. OpenSTA passes no rising edge through a clock gate whose ``SE`` is held at 1 by case analysis, so the flow's timing in ``shift`` leaves the gated registers untimed. Sign-off times them.

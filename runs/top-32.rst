@@ -1,0 +1,49 @@
+Port registers at the fast corner, the clock trunk rule and the last global-route overflow
+==========================================================================================
+
+The machine was replaced again, so slice run 7 and the top were rebuilt from the committed scripts (slice ``6_final.odb`` sha256 ``7da23109f230`` as before; the top's synthesis, floorplan, placement and tree on 4 threads). The top's tree stage repeated top-31's figures exactly, and ``make top-port-clocks`` gave the same result at both corners: balance +8.0 ps, no port register outside the window at SS and two at FF. The global route started on that tree was lost, because a ``kill`` of a stray make took its process group with it.
+
+Port registers at FF (review row C2)
+------------------------------------
+
+The two late registers at FF are ``u_ack_demux.slice_ack_valid[1]`` and ``[0]``. Their clock paths, read with one corner loaded, show the cause::
+
+    register                         corner  arrival  wire     cells
+    u_ack_demux.slice_ack_valid[1]   fast    394.3    128.9    265.4
+    u_ack_demux.slice_ack_valid[0]   fast    371.8     67.2    304.5
+    u_crossbar...flit[63] (median)   fast    360.3     60.8    299.7
+    u_ack_demux.slice_ack_valid[1]   slow    589.8    132.3    457.3
+
+(hold paths, in ps). Register 1 hangs on a chain that ``slice_clocks.tcl`` laid from an earlier tap, five BUFx12 60 um apart, with 14 to 21 ps of wire between them. Wire delay is the same at both corners while cell delay shrinks by about 40% at FF, so a branch with twice the usual wire is balanced at SS and late at FF. Chains for the top's own registers now have a buffer every 30 um (``c1ff9cc``); the slices' chains keep 60 um, since their balance at FF already tracked SS within 2 ps. Run top-32 is top-31's placement with that tree:
+
+==========  =====================  ========================  ======================  =======================================
+Corner      Top registers, mean    Slices less top           Port regs outside       Port registers, least to most
+==========  =====================  ========================  ======================  =======================================
+slow        top-31: 634.3 ps       +8.0 ps                   0 of 1,641              606.5 to 653.0 ps, mean 633.3 ps
+slow        top-32                 +5.0 ps                   0 of 1,641              615.9 to 657.9 ps, mean 637.6 ps
+fast        top-31: 375.0 ps       +8.0 ps                   2 of 1,641              356.9 to 423.8 ps, mean 374.7 ps
+fast        top-32                 -3.8 ps                   0 of 1,641              353.9 to 406.2 ps, mean 376.2 ps
+==========  =====================  ========================  ======================  =======================================
+
+Every port register now has at least 26.8 ps to spare at SS and 17.1 ps at FF. After the tree and its repair top-32 has setup +39.6 ps and hold +10.0 ps (the flow's figures, placement parasitics), with 2,065 hold buffers against 2,036 and 53,174 cells against 52,531.
+
+Global route
+------------
+
+Both runs share top-32's tree and ran the routing stage's global route on 5 threads side by side. Top-32 takes the tree's rule off as before. Top-33 keeps the tree's non-default rule (``CTS_NDR_0``, double spacing) on its root nets and gives it to the 49 nets that feed clock gates (``MCR_CLOCK_NDR=1``, ``flow/mcr/grt_pre.tcl``), so that routing cannot move a gated branch against the free one::
+
+    top-32:  M4 1, M5 2, M6 15, M7 1 = 19 gcell overflows, 1,618,789 um, 31 min 08 s
+    top-33:  M4 1, M6 15, M7 1 = 17 gcell overflows, 1,618,908 um, 30 min 57 s
+
+The rule costs nothing in the router. Top-31 had 35 on 12 threads and top-25 8 on 4 threads, so the count moves by some tens with the thread count alone. Top-32 was stopped after its first global route, and top-33 went on.
+
+The congestion map of top-33 (``make top-congestion-map``) puts every overflow on a gcell with no horizontal capacity, one wire each:
+
+.. image:: mcr_congestion33.png
+
+- 9 lie on the column of gcells at x = 257.1 to 258.2 um, on the west edge of slice 6, at y = 239 to 290 um. Every pin of their nets lies in the north band or on slice 6's north edge (y = 305 to 317 um): broadcast nets of steering (``in_cmd[1]``, ``[7]``, ``[8]``, ``[51]``, ``in_data[196]``) from drivers at x = 258 to 279 um, and one credit net of steering (``_12123_``). The router took them 15 to 65 um down the column channel between slices 5 and 6 and back, so the north band above the channel's top, where those drivers sit and slice 6's north-edge pins begin, has no horizontal track left. The gcell that the slice's edge cuts has vertical capacity but none horizontally, and the detour steps through it.
+- 7 lie at x = 346.6 um on the south edge of slice 6 and the north edge of slice 2, next to the row channel. The row channel between x = 308 and 358 um carries slice 6's south-edge outputs up to M7 and three clock chains of ``slice_clocks.tcl`` along y = 186.6 um (``clk_trim_net_256``, ``_265``, ``_291``), so its horizontal tracks there are full and the router spills into the slices' edge gcells.
+
+Neither group is the hold buffers of top-20's channels, which C1 removed. Each is a single wire, but the global route still needs ``-allow_congestion`` (review row C4 stays open).
+
+The fixes follow from these causes and are for the next placement: a partial placement blockage over the north band above the column channel between slices 5 and 6, so that steering's broadcast drivers spread along the band, and clock chains of the top's registers laid along the column channels rather than the row channel. Neither has been run.
