@@ -408,7 +408,7 @@ Level             Synthesis    Placed       Macros        Notes
 whole design      167,264      207,094      32 SRAMs      8 slices
 ================  ===========  ===========  ============  ==========================================================
 
-The slice is 2,760 cells below its estimate, because it has 2,632 flops against the 3,500 planned. The top is where the whole design exceeds the plan. Its synthesis already has 37,520 cells, 12,129 of them flops, since the crossbar queues alone hold 9,216 flops with their write and read selection. From synthesis to the tree, repair takes out 1,002 of the synthesized cells and adds 16,656 buffers, counted by their instance names on top-32's tree database:
+Slice run 8, built with the fitted layer RC and now the signed-off slice, has 19,874 cells, most of the 634 more in hold buffers, which makes the whole design 212,166 with the same top. The slice is 2,126 to 2,760 cells below its estimate, because it has 2,632 flops against the 3,500 planned. The top is where the whole design exceeds the plan. Its synthesis already has 37,520 cells, 12,129 of them flops, since the crossbar queues alone hold 9,216 flops with their write and read selection. From synthesis to the tree, repair takes out 1,002 of the synthesized cells and adds 16,656 buffers, counted by their instance names on top-32's tree database:
 
 =====================================================  =======
 Added between synthesis and the tree                   Cells

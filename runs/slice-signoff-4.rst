@@ -21,4 +21,4 @@ Power                    31.59 mW         31.56 mW
 Die                      11,044 um2       11,044 um2
 =======================  ===============  ===============
 
-The top of this session (runs top-32 and top-33) still reads run 7's views and was built with the platform's layer values. The slice has not yet been rebuilt in ``build/flow`` from the committed flow, so the claim that the committed flow repeats run 8 rests on the same scripts and thread count, not on a second build. The next ``make signoff`` checks it, since its record check compares with these figures.
+The top's runs top-32 and top-33 still read run 7's views and were built with the platform's layer values. ``make slice-final SLICE_WORK=build/flow-v`` from ``c4bed6f`` rebuilt the slice with the committed flow in 39 minutes, and its ``6_final.odb`` has run 8's sha256 (``fdaf705e108e``), so the committed flow repeats run 8 exactly.

@@ -46,4 +46,10 @@ The congestion map of top-33 (``make top-congestion-map``) puts every overflow o
 
 Neither group is the hold buffers of top-20's channels, which C1 removed. Each is a single wire, but the global route still needs ``-allow_congestion`` (review row C4 stays open).
 
+Top-33's repair at global route (5 threads, 1 h 31 min for the stage, 44 minutes of it in repair_timing) added 176 buffers on 126 nets in repair_design and repaired setup from 707 violating endpoints to +35.8 ps against its 40 ps target (434 cells resized, 14 buffers). Hold repair, with the HB delay cells given back (``c1ff9cc``), started from 652 endpoints at -64.0 ps, TNS -2.45 ns (top-31: 839 at -94.9 ps, TNS -5.02 ns), and stopped at -12.9 ps, TNS -13.7 ps (RSZ-0064), on one scan input::
+
+    u_ack_demux.slice_ack_data[27] -> u_crossbar.g_queue[4].u_queue.read_pointer[0]/SI   hold -12.9 ps at FF
+
+a chain hop between two clock branches, the case that review row C6 wants a lock-up latch for. Five pins stay over the 320 ps slew limit, the worst the top's ``scan_out[0]`` port at 730 ps, which slice 0 drives across the die to the east edge with no buffer. The stage left 54,098 cells with 4.0% SLVT.
+
 The fixes follow from these causes and are for the next placement: a partial placement blockage over the north band above the column channel between slices 5 and 6, so that steering's broadcast drivers spread along the band, and clock chains of the top's registers laid along the column channels rather than the row channel. Neither has been run.

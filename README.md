@@ -4,29 +4,30 @@ Abrasion-MCR is the multicast remote-store replicator of a mesh training process
 
 ![Slice after routing, run slice-7](runs/mcr_slice_route7.png)
 
-**The slice is signed off; the top is not.** `signoff run` on slice run 7 ends in SIGNOFF PASS, also on its layout rebuilt from the committed scripts on two new machines (the last on 2026-12-22, commit `f3f527a`, 29 checks passed). The top has its first GDS and its first sign-off run in full (run top-20, runs/top-20.rst), from a routing pass that let global route end congested and stopped detailed routing after two iterations. It fails sign-off on timing, slew, clock skew, LVS shorts and the checks listed in signoff/pending. Since then the corridor above the keep-out holds no cells, and the top's global route ends with no overflow in the south band (finding R7) and 9 gcell overflows in all (run top-23). The routing stage repairs at global route, and the final stage repairs setup by threshold-voltage swaps on the routed layout. None of these runs has been routed in detail yet. RTL freeze is declared at `730f3ed`.
+**The slice is signed off; the top is not.** The slice's sign-off is now slice run 8, built with the fitted layer RC that both levels use (runs/slice-signoff-4.rst): `signoff run --record` ended in SIGNOFF PASS with 28 checks passed, setup +55.6 ps and hold +8.3 ps. Its predecessor, slice run 7, passed too, also when rebuilt from the committed scripts on three new machines (the last on 2026-12-22). The top has its first GDS and its first sign-off run in full (run top-20, runs/top-20.rst), from a routing pass that let global route end congested and stopped detailed routing after two iterations. It fails sign-off on timing, slew, clock skew, LVS shorts and the checks listed in signoff/pending. Since then the corridor above the keep-out holds no cells, and the top's global route ends with no overflow in the south band (finding R7) and 9 gcell overflows in all (run top-23). The routing stage repairs at global route, and the final stage repairs setup by threshold-voltage swaps on the routed layout. None of these runs has been routed in detail yet. RTL freeze is declared at `730f3ed`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (runs/runs.rst and the records beside it). The slice's figures are sign-off's, from slice run 7 (RTL unchanged since `10d2bb0`, flow of `0555cdb`, bench of `66b6786`). The top's are from run top-20 (RTL of `730f3ed`, placement and tree of run top-16, routing with the flow of `9d6f291`, sign-off with the configuration of `a237303` and its crossings again with that of `f22e5ab`), sign-off's where the row says so, except the outline of run top-14, which has the same outline, the global route of run top-23 (flow of `4146803` and `6c5ed32`), and the setup after the post-route repair, which is top-20's layout repaired by the final stage of `f5f7f11`. The tree-stage balance and port window figures are run top-31's (flow of `f3f527a`).
+Figures come from the runs named in the last column (runs/runs.rst and the records beside it). The slice's figures are sign-off's, from slice run 7 (RTL unchanged since `10d2bb0`, flow of `0555cdb`, bench of `66b6786`). The top's are from run top-20 (RTL of `730f3ed`, placement and tree of run top-16, routing with the flow of `9d6f291`, sign-off with the configuration of `a237303` and its crossings again with that of `f22e5ab`), sign-off's where the row says so, except the outline of run top-14, which has the same outline, the global route of run top-23 (flow of `4146803` and `6c5ed32`), and the setup after the post-route repair, which is top-20's layout repaired by the final stage of `f5f7f11`. The tree-stage balance and port window figures are run top-32's (flow of `c1ff9cc`), the global route run top-33's. The slice's sign-off figures are slice run 8's (commit `c4bed6f`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock period, SS | 0.943 ns | slice: setup +48.4 ps, hold +6.2 ps at FF, signed off; top, sign-off: setup -135.5 ps, and -36.1 ps after the post-route repair, hold -70.7 ps at SS and -50.8 ps at FF; flat: setup -178.1 ps, hold -71.2 ps | slice-7, top-20 |
+| Clock period, SS | 0.943 ns | slice: setup +55.6 ps, hold +8.3 ps at FF, signed off; top, sign-off: setup -135.5 ps, and -36.1 ps after the post-route repair, hold -70.7 ps at SS and -50.8 ps at FF; flat: setup -178.1 ps, hold -71.2 ps | slice-8, top-20 |
 | Copy flits per 1,000 cycles | at least 3,800 | 4,000 | bench, workload |
 | First copy latency | at most 12 cycles | 10 cycles | bench, latency |
-| Placed cells, whole design | about 193,000 | about 208,000 (207,579 in the flat netlist of top-20, 8 x 19,240 in the slices) | slice-7, top-20 |
+| Placed cells, whole design | about 193,000 | 207,094 with slice run 7 (8 x 19,240) and 212,166 with slice run 8 (8 x 19,874), with 53,174 in the top after the tree; the specification's sizes now give these counts | slice-7, slice-8, top-32 |
 | SRAMs | 32 | 32 (4 per slice) | slice-7 |
 | SLVT share | at most 35% | slice 11.7%, top 4.7% after the tree | slice-7, top-16 |
 | Slice starting utilization | 53% | 57.7% after routing | slice-7 |
 | Top outline | 3:2, channels at most 12 um | 503.01 x 335.34 um, channels 11.93 to 11.98 um | top-14 |
 | Static IR drop | 0.5% slice, 1.5% top | slice 0.34%, top 0.92% (sign-off) | slice-7, top-20 |
-| Top global route | no overflow, none in the south band (finding R7) | 9 gcell overflows, none in the south band; 7 after repair_design, each a single wire over slice 2 or 6 beside a channel | top-23 |
+| Top global route | no overflow, none in the south band (finding R7) | 17 gcell overflows, none in the south band, each a single wire at an edge of slice 6 (runs/top-32.rst) | top-33 |
+| Port registers within 47.15 ps of their mean, before routing | all | all 1,641 at SS and FF, at least 17.1 ps to spare | top-32 |
 | Detailed routing | clean | slice clean; top 7,492 violations after two iterations, 263 shorts in sign-off's LVS | slice-7, top-20 |
 | Mutants | 26 of 30, 14 of 20 | slice 27 of 30, 17 of 20 | slice-7 |
 | Coverage | 90% lines and branches | slice 99.3% lines, 99.2% branches | slice-7 |
-| Layer RC, mean capacitance error | within 3% at each stage | slice -1.06%, -0.89%, +10.09%; top -2.77%, -1.69%, +8.01% (placement, tree, global route) | slice-7, top-20 |
-| Layer RC, nets over 10 um within 10% at global route | 90% | slice 76.9%, top 56.6% | slice-7, top-20 |
+| Layer RC, mean capacitance error | within 3% at each stage | slice -0.14%, -0.09%, -0.52% with the fitted values; top -2.77%, -1.69%, +8.01% with the platform's (placement, tree, global route) | slice-8, top-20 |
+| Layer RC, nets over 10 um within 10% at global route | 90% | slice 57.2% with the fitted values (best of three attempts 76.1%), top 56.6% with the platform's | slice-8, slice-9, top-20 |
 | Sign-off | SIGNOFF PASS at both levels | slice PASS; top FAIL: 22 checks passed; routing, drc, lvs, slack, clocks, electrical and record failed, and crossings passes since its entries were added | slice-7, top-20 |
 
 ## What is closed and what is open
@@ -36,7 +37,7 @@ Closed:
 - The specification (doc/spec.rst), the interface (doc/interface.rst), the integration notes and the review table, with the findings of the architecture review, of the second review and of a review of the top's floorplan change (rows T1 to T4).
 - Two Murphi models of the acknowledgment protocol and table pipeline (`make model`), run before the table's RTL.
 - The full-size RTL of both levels, with `NUM_SLICES` = 8, and the self-checking bench (eleven runs). RTL freeze is declared at `730f3ed` (doc/spec.rst, RTL freeze), after the crossbar queues stopped holding the flit's reserved bits 31:30. The top's early check finds every endpoint constrained with the slice's typical view.
-- The slice, from synthesis to GDS, signed off in full (runs/slice-signoff-3.rst), with its figures recorded in runs/signoff.csv. Its layout, rebuilt from the committed scripts on a new machine on 2026-12-21, gives the same 19,240 cells, 2,260 SLVT cells and +48.36 ps, and passes sign-off again (28 checks, the record check among them).
+- The slice, from synthesis to GDS, signed off in full (runs/slice-signoff-3.rst), with its figures recorded in runs/signoff.csv. Its layout, rebuilt from the committed scripts on a new machine on 2026-12-21, gives the same 19,240 cells, 2,260 SLVT cells and +48.36 ps, and passes sign-off again (28 checks, the record check among them). Since then the fitted layer RC is adopted for both levels (review row C7), and slice run 8, built with it, is the slice's sign-off: SIGNOFF PASS with `--record`, setup +55.6 ps, hold +8.3 ps, layer RC means -0.14%, -0.09% and -0.52% (runs/slice-signoff-4.rst, runs/rc-correlation.rst).
 - The project's own checks, each seen to fail on a broken input under tests/cases: scan shift (`make scan-shift`, 23 chains passed on the routed slice and the routed top), four-state simulation (`make four-state`, no unknown control output), IR feed points (`make ir-feed`, passed on the routed top of run top-20), flat timing (`make flat-timing`), layer RC correlation (`make rc-correlation`) and the floorplan check (doc/checks.rst).
 - The north registers at their own places (run top-16): the probe at placement fell from 35,130 to 5,063 gcell overflows and setup is met after the tree.
 - The cause of the top's global-route overflow over the slices. For a CLASS BLOCK master the global router copies the obstruction of the layer below the top routing layer onto the top layer, and with M8 in the range it still halves M7 over the block. The top's global route now keeps M7 as its top layer and makes the slice master CLASS RING while `global_route` runs (flow/mcr/grt_pre.tcl). On top-16's tree database the routing stage's global route fell from 6,993 to 3,024 gcell overflows with 3 extra iterations (run top-20) and to 20 with 30 (run top-21). Detailed routing is held to M7 (flow/mcr/drt_pre.tcl), and top-20 has no wire on M8.
@@ -45,18 +46,20 @@ Closed:
 - Setup repair after routing, in the top's final stage (flow/mcr/route_eco.tcl): threshold-voltage swaps on the extracted layout that move no cell and change no wire, stopped by an error if either happens or hold gets worse. On top-20's layout sign-off's setup went from -135.5 to -36.1 ps with 397 swaps.
 - The slices are balanced against the top's own registers at the tree stage (review row C1, runs/top-25.rst). The tree is built without the slice pins, and `flow/mcr/slice_clocks.tcl` hangs each slice at the slice's own tree delay and trims the clock gates' groups. On the top rebuilt from `f3f527a` (run top-31) the slices' registers lie +8.0 ps from the top's mean at SS and at FF (limit 10 ps), against -31.7 and -15.4 ps on top-24, and none of 1,641 port registers lies outside the 47.15 ps window at SS. `make top-port-clocks` fails on a missed balance or port window, and on the two bad inputs of tests/cases/port_clocks.
 - `make top-port-clocks` reports the clock arrival at the top's port registers before routing. With the tree's clock gates clustered by fours within 60 um (flow/mcr/config.mk), 83 of 1,639 lie more than 47.15 ps from their mean on top-24's tree, against 379 on top-23's.
+- Port registers at both corners before routing (review row C2, runs/top-32.rst): the chains that hang the top's own registers have a buffer every 30 um, so that their clock has the tree's share of wire. On top-32's tree all 1,641 port registers lie within 47.15 ps of their mean at SS and at FF, with at least 17.1 ps to spare, where top-31 had two late at FF.
+- The specification's sizes give the built design's counts and where the top's growth lies (review row C8, doc/spec.rst). The flow for a new block is described in doc/flow.rst with a configuration template (flow/template/config.mk, not run), and the integration notes give the pins by edge, the orientation, the clock arrival at the port registers, the reset order and the open items.
 
 Open:
 
 - The top fails sign-off (run top-20): setup -135.5 ps and hold -70.7 ps, 314 pins over the slew limit at SS, port skew and clock slew, 263 shorts in LVS and 7,003 routing violations left by two detailed-routing iterations, and 405 DRC markers on the windows that the deck ran. Each stands in signoff/pending with its figure, and the top has no row in runs/signoff.csv yet.
-- The top's routing stage still lets global route end congested (`-allow_congestion`), takes the non-default rule off the tree's root nets and skips antenna repair (flow/mcr/config.mk, flow/mcr/grt_pre.tcl). Repair at global route now runs and detailed routing runs to the router's end, but no run has been routed in detail with these settings.
-- 7 gcell overflows are left in top-23's global route after repair_design, each a single wire over slice 2 or 6 beside a channel.
-- Hold after global route: top-23's repair found 4,364 endpoints with hold violations (-69.2 ps), the worst from the slices into the crossbar queues, and its hold repair was still running at the time of writing. Top-24's tree starts hold repair at global route from 2,048 endpoints (TNS -10.8 ns against -65.8 ns), but with a worst of -133.8 ps into steering's registers in the north band. On top-20 the capture clock of such a path is 66 ps later after routing than at the tree stage, because the wire of the net that feeds the queue entries' clock gates grew from 27.0 to 40.6 fF, while all clock nets together grew by 3.6%.
-- Port skew: sign-off needs the port registers within 47.15 ps of their mean. On top-31's tree, before routing, none of 1,641 lies outside at SS and 2 at FF (the acknowledgment demux's `slice_ack_valid` registers, 49.1 ps late); no run with this tree has been routed in detail (review row C2).
-- Review rows C3 to C8 (clock slew and the tree's routing rule, first-pass routing settings, the VDD to VSS shorts, scan input slew, layer RC and stage margins, size) are open; doc/design_review.rst gives each one's state. Top-31's global route on 12 threads ended at 35 gcell overflows; after its repair setup is +6.2 ps and hold +6.8 ps with 5 hold buffers (flow's figures at global route), and it has not been routed in detail.
+- The top's routing stage still lets global route end congested (`-allow_congestion`) and skips antenna repair (flow/mcr/config.mk). The kit's technology LEF has no antenna rules, and sign-off reports its antenna check as not applicable. The tree's rule stays on its root nets and the clock gates' feeding nets when MCR_CLOCK_NDR is 1, which top-33 ran (no cost in overflow); that is not yet the default.
+- Top-33's global route ends at 17 gcell overflows, each one wire at an edge of slice 6: north-band nets of steering detoured down the column channel beside it, and the row channel beside its south-edge outputs filled by clock chains (runs/top-32.rst). The fixes for the next placement are written down there and not yet run.
+- Hold and slew after global route (top-33, runs/top-32.rst): hold repair ends at -12.9 ps on one scan hop between clock branches (ack demux into crossbar queue 4), which wants a lock-up latch (review row C6), and five pins stay over the 320 ps slew limit, the worst the top's `scan_out[0]` at 730 ps, driven by slice 0 across the die with no buffer. Setup is +35.8 ps at global route (the flow's figure).
+- Port skew after routing: sign-off needs the port registers within 47.15 ps of their mean. Top-32's tree meets it at both corners before routing; no run with this tree has been routed in detail and measured (review row C2).
+- Review rows C3 to C7 stay open in part (clock slew after routing, zero overflow without -allow_congestion, the VDD to VSS shorts, scan input slew and lock-up latches, the long-net correlation and the top's stage margins); doc/design_review.rst gives each one's state.
 - Flat timing on the routed top fails: setup -178.1 ps, hold -71.2 ps (run top-20).
-- The layer RC correlation fails at global route at both levels (slice run 7: mean +10.09%, 76.9% of long nets within 10%; top-20: +8.01%, 56.6%), and 24 of the top's endpoints that met the global-route target fail setup after routing. Fitted values that bring the slice's mean within 3% are not adopted yet, and the long-net limit is out of reach of layer values alone (runs/rc-correlation.rst).
-- The whole design has about 208,000 cells against about 193,000 planned, mostly from the top's tree, repair and hold buffers.
+- The layer RC correlation: with the fitted values the slice's means pass at every stage, and 57.2% of its nets over 10 um lie within 10% at global route against 90%. Three attempts missed, the best 76.1% (slice-9), limited by each net's coupling to its neighbours. The top has not been routed with the fitted values, so its correlation and the derivation of its 40 ps stage margin are open (signoff/pending).
+- The whole design has 207,094 to 212,166 cells against about 193,000 planned, the excess in the top's repair, hold, clock and port buffers (doc/spec.rst, Sizes).
 - The top's outline grew from the plan's 495 x 330 um to 503.01 x 335.34 um, because the north band had to go from 15 to 30 um.
 
 Every known miss stands in signoff/pending with its figure.
