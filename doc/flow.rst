@@ -48,7 +48,7 @@ The SLVT share counts every instance except macros, taps, fill and decaps, by th
 Slice stages
 ------------
 
-``slice.mk`` runs ``tech``, ``slice-synth``, ``slice-floorplan``, ``slice-place``, ``slice-cts``, ``slice-route`` and ``slice-final``, each on the database of the one before, on 8 threads (``NUM_CORES``). A stage runs again when the hash of its inputs changes, not when a file is only touched. The hash covers the configuration up to the next stage's section (comments left out), ``asap7.mk`` and the stage's own scripts.
+``slice.mk`` runs ``tech``, ``slice-synth``, ``slice-floorplan``, ``slice-place``, ``slice-cts``, ``slice-route`` and ``slice-final``, each on the database of the one before, on 4 threads (``NUM_CORES``), the count that built the signed-off slice run 8. A stage runs again when the hash of its inputs changes, not when a file is only touched. The hash covers the configuration up to the next stage's section (comments left out), ``asap7.mk`` and the stage's own scripts.
 
 Synthesis reads the files that ``common/rtl_files.tcl`` finds below ``mcr_slice`` with the slang front end and maps at the slow corner. It runs with ``-noabc -nofsm``, without the stock adder map, and with the Liberty-driven ABC pass at 943 ps. The constraints file is copied into the synthesis results unchanged. ``slice-abstract`` then writes the LEF and the slow, typical and fast Liberty views in one session a corner (``common/abstract.tcl``). ``mcr_slice_slow.tree`` holds the slice's own mean tree delay for the top (``mcr_slice/tree_mean.tcl``).
 
@@ -75,7 +75,7 @@ The port budgets in the constraints count from the mean clock arrival at the reg
 Top stages
 ----------
 
-``top.mk`` runs ``top-synth``, ``top-floorplan``, ``top-place``, ``top-cts``, ``top-route`` and ``top-final`` once the slice's views exist. Every stage runs on 4 threads except routing, which runs on 12, and each count is pinned on make's command line because the router's result depends on it. Synthesis runs when its inputs are newer than its netlist. Each later stage target checks that the database of the stage before it exists, and runs whenever it is called.
+``top.mk`` runs ``top-synth``, ``top-floorplan``, ``top-place``, ``top-cts``, ``top-grt``, ``top-route`` and ``top-final`` once the slice's views exist. Every stage runs on 4 threads except global route, which runs on 5 (``TOP_GRT_THREADS``), and detailed routing, which runs on 12 (``TOP_DRT_THREADS``), and each count is pinned on make's command line because the router's result depends on it. Synthesis runs when its inputs are newer than its netlist. Each later stage target checks that the database of the stage before it exists, and runs whenever it is called.
 
 Synthesis sees each slice as a black box whose ports come from the slice's slow Liberty view, and keeps the crossbar queues as flops (``SYNTH_MEMORY_MAX_BITS``). ``top-cts`` needs the slice's tree-delay file. ``top-final`` writes the GDS with the slice's own layout in place of its abstract.
 
@@ -90,11 +90,11 @@ Variable                   File                      What it does and why
 ``PDN_TCL``                ``mcr/pdn.tcl``           Lays rails, M5 and M6 straps, M7 at 5.4 um onto the slices' M6 straps, and an M8 and M9 mesh at 5 um, so every bump pad spans three straps of its net.
 ``PRE_GLOBAL_PLACE_TCL``   ``mcr/place_pre.tcl``     Packs the registers of steering, the completion merge, the register block and the ring node into the north band at the mean x of their nearest placed pins, and holds them there.
 ``POST_GLOBAL_PLACE_TCL``  ``mcr/place_post.tcl``    Frees those registers and stitches the chains with the flops behind one clock gate kept together (``SCAN_ORDER_BY_GATE``).
-``POST_DETAIL_PLACE_TCL``  ``mcr/place_repair.tcl``  Repairs setup after detailed placement. Hold waits for the tree, since before it the slices' clock insertion shows as hold misses.
+``POST_DETAIL_PLACE_TCL``  ``mcr/place_repair.tcl``  Buffers each output port whose driver lies more than 50 um away at the port's pin and repairs the inner net, then repairs setup after detailed placement. Hold waits for the tree, since before it the slices' clock insertion shows as hold misses.
 ``PRE_CTS_TCL``            ``mcr/cts_pre.tcl``       Runs the common hook, then takes the eight slice clock pins off the net, so that the tree is built for the top's own registers and clock gates.
 ``POST_CTS_TCL``           ``mcr/cts_post.tcl``      Hangs the slices on the tree, then runs the common hook's repair.
-(sourced)                  ``mcr/slice_clocks.tcl``  Brings the clock gates' groups and the ungated registers to the top registers' mean, then hangs each slice through BUFx12 every 60 um so that its registers meet that mean, and trims with BUFx4.
-``PRE_GLOBAL_ROUTE_TCL``   ``mcr/grt_pre.tcl``       Sets M2 to M7 (clock from M4) at 25% adjustment and 10% on M7, makes the slice CLASS RING during ``global_route``, drops the tree's non-default rule and keeps ``-allow_congestion``.
+(sourced)                  ``mcr/slice_clocks.tcl``  Brings the clock gates' groups and the ungated registers to the top registers' mean, then hangs each slice through BUFx12 every 60 um so that its registers meet that mean, and trims with BUFx4. Late top registers are hung on chains with a buffer every 30 um, so that their clock has the tree's share of wire and tracks it at the fast corner.
+``PRE_GLOBAL_ROUTE_TCL``   ``mcr/grt_pre.tcl``       Sets M2 to M7 (clock from M4) at 25% adjustment and 10% on M7, makes the slice CLASS RING during ``global_route``, drops the tree's non-default rule (or keeps it and adds it to the clock gates' feeding nets with ``MCR_CLOCK_NDR=1``), keeps ``-allow_congestion``, and gives the HB delay cells back to the stage's hold repair.
 ``POST_GLOBAL_ROUTE_TCL``  ``common/grt_post.tcl``   As at the slice.
 ``PRE_DETAIL_ROUTE_TCL``   ``mcr/drt_pre.tcl``       Sets the layer range again and fails when the database's top layer or any guide lies above M7.
 ``PRE_FINAL_REPORT_TCL``   ``mcr/final_pre.tcl``     Checks the SLVT cap, gives M8 and M9 their resistance and runs the post-route repair.
@@ -116,13 +116,13 @@ Setting                     Value                                               
 Layer RC
 --------
 
-``common/layer_rc.tcl`` serves both levels (``LAYER_PARASITICS_FILE``), and also the abstract views, the tree-delay file and the correlation check. It sources the platform's ``setRC.tcl``, which gives the resistance and capacitance of M1 to M7 and the vias for the global-route estimate, and one value for signal wires and one for clock wires for the placement estimate. The file then takes the clock wire's values from M5, because the tree runs on M5 at 19 ohm/um while the platform's clock value is 51 ohm/um. The platform gives M8 and M9 no values.
+``common/layer_rc.tcl`` serves both levels (``LAYER_PARASITICS_FILE``), and also the abstract views, the tree-delay file and the correlation check. It is the fit of ``make rc-correlation`` to slice run 7 and gives the resistance and capacitance of M1 to M7 and the vias for the global-route estimate, and one value per direction for signal wires and for clock wires for the placement estimate. Until slice run 8 the file sourced the platform's ``setRC.tcl`` and took the clock wire's values from M5. M8 and M9 get no values here.
 
 ``make rc-correlation`` (``checks/rc.mk``, ``RC_DESIGN=mcr_slice`` by default or ``mcr``) measures the file against a routed run. It reads the run's databases at placement, after the tree, at global route and after routing, one ORFS session each on ``RC_THREADS`` (3) with a time-out of an hour, and never writes to them. ``RC_LAYER_FILE`` names the file under test. Net by net, each stage's estimate is compared with OpenRCX extraction of the routed database, on nets that have the same pins in both, and both sides take the routed database's pin capacitance. The check fails on a mean net-capacitance error above 3% at any stage, on fewer than 90% of the nets over 10 um within 10% at global route, on a fitted value that is not positive, and on an endpoint that met the global-route target (``SETUP_SLACK_MARGIN``) and fails setup after routing.
 
 The fit rests on the estimates being linear in the layer values. A session with a unit capacitance on one layer gives each net's estimated length on that layer, so the figures for any other values follow without a new run. The global-route capacitances are fitted so that the mean error over all nets is zero and, within that, the relative error of the nets over 10 um is least. Resistances are fitted to each layer's routed wire, the vias keep their values, and layers without wire keep theirs. The placement estimate gets one value per direction, for signal and clock nets apart. The check writes the result as a complete layer file, ``build/rc/DESIGN/layer_rc_fitted.tcl``, beside its report.
 
-The fitted values are not adopted, and ``common/layer_rc.tcl`` has not changed since the slice flow was first committed. On slice-7 they would bring the mean error to -0.17%, +0.13% and -0.00% at the three stages and leave 59.4% of the long nets within 10% at global route. They pass the means and still fail the long-net limit, which layer values alone cannot meet. The global-route estimate adds about 0.3 um of wire per pin, most of it on M2, so short nets carry the mean error, while long nets scatter with their surroundings. The figures with the present file are in the README's table of targets, and the fit and its causes in the record *RC correlation and stage margins of the slice* (runs slice-6 and slice-7).
+The fitted values are adopted since slice run 8, which was built with them and passes sign-off with mean errors of -0.14%, -0.09% and -0.52% (*Slice run 8 signed off with the fitted layer RC*). On slice-7 they were predicted to bring the mean error to -0.17%, +0.13% and -0.00% at the three stages and leave 59.4% of the long nets within 10% at global route. They pass the means and still fail the long-net limit (57.2% on run 8), which layer values alone cannot meet. The placement estimate's resistance rose by 60 to 90%, so the top's placement repair has more slew to fix with them. The global-route estimate adds about 0.3 um of wire per pin, most of it on M2, so short nets carry the mean error, while long nets scatter with their surroundings. The figures with the present file are in the README's table of targets, and the fit and its causes in the record *RC correlation and stage margins of the slice* (runs slice-6 and slice-7).
 
 Stage margins
 -------------
@@ -193,7 +193,7 @@ Slice CLASS RING during global route     ``mcr/grt_pre.tcl``                    
 SRAM clock pins off the tree and back    ``common/cts_pre.tcl``, ``cts_post.tcl``         The tree builder clocks SRAMs on a macro tree well before the registers. On a leaf net their 25 fF would clock them about 40 ps late against the fakeram's 50 ps input hold, so they join one level higher (first in slice-2).
 Slices hung at their own tree delay      ``mcr/cts_pre.tcl``, ``slice_clocks.tcl``        The tree builder hangs a hard macro at (rise + fall) / 2 of its largest Liberty clock arcs, 258.4 ps at SS, against the slice's register mean of 234.1 ps. On top-24 the slices' registers came 31.7 ps early on average, on top-31 +8.0 ps at SS and FF (limit 10 ps).
 Detailed routing held to M7              ``mcr/drt_pre.tcl``                              The database kept an earlier M2 to M8 range of global route, and the router laid 1,139 um of signal wire on M8 (top-16). Top-20 has none.
-Tree's non-default rule taken off        ``mcr/grt_pre.tcl``                              The congested router dropped it one net at a time and restarted its extra iterations each time (GRT-0273, top-16). Clock slew stays open (review row C3).
+Tree's non-default rule taken off        ``mcr/grt_pre.tcl``                              The congested router dropped it one net at a time and restarted its extra iterations each time (GRT-0273, top-16). With 17 overflows left it cost nothing (top-33, ``MCR_CLOCK_NDR=1``). Clock slew stays open (review row C3).
 ``-allow_congestion`` on every route     ``mcr/grt_pre.tcl``                              An incremental route parses its flags again and clears it, then rips up for up to 31 rounds and stops the stage (GRT-0232, top-16). Open as review row C4.
 Antenna repair skipped                   ``mcr/config.mk``                                It reroutes through the incremental global router, which ends the stage while congested (GRT-0232). Sign-off has no antenna check on this kit.
 ``DFFHQx4`` barred, scan by our scripts  ``setup/tech_setup.tcl``, ``common/scan_*.tcl``  ``scan_replace`` fails on ASAP7 (the specification, Scan and clock gating), and yosys maps every flop to ``DFFHQx4``, which has no scan twin, when it is free. ``SDFHx*`` has only QN, so the shifted bit inverts at each flop.
