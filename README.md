@@ -75,7 +75,7 @@ The tools are the machine's: yosys, OpenROAD and OpenROAD-flow-scripts (`FLOW_HO
 | `make model` | the Murphi models, outside CI |
 | `make slice-place`, `make slice-final`, `make slice-abstract` | the slice flow by stage |
 | `make slice-abstract-early` | views of an earlier slice stage (4_cts, or SLICE_EARLY_STAGE), for the top's floorplan work while the slice routes |
-| `make top-synth` to `make top-final` | the top flow by stage (synth, floorplan, place, cts, route, final), after the slice's views exist |
+| `make top-synth` to `make top-final` | the top flow by stage (synth, floorplan, place, cts, grt, route, final), after the slice's views exist; global route on 5 threads and detailed routing on 12 |
 | `make -k signoff` | both levels from the checkout to GDS, `signoff run` on each, and the project's own checks |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make ir-feed`, `make rc-correlation` | the project's own checks (doc/checks.rst) |
 | `make top-port-clocks` | the clock arrival at the top's port registers before routing (TOP_PORT_CLOCKS_STAGE, 4_cts by default) |
