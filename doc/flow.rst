@@ -94,7 +94,7 @@ Variable                   File                      What it does and why
 ``PRE_CTS_TCL``            ``mcr/cts_pre.tcl``       Runs the common hook, then takes the eight slice clock pins off the net, so that the tree is built for the top's own registers and clock gates.
 ``POST_CTS_TCL``           ``mcr/cts_post.tcl``      Hangs the slices on the tree, then runs the common hook's repair.
 (sourced)                  ``mcr/slice_clocks.tcl``  Brings the clock gates' groups and the ungated registers to the top registers' mean, then hangs each slice through BUFx12 every 60 um so that its registers meet that mean, and trims with BUFx4. Late top registers are hung on chains with a buffer every 30 um, so that their clock has the tree's share of wire and tracks it at the fast corner.
-``PRE_GLOBAL_ROUTE_TCL``   ``mcr/grt_pre.tcl``       Sets M2 to M7 (clock from M4) at 25% adjustment and 10% on M7, makes the slice CLASS RING during ``global_route``, drops the tree's non-default rule (or keeps it and adds it to the clock gates' feeding nets with ``MCR_CLOCK_NDR=1``), keeps ``-allow_congestion``, and gives the HB delay cells back to the stage's hold repair.
+``PRE_GLOBAL_ROUTE_TCL``   ``mcr/grt_pre.tcl``       Sets M2 to M7 (clock from M4) at 25% adjustment and 10% on M7, makes the slice CLASS RING during ``global_route``, keeps the tree's non-default rule and adds it to the clock gates' feeding nets (``MCR_CLOCK_NDR``, 1 in the configuration; 0 drops it), keeps ``-allow_congestion``, and gives the HB delay cells back to the stage's hold repair.
 ``POST_GLOBAL_ROUTE_TCL``  ``common/grt_post.tcl``   As at the slice.
 ``PRE_DETAIL_ROUTE_TCL``   ``mcr/drt_pre.tcl``       Sets the layer range again and fails when the database's top layer or any guide lies above M7.
 ``PRE_FINAL_REPORT_TCL``   ``mcr/final_pre.tcl``     Checks the SLVT cap, gives M8 and M9 their resistance and runs the post-route repair.

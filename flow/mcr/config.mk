@@ -118,6 +118,9 @@ export GND_NETS_VOLTAGES = VSS 0.0
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/mcr/grt_pre.tcl
+# The tree's rule stays on its root nets and goes on the nets that feed the clock gates, so that
+# routing cannot move a gated branch against the free one. On top-33 it cost no overflow.
+export MCR_CLOCK_NDR = 1
 # With the slice as CLASS RING during global route (grt_pre.tcl), top-16's tree database ended
 # at 3,024 gcell overflows after 3 extra iterations and at 22 after 30 (the congestion probe, on 2
 # threads beside detailed routing, 71 minutes). The last few are left to detailed routing, with
