@@ -52,7 +52,7 @@ Closed:
 Open:
 
 - The top fails sign-off (run top-20): setup -135.5 ps and hold -70.7 ps, 314 pins over the slew limit at SS, port skew and clock slew, 263 shorts in LVS and 7,003 routing violations left by two detailed-routing iterations, and 405 DRC markers on the windows that the deck ran. Each stands in signoff/pending with its figure, and the top has no row in runs/signoff.csv yet.
-- The top's routing stage still lets global route end congested (`-allow_congestion`) and skips antenna repair (flow/mcr/config.mk). The kit's technology LEF has no antenna rules, and sign-off reports its antenna check as not applicable. The tree's rule stays on its root nets and the clock gates' feeding nets when MCR_CLOCK_NDR is 1, which top-33 ran (no cost in overflow); that is not yet the default.
+- The top's routing stage still lets global route end congested (`-allow_congestion`) and skips antenna repair (flow/mcr/config.mk). The kit's technology LEF has no antenna rules, and sign-off reports its antenna check as not applicable. The tree's rule now stays on its root nets and on the clock gates' feeding nets through global route (MCR_CLOCK_NDR, as top-33 ran it, at no cost in overflow).
 - Top-33's global route ends at 17 gcell overflows, each one wire at an edge of slice 6: north-band nets of steering detoured down the column channel beside it, and the row channel beside its south-edge outputs filled by clock chains (runs/top-32.rst). The fixes for the next placement are written down there and not yet run.
 - Hold and slew after global route (top-33, runs/top-32.rst): hold repair ends at -12.9 ps on one scan hop between clock branches (ack demux into crossbar queue 4), which wants a lock-up latch (review row C6), and five pins stay over the 320 ps slew limit, the worst the top's `scan_out[0]` at 730 ps, driven by slice 0 across the die with no buffer. Setup is +35.8 ps at global route (the flow's figure).
 - Port skew after routing: sign-off needs the port registers within 47.15 ps of their mean. Top-32's tree meets it at both corners before routing; no run with this tree has been routed in detail and measured (review row C2).
