@@ -53,3 +53,14 @@ Top-33's repair at global route (5 threads, 1 h 31 min for the stage, 44 minutes
 a chain hop between two clock branches, the case that review row C6 wants a lock-up latch for. Five pins stay over the 320 ps slew limit, the worst the top's ``scan_out[0]`` port at 730 ps, which slice 0 drives across the die to the east edge with no buffer. The stage left 54,098 cells with 4.0% SLVT.
 
 The fixes follow from these causes and are for the next placement: a partial placement blockage over the north band above the column channel between slices 5 and 6, so that steering's broadcast drivers spread along the band, and clock chains of the top's registers laid along the column channels rather than the row channel. Neither has been run.
+
+Changes for the next run
+------------------------
+
+These are committed after top-33 and have not been through a full run:
+
+- Output ports whose driver lies more than 50 um away get a buffer at the port's pin before the placement stage's setup repair, and the inner net is repaired (``flow/mcr/place_repair.tcl``, ``1aafa37``). In a session on top-33's placed database with the fitted layer RC, 93 ports got a buffer, and the slew misses at placement fell from 1,583 to 23, none of them on a port. Most of that fall is the repair itself under the fitted layer RC, whose placement resistance is 60 to 90% above the platform's.
+- The tree's rule is kept through global route by default (``MCR_CLOCK_NDR = 1`` in ``flow/mcr/config.mk``).
+- The fitted layer RC serves the top too (``c4bed6f``).
+
+Still to do at the top: a lock-up latch (``DLLx1``, clocked by the launching register's clock and listed under ``[[allow]]`` in ``signoff/mcr.toml``) on scan hops between clock branches in place of hold buffers, and the two placement fixes for the last overflows above.
