@@ -43,6 +43,8 @@ top-28     mcr          730f3ed   clock tree      --        --       --         
 top-29     mcr          730f3ed   clock tree      --        --       --         --         --      --                       top-25.rst
 top-30     mcr          730f3ed   clock tree      +39.3     0        +10.0      --         --      52,531 logic, tree       top-25.rst
 top-31     mcr          730f3ed   global route    +6.2      0        +6.8       35         --      53,914 logic, GRT        top-25.rst
+top-32     mcr          730f3ed   clock tree      +39.6     0        +10.0      19         --      53,174 logic, tree       top-32.rst
+top-33     mcr          730f3ed   global route    +35.8     0        -12.9      17         --      54,098 logic, GRT        top-32.rst
 =========  ===========  ========  ==============  ========  =======  =========  =========  ======  =======================  ==========================
 
 "early" marks runs made on the RTL before it was committed, which differs from ``10d2bb0`` in the slice's acknowledgment table and a few small fixes. Slice-1 and top-1 serve only the first cell counts.
@@ -68,3 +70,5 @@ Top-20 and top-21 are top-16's tree database routed again with the slice master 
 Top-22 is top-21's routing stage again with repair at global route (``4146803``), top-23 a new placement with the corridor above the keep-out free of cells (``6c5ed32``), its tree and the same routing stage. Their WNS and TNS are the flow's at global route after its setup repair, with global-route parasitics; their hold column is the worst hold slack found before the hold repair at global route. Top-22 was stopped in that hold repair. Top-24 is top-23's placement with the tree of ``1218944``; its slack and hold are the flow's after the tree with placement parasitics, its overflow that of its routing stage's global route. Their cells column counts logic cells after the tree, without taps.
 
 Top-25 to top-30 are top-24's placement with the trees of runs/top-25.rst, on a machine since replaced. Top-25's slack is the flow's at global route after its repair, and its hold column the worst hold slack after the hold repair at global route (-71.7 ps before it). Top-27 and top-30 give the flow's figures after the tree. Top-31 is the whole top rebuilt from the committed flow of ``f3f527a`` on a new machine (synthesis, floorplan, placement and tree on 4 threads), against the slice rebuilt there, which passed sign-off again; its tree stage repeats top-30's figures exactly (balance +8.2 ps at SS, setup +39.3 ps, hold +10.0 ps, 2,036 hold buffers, 52,531 cells). Its row gives the flow's figures after repair at global route on 12 threads.
+
+Top-32 is top-31's placement with the tree of ``c1ff9cc`` (chains of the top's registers with a buffer every 30 um); its slack is the flow's after the tree, its overflow its first global route on 5 threads, stopped there. Top-33 is the same tree with the tree's rule kept through global route; its slack and hold are the flow's at global route after repair, and its detailed routing had started at the time of writing.
