@@ -64,6 +64,11 @@ names = ["rtr_n_flit[30]", "rtr_n_flit[31]", "rtr_e_flit[30]", "rtr_e_flit[31]",
          "rtr_s_flit[30]", "rtr_s_flit[31]", "rtr_w_flit[30]", "rtr_w_flit[31]"]
 reason = "reserved bits of the flit header, driven 0"
 
+[[allow]]
+what = "latch"
+names = ["lockup_latch_*"]
+reason = "lock-up latches on scan hops whose capturing register is clocked over 40 ps after the launching one (flow/mcr/lockup.tcl); open while the launching clock is low, in the scan path only"
+
 # CLOCK-DOMAIN CROSSINGS
 # The register ring's handshake and the core reset state that the ring node watches
 [[crossing]]
