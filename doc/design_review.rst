@@ -146,8 +146,8 @@ The architecture plan was reviewed before any design work, from the requirements
    * - C6
      - Slew on scan inputs: the worst slew pin at SS is a channel 3 flit register's scan input (547 ps), and flat hold in shift misses by -71.2 ps (top-20).
      - medium
-     - Not fixed yet.
-     - open
+     - Output ports driven from more than 50 um get a buffer at the pin before placement repair (top-33's scan_out[0] had 730 ps at global route), and scan hops whose capturing register is clocked over 40 ps after the launching one get a lock-up latch before the tree's hold repair (flow/mcr/place_repair.tcl, flow/mcr/lockup.tcl). Both were tried in sessions on top-33's databases, not in a full run. The scan enable's own buffer tree is still repair's.
+     - open: no full run with these fixes yet
    * - C7
      - The layer RC values and the top's stage margins: the fitted values are not adopted, 56.6% of the top's nets over 10 um are within 10% at global route against 90%, and the 40 ps setup margin is a guess.
      - medium

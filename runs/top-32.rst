@@ -63,4 +63,6 @@ These are committed after top-33 and have not been through a full run:
 - The tree's rule is kept through global route by default (``MCR_CLOCK_NDR = 1`` in ``flow/mcr/config.mk``).
 - The fitted layer RC serves the top too (``c4bed6f``).
 
-Still to do at the top: a lock-up latch (``DLLx1``, clocked by the launching register's clock and listed under ``[[allow]]`` in ``signoff/mcr.toml``) on scan hops between clock branches in place of hold buffers, and the two placement fixes for the last overflows above.
+- A lock-up latch (``DLLx1``, open while the launching clock is low) on each scan hop whose capturing register is clocked over 40 ps after the launching one at SS, before the tree stage's hold repair (``flow/mcr/lockup.tcl``, ``8d1c00f``), listed under ``[[allow]]`` in ``signoff/mcr.toml``. In a session on top-33's tree database it latched 8 hops, with hold slack of +398 to +437 ps at FF and setup slack of +204 ps or more through the latches. The hop that hold repair left at -12.9 ps on top-33 had less than 40 ps of skew at SS and is not among them, so the threshold may need to come down once a full run shows the hold repair's remainder.
+
+Still to do at the top: the two placement fixes for the last overflows above.
