@@ -4,11 +4,11 @@ Abrasion-MCR is the multicast remote-store replicator of a mesh training process
 
 ![Slice after routing, run slice-7](runs/mcr_slice_route7.png)
 
-**The slice is signed off; the top is not.** The slice's sign-off is now slice run 8, built with the fitted layer RC that both levels use (runs/slice-signoff-4.rst): `signoff run --record` ended in SIGNOFF PASS with 28 checks passed, setup +55.6 ps and hold +8.3 ps. Its predecessor, slice run 7, passed too, also when rebuilt from the committed scripts on three new machines (the last on 2026-12-22). The top has its first GDS and its first sign-off run in full (run top-20, runs/top-20.rst), from a routing pass that let global route end congested and stopped detailed routing after two iterations. It fails sign-off on timing, slew, clock skew, LVS shorts and the checks listed in signoff/pending. Since then the corridor above the keep-out holds no cells, and the top's global route ends with no overflow in the south band (finding R7) and 9 gcell overflows in all (run top-23). The routing stage repairs at global route, and the final stage repairs setup by threshold-voltage swaps on the routed layout. None of these runs has been routed in detail yet. RTL freeze is declared at `730f3ed`.
+**The slice is signed off; the top is not.** The slice's sign-off is now slice run 8, built with the fitted layer RC that both levels use (runs/slice-signoff-4.rst): `signoff run --record` ended in SIGNOFF PASS with 28 checks passed, setup +55.6 ps and hold +8.3 ps. Its predecessor, slice run 7, passed too, also when rebuilt from the committed scripts on three new machines (the last on 2026-12-22). The top has its first GDS and its first sign-off run in full (run top-20, runs/top-20.rst), from a routing pass that let global route end congested and stopped detailed routing after two iterations. It fails sign-off on timing, slew, clock skew, LVS shorts and the checks listed in signoff/pending. Since then the corridor above the keep-out holds no cells, the slices are balanced against the top's registers by the tree, every port register lies in its window at both corners before routing (run top-32), and the top's global route ends with no overflow in the south band (finding R7) and 17 gcell overflows in all (run top-33). The routing stage repairs at global route, and the final stage repairs setup by threshold-voltage swaps on the routed layout. No run since top-20 has been routed in detail to the router's end. RTL freeze is declared at `730f3ed`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (runs/runs.rst and the records beside it). The slice's figures are sign-off's, from slice run 7 (RTL unchanged since `10d2bb0`, flow of `0555cdb`, bench of `66b6786`). The top's are from run top-20 (RTL of `730f3ed`, placement and tree of run top-16, routing with the flow of `9d6f291`, sign-off with the configuration of `a237303` and its crossings again with that of `f22e5ab`), sign-off's where the row says so, except the outline of run top-14, which has the same outline, the global route of run top-23 (flow of `4146803` and `6c5ed32`), and the setup after the post-route repair, which is top-20's layout repaired by the final stage of `f5f7f11`. The tree-stage balance and port window figures are run top-32's (flow of `c1ff9cc`), the global route run top-33's. The slice's sign-off figures are slice run 8's (commit `c4bed6f`).
+Figures come from the runs named in the last column (runs/runs.rst and the records beside it). The slice's figures are sign-off's, from slice run 8 where a row names it (flow of `c4bed6f`) and otherwise from slice run 7 (RTL unchanged since `10d2bb0`, flow of `0555cdb`, bench of `66b6786`). The top's are from run top-20 (RTL of `730f3ed`, placement and tree of run top-16, routing with the flow of `9d6f291`, sign-off with the configuration of `a237303` and its crossings again with that of `f22e5ab`), sign-off's where the row says so, except the outline of run top-14, which has the same outline, the global route of run top-23 (flow of `4146803` and `6c5ed32`), and the setup after the post-route repair, which is top-20's layout repaired by the final stage of `f5f7f11`. The tree-stage balance and port window figures are run top-32's (flow of `c1ff9cc`), the global route run top-33's. The slice's sign-off figures are slice run 8's (commit `c4bed6f`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -54,7 +54,7 @@ Open:
 - The top fails sign-off (run top-20): setup -135.5 ps and hold -70.7 ps, 314 pins over the slew limit at SS, port skew and clock slew, 263 shorts in LVS and 7,003 routing violations left by two detailed-routing iterations, and 405 DRC markers on the windows that the deck ran. Each stands in signoff/pending with its figure, and the top has no row in runs/signoff.csv yet.
 - The top's routing stage still lets global route end congested (`-allow_congestion`) and skips antenna repair (flow/mcr/config.mk). The kit's technology LEF has no antenna rules, and sign-off reports its antenna check as not applicable. The tree's rule now stays on its root nets and on the clock gates' feeding nets through global route (MCR_CLOCK_NDR, as top-33 ran it, at no cost in overflow).
 - Top-33's global route ends at 17 gcell overflows, each one wire at an edge of slice 6: north-band nets of steering detoured down the column channel beside it, and the row channel beside its south-edge outputs filled by clock chains (runs/top-32.rst). The fixes for the next placement are written down there and not yet run.
-- Hold and slew after global route (top-33, runs/top-32.rst): hold repair ends at -12.9 ps on one scan hop between clock branches (ack demux into crossbar queue 4), which wants a lock-up latch (review row C6), and five pins stay over the 320 ps slew limit, the worst the top's `scan_out[0]` at 730 ps, driven by slice 0 across the die with no buffer. Setup is +35.8 ps at global route (the flow's figure).
+- Hold and slew after global route (top-33, runs/top-32.rst): hold repair ends at -12.9 ps on one scan hop between clock branches (ack demux into crossbar queue 4), and five pins stay over the 320 ps slew limit, the worst the top's `scan_out[0]` at 730 ps, driven from 293 um away. Setup is +35.8 ps at global route (the flow's figure). Lock-up latches on scan hops between clock branches and buffers at far output ports are committed (review row C6, `8d1c00f`, `1aafa37`) and were tried only in sessions on top-33's databases.
 - Port skew after routing: sign-off needs the port registers within 47.15 ps of their mean. Top-32's tree meets it at both corners before routing; no run with this tree has been routed in detail and measured (review row C2).
 - Review rows C3 to C7 stay open in part (clock slew after routing, zero overflow without -allow_congestion, the VDD to VSS shorts, scan input slew and lock-up latches, the long-net correlation and the top's stage margins); doc/design_review.rst gives each one's state.
 - Flat timing on the routed top fails: setup -178.1 ps, hold -71.2 ps (run top-20).
@@ -81,7 +81,7 @@ The tools are the machine's: yosys, OpenROAD and OpenROAD-flow-scripts (`FLOW_HO
 | `make top-port-clocks` | the clock arrival at the top's port registers before routing (TOP_PORT_CLOCKS_STAGE, 4_cts by default) |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels into build/handoff with a manifest, and their read-back (doc/flow.rst); tried on the slice only, since the top has no routed database yet |
 
-CI runs `.ci/run`, which calls `make ci`. A clean clone of `1218944`, with an empty HOME, passed it in 23.5 minutes (ci: 4 passed, 0 failed). The commits after it change documents, records and signoff/pending.
+CI runs `.ci/run`, which calls `make ci`. A clean clone of `1aafa37`, with an empty HOME, passed it in about 21 minutes beside a detailed route on 12 threads (ci: 4 passed, 0 failed). The early sign-off of the top reads no `[[allow]]` entry, so the lock-up latch entry added after it does not reach CI.
 
 ## Layout
 
