@@ -246,6 +246,8 @@ File                Contents
 
 The manifest also holds the run's name, the commit and whether the checkout had changes.
 
+The bloated abstract has one obstruction per layer over the whole outline, which on the top would cover the sensor keep-out that the chip needs for the process monitor and thermal sensor. On the top, each obstruction that overlaps the keep-out is therefore replaced by its pieces outside it, three per layer because the keep-out touches the south edge, and the rest of the file stays as written (``flow/handoff/abstract.tcl``). The keep-out is taken from the floorplan's geometry script (``flow/mcr/geometry.tcl``), and the session stops if that script gives another die than the database's. The slice's abstract is not changed.
+
 The kit's rules file has one extraction model, so there is one SPEF, as in the flow's final stage. Each timing model is written in a session that loads only that corner's cells, because a session with several corners gives every view the slow delays. The models use the flow's own constraints with the tree built, as the slice's abstract views do, and the clock ports get no driving cell, because ``write_timing_model`` would add the driver's delay to every arc. The supply pins appear in the models as plain inputs.
 
 Each mode's SDC is the repository's constraints read with ``SIGNOFF_MODE`` set and written back by ``write_sdc``, so it needs neither the sign-off command's SDC procedures nor an environment variable. The port budgets count from the register nearest the mean clock arrival at the slow and fast corners together, and the SDC names that register's clock pin as its reference. ``shift`` holds ``scan_en`` at 1 and uses the 10 ns period.
@@ -258,13 +260,14 @@ Read-back check
 ``make handoff-check`` reads every view back once and prints one summary line. It fails when a view disagrees with the database, and also when a file, a tool or a figure that it needs is missing. The figures are compared as follows:
 
 - The LEF's size equals the die, and its pins have the database's names and boxes.
+- The top's LEF has no obstruction and no pin shape that overlaps the sensor keep-out, on any layer. A shape that only touches its edge is allowed.
 - The GDS has one top cell whose extent is the die, and its labels are exactly the database's pin names. KLayout's Python module reads it (``PYTHON_EXE``).
 - Each Liberty file has every port of the database with its direction. The mean of its delay tables falls from slow to typical to fast.
 - The netlist with power pins links against the kit's and the macros' LEF with as many instances as the database, and none of them has an open supply pin.
 - Each mode is timed at the slow, typical and fast corners in three sessions: the database with the repository's constraints, the database with the hand-off SDC, and the hand-off netlist in OpenSTA with the hand-off SDC. All three use the hand-off SPEF. The netlist must give the database's worst setup and hold slack within 1 ps, with the same number of drivers without parasitics, and the hand-off SDC must give the repository's within 1 ps.
 - The manifest lists every file, and each file's checksum still matches.
 
-The sessions run side by side on one thread each (``HANDOFF_THREADS``, 4 by default). The slack table is written to ``build/handoff_work/check/summary.txt``. ``make handoff-check-bad`` takes pin ``out_valid`` out of a copy of the slice's LEF and slow Liberty and expects the check to fail on both (``tests/cases/handoff``).
+The sessions run side by side on one thread each (``HANDOFF_THREADS``, 4 by default). The slack table is written to ``build/handoff_work/check/summary.txt``. ``make handoff-check-bad`` takes pin ``out_valid`` out of a copy of the slice's LEF and slow Liberty and expects the check to fail on both (case ``pin``). In a copy of the top's LEF it draws the M4 obstruction over the whole outline again and adds a shape of pin ``ack_credit`` at the middle of the south edge, and expects the keep-out item to fail on both (case ``keepout``). ``HANDOFF_BAD_CASES`` selects the cases, and the inputs are in ``tests/cases/handoff``.
 
 Results on the slice
 --------------------
@@ -283,3 +286,17 @@ shift  fast     4839.84            4839.33          4839.33     6.60            
 =====  =======  =================  ===============  ==========  ================  ==============  =========
 
 The netlist gives the database's slack exactly. The hand-off SDC differs from the repository's constraints by up to 0.74 ps (func, fast), because a session of one corner picks its own reference register while the hand-off SDC keeps the one chosen at both corners. The top has no routed database yet, so its part of both targets was run only up to the missing database, where each fails with the database's path.
+
+Keep-out cut on the top
+-----------------------
+
+Without a routed top, we ran the LEF part of the hand-off (``flow/handoff/abstract.tcl``, in a session of its own) and the keep-out item of the check on a copy of run top-33's tree database. The geometry script puts the keep-out at x = 239.005 to 264.005 um and y = 0 to 25 um there.
+
+==========  ===================================  ========================  =============
+LEF         Obstructions over the keep-out       Obstruction rectangles    Keep-out item
+==========  ===================================  ========================  =============
+as written  16 (M1 to M9, Pad, six VT layers)    16, one per layer         fails
+cut         none                                 48, three per layer       passes
+==========  ===================================  ========================  =============
+
+Only the obstruction lines differ between the two files. The layout item still finds the cut LEF's size and its 1,601 pins equal to the database's, and no pin shape lies in the keep-out. Case ``keepout`` of ``make handoff-check-bad`` failed the check on both of its faults. The other views of the top were not written, because that database has no routed wires to extract. The slice's hand-off, written again from run slice-8's database with these changes, gives a LEF and three timing models equal to the top's slice views byte for byte, and ``make handoff-check`` passes 10 of 10 items with the slack table above.

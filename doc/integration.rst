@@ -12,9 +12,9 @@ The macro is 503.01 x 335.34 um (168,680 um2), wide east-west, the outline of ru
 
 The macro is placed in R0 only. A mirrored copy (MY) would take the ring in on the east edge and put the west and north channels east of the keep-out, away from the router's matching ports, and MX or R180 would turn the core's ports towards the router. The power pattern does not survive a mirror either. The IR analysis feeds the M9 straps at bump positions counted from the R0 origin (see Power), and 503.01 and 335.34 um are not multiples of the 50 um bump pitch, so the bumps of a mirrored block would fall elsewhere on its straps than where they were analysed.
 
-The process monitor and thermal sensor of the tile sit in the 25 x 25 um keep-out centred on the south edge, from x = 239.005 to 264.005 um and y = 0 to 25 um of the block. The floorplan puts a placement blockage and an obstruction on every routing layer there and cuts the rows around it, so the block places no cell and draws no wire in it, power included. The nearest pins stand 2.3 um west and 2.0 um east of it. Note that the abstract LEF is written with its occupied layers bloated to the outline (see Hand-off views). The slice's abstract is one obstruction per layer over its whole outline, so the top's will cover the keep-out as well, and the chip must allow the sensor to overlap the macro there.
+The process monitor and thermal sensor of the tile sit in the 25 x 25 um keep-out centred on the south edge, from x = 239.005 to 264.005 um and y = 0 to 25 um of the block. The floorplan puts a placement blockage and an obstruction on every routing layer there and cuts the rows around it, so the block places no cell and draws no wire in it, power included. The nearest pins stand 2.3 um west and 2.0 um east of it. The abstract LEF obstructs every occupied layer over the outline, and on the top these obstructions are cut around the keep-out, so the chip can place the sensor there without overlapping an obstruction or a pin of the macro. The read-back check fails if any obstruction or pin shape of the top's LEF overlaps the keep-out (see Hand-off views).
 
-The block routes signals up to M7. M8 and M9 inside its outline carry its power grid only, and the abstract obstructs every layer, so the chip routes no signal over the block.
+The block routes signals up to M7. M8 and M9 inside its outline carry its power grid only, and the abstract obstructs every layer outside the keep-out, so the chip routes no signal over the block.
 
 Pins
 ----
@@ -221,7 +221,7 @@ Hand-off views
 View          Files, per level                                 Notes
 ============  ===============================================  ================================================
 GDS           ``LEVEL.gds``                                    the flow's final GDS; the top's contains the eight slices
-LEF           ``LEVEL.lef``                                    abstract with pins and power pins, every occupied layer obstructed over the outline
+LEF           ``LEVEL.lef``                                    abstract with pins and power pins, every occupied layer obstructed over the outline, on the top except the keep-out
 Liberty       ``LEVEL_slow.lib``, ``_typical``, ``_fast``      one corner per session; supply pins appear as plain inputs
 netlist       ``LEVEL.v``, ``LEVEL_pg.v``                      without power pins, taps, fill and decaps; with power pins and every instance
 SPEF          ``LEVEL.spef``                                   OpenRCX with the kit's rules file, which has one extraction model, so one SPEF
@@ -258,6 +258,6 @@ Since top-20 the slices have been balanced against the top's tree (review row C1
 * clock slew and the tree's routing rule (review row C3), and slew on scan inputs (review row C6);
 * the routing settings of the first pass, antenna repair among them (review row C4), and the VDD to VSS shorts (review row C5);
 * the top's power, IR drop and hand-off views, which are top-20's or missing;
-* a cut-out of the keep-out in the abstract LEF, which is not made.
+* the keep-out cut in the top's abstract LEF, which has been written and checked only from top-33's tree database, since no routed top is at hand.
 
 The outline grew from the plan's 495 x 330 um to 503.01 x 335.34 um, because the north band had to go from 15 to 30 um, and the whole design has about 208,000 cells against about 193,000 planned (review row C8).

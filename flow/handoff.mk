@@ -16,6 +16,11 @@ HANDOFF_mcr_slice_CONFIG = $(SLICE_CONFIG)
 HANDOFF_mcr_CONFIG = $(TOP_CONFIG)
 HANDOFF_mcr_slice_SDC = flow/mcr_slice/mcr_slice.sdc
 HANDOFF_mcr_SDC = flow/mcr/mcr.sdc
+
+# The top's LEF leaves the sensor keep-out free, and the floorplan's geometry script places it
+HANDOFF_mcr_GEOMETRY = flow/mcr/geometry.tcl
+HANDOFF_KEEPOUT_LEVELS = $(foreach level,$(HANDOFF_LEVELS),$(if $(HANDOFF_$(level)_GEOMETRY),$(level)))
+
 HANDOFF_MODES ?= func shift
 HANDOFF_CORNERS ?= slow typical fast
 HANDOFF_RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -67,7 +72,7 @@ $(HANDOFF_DIR)/$(HANDOFF_LEVEL).gds:
 $(HANDOFF_DIR)/$(HANDOFF_LEVEL).spef:
 	@echo "handoff: $(HANDOFF_LEVEL) netlists, SPEF and LEF"
 	@HANDOFF_DESIGN=$(HANDOFF_LEVEL) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB_DIR)/6_final.odb \
-		HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) $(HANDOFF_OPENROAD) -threads $(HANDOFF_THREADS) flow/handoff/views.tcl \
+		HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_GEOMETRY=$(HANDOFF_$(HANDOFF_LEVEL)_GEOMETRY) $(HANDOFF_OPENROAD) -threads $(HANDOFF_THREADS) flow/handoff/views.tcl \
 		> $(HANDOFF_WORK)/logs/$(HANDOFF_LEVEL)_views.log 2>&1 \
 		|| { tail -n 5 $(HANDOFF_WORK)/logs/$(HANDOFF_LEVEL)_views.log; echo "handoff: $(HANDOFF_LEVEL) views failed"; exit 1; }
 
@@ -101,8 +106,9 @@ handoff-manifest:
 # READ-BACK
 # Every view is read back once, in sessions of one thread side by side, and the summary compares
 # their figures: the LEF and GDS against the database's outline and pins, the Liberty against its
-# ports, the netlist with power pins against its instances, and each mode and corner timed three
-# ways (see flow/handoff/readback.tcl). A session that gives no result fails the check.
+# ports, the netlist with power pins against its instances, the top's LEF against the sensor
+# keep-out, and each mode and corner timed three ways (see flow/handoff/readback.tcl). A session
+# that gives no result fails the check.
 HANDOFF_CHECK_DIR = $(HANDOFF_WORK)/check
 HANDOFF_TOLERANCE_PS ?= 1
 HANDOFF_PYTHON ?= $(PYTHON_EXE)
@@ -110,7 +116,8 @@ HANDOFF_PYTHON ?= $(PYTHON_EXE)
 HANDOFF_CHECK_SESSIONS = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_CHECK_DIR)/$(level)_,\
 	layout.txt gds.txt power.txt \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	$(foreach side,flow database netlist,$(mode)_$(corner)_$(side).txt)))))
+	$(foreach side,flow database netlist,$(mode)_$(corner)_$(side).txt))))) \
+	$(foreach level,$(HANDOFF_KEEPOUT_LEVELS),$(HANDOFF_CHECK_DIR)/$(level)_keepout.txt)
 
 handoff-check:
 	rm -rf $(HANDOFF_CHECK_DIR)
@@ -118,13 +125,16 @@ handoff-check:
 	-@$(MAKE) --no-print-directory -k -j $(HANDOFF_THREADS) handoff-check-sessions
 	@HANDOFF_DIR=$(HANDOFF_DIR) READBACK_DIR=$(HANDOFF_CHECK_DIR) READBACK_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
 		HANDOFF_LEVELS='$(HANDOFF_LEVELS)' HANDOFF_MODES='$(HANDOFF_MODES)' HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
-		tclsh flow/handoff/readback_summary.tcl
+		HANDOFF_KEEPOUT_LEVELS='$(HANDOFF_KEEPOUT_LEVELS)' tclsh flow/handoff/readback_summary.tcl
 
 handoff-check-sessions: $(HANDOFF_CHECK_SESSIONS)
 
-# The check must fail on a damaged copy of the slice's views
+# The check must fail on a damaged copy of the views: the slice's with a pin taken out (pin) and
+# the top's with the sensor keep-out covered again (keepout)
+HANDOFF_BAD_CASES ?= pin keepout
+
 handoff-check-bad:
-	HANDOFF_DIR=$(HANDOFF_DIR) tests/cases/handoff/run.sh
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_BAD_CASES='$(HANDOFF_BAD_CASES)' tests/cases/handoff/run.sh
 
 handoff_mode = $(word 1,$(subst _, ,$(1)))
 handoff_corner = $(word 2,$(subst _, ,$(1)))
@@ -150,6 +160,11 @@ $(HANDOFF_CHECK_DIR)/$(1)_gds.txt: $(HANDOFF_CHECK_DIR)/$(1)_layout.txt
 	@echo "handoff-check: $(1) GDS"
 	@READBACK_DESIGN=$(1) READBACK_OUT=$$@ READBACK_PORTS=$(HANDOFF_CHECK_DIR)/$(1)_ports.txt HANDOFF_DIR=$(HANDOFF_DIR) \
 		timeout $(HANDOFF_TIMEOUT) $(HANDOFF_PYTHON) flow/handoff/readback_gds.py > $$(basename $$@).log 2>&1
+
+$(HANDOFF_CHECK_DIR)/$(1)_keepout.txt:
+	@echo "handoff-check: $(1) LEF against the sensor keep-out"
+	@READBACK_DESIGN=$(1) READBACK_STEP=keepout READBACK_OUT=$$@ READBACK_DB=$(HANDOFF_$(1)_RESULTS)/6_final.odb \
+		READBACK_GEOMETRY=$(HANDOFF_$(1)_GEOMETRY) HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_READBACK) > $$(basename $$@).log 2>&1
 
 $(HANDOFF_CHECK_DIR)/$(1)_power.txt:
 	@echo "handoff-check: $(1) netlist with power pins"

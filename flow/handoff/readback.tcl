@@ -172,6 +172,67 @@ proc layout {} {
   }
 }
 
+# SENSOR KEEP-OUT
+# The chip places the process monitor and thermal sensor in the keep-out, so no obstruction and no
+# pin shape of the abstract LEF may overlap it, on any layer. A shape that only touches its edge is
+# allowed. The keep-out comes from the same geometry script as the floorplan's.
+proc keepout {} {
+  global design views
+  need $::env(READBACK_DB)
+  read_db $::env(READBACK_DB)
+  need $::env(READBACK_GEOMETRY)
+  source $::env(READBACK_GEOMETRY)
+  set geometry [floorplan_geometry]
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDefUnits]
+  if {round([dict get $geometry width] * $dbu) != [$die dx] || round([dict get $geometry height] * $dbu) != [$die dy]} {
+    error "$::env(READBACK_GEOMETRY) gives a die of [dict get $geometry width] x [dict get $geometry height] um,\
+      the database's is [expr {[$die dx] / double($dbu)}] x [expr {[$die dy] / double($dbu)}] um"
+  }
+  lassign [dict get $geometry keepout] keepout_x1 keepout_y1 keepout_x2 keepout_y2
+  figure keepout_um "$keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2"
+  set x1 [expr {round($keepout_x1 * $dbu) - [$die xMin]}]
+  set y1 [expr {round($keepout_y1 * $dbu) - [$die yMin]}]
+  set x2 [expr {round($keepout_x2 * $dbu) - [$die xMin]}]
+  set y2 [expr {round($keepout_y2 * $dbu) - [$die yMin]}]
+
+  need $views/$design.lef
+  read_lef $views/$design.lef
+  set master [[ord::get_db] findMaster $design]
+  if {$master eq "NULL"} {
+    fail "LEF: $views/$design.lef has no macro $design"
+    return
+  }
+  set inside {}
+  foreach box [$master getObstructions] {
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      set layer [$box getTechLayer]
+      lappend inside [expr {$layer eq "NULL" ? "a via" : [$layer getName]}]
+    }
+  }
+  figure keepout_obstructions [llength $inside]
+  if {[llength $inside]} {
+    fail "LEF: obstructions on [join [lsort -unique $inside] {, }] overlap the sensor keep-out"
+  }
+  set pins 0
+  foreach mterm [$master getMTerms] {
+    set shapes 0
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+          incr shapes
+        }
+      }
+    }
+    if {$shapes} {
+      incr pins
+      fail "LEF: pin [$mterm getName] has a shape in the sensor keep-out"
+    }
+  }
+  figure keepout_pins $pins
+}
+
 # NETLIST WITH POWER PINS
 # Read against the kit's and the macros' LEF, it must link with every instance of the database and
 # every instance's supply pins connected.
@@ -259,6 +320,7 @@ if {[catch {
   switch -- $step {
     layout {layout}
     power {power_netlist}
+    keepout {keepout}
     timing {timing}
     default {error "unknown step $step"}
   }

@@ -105,6 +105,12 @@ foreach level $::env(HANDOFF_LEVELS) {
   session ${level}_gds problems
   judge "$level GDS" $problems
 
+  if {$level in $::env(HANDOFF_KEEPOUT_LEVELS)} {
+    set problems {}
+    session ${level}_keepout problems
+    judge "$level LEF keep-out" $problems
+  }
+
   # NETLIST WITH POWER PINS
   set problems {}
   set power [session ${level}_power problems]

@@ -43,5 +43,5 @@ extract_parasitics -ext_model_file $::env(HANDOFF_RCX_RULES)
 write_spef $out/$design.spef
 
 # ABSTRACT
-write_abstract_lef -bloat_occupied_layers $out/$design.lef
+source [file dirname [info script]]/abstract.tcl
 puts "handoff: $design views written to $out"
