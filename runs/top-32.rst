@@ -52,6 +52,14 @@ Top-33's repair at global route (5 threads, 1 h 31 min for the stage, 44 minutes
 
 a chain hop between two clock branches, the case that review row C6 wants a lock-up latch for. Five pins stay over the 320 ps slew limit, the worst the top's ``scan_out[0]`` port at 730 ps, which slice 0 drives across the die to the east edge with no buffer. The stage left 54,098 cells with 4.0% SLVT.
 
+Top-33's detailed routing (12 threads, ``make top-route``) started at 23:24 UTC from this global route. Its violations after each iteration, against top-20's from a global route with 3,024 overflows::
+
+    iteration   top-33    top-20
+    0           31,472    35,257
+    1            5,990     7,492 (after iteration 1 of 2)
+
+After iteration 1, 2,337 of the 5,990 are end-of-line keep-outs on M2, and 639 are shorts (359 on M2, 140 on M3, 102 on M4, 17 on M6). Iterations took 27 and 35 minutes. The route was still running when this record was written.
+
 The fixes follow from these causes and are for the next placement: a partial placement blockage over the north band above the column channel between slices 5 and 6, so that steering's broadcast drivers spread along the band, and clock chains of the top's registers laid along the column channels rather than the row channel. Neither has been run.
 
 Changes for the next run
