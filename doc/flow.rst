@@ -165,6 +165,13 @@ Times and thread counts from the run records:
 =======  =========================================================  ============  ====================================
 Run      Work                                                       Threads       Time
 =======  =========================================================  ============  ====================================
+slice-8  slice flow to GDS, rebuilt from ``c4bed6f``                 4             39 min
+slice-7  slice flow to GDS and views, rebuilt                       8             37 min
+top-32   top's synthesis                                            4             10 min
+top-32   top's floorplan and placement                              4             28 min
+top-32   top's tree with its repair                                 4             25 min
+top-33   top's global route with its repair                         5             1 h 31 min, 44 min of it repair_timing
+top-33   top's detailed routing, iterations 0 and 1                 12            27 and 35 min
 top-31   top's global route with its repair                         12            1 h 49 min, 65 min of it hold repair
 top-25   top's global route with its repair, on top-24's placement  4             2 h 37 min, 84 min of it hold repair
 top-23   top's global route, 30 extra iterations, before repair     4             68 min
@@ -175,11 +182,12 @@ top-16   top's detailed routing, one iteration                      12          
 top-20   post-route repair on the routed top                        not recorded  8 min
 top-20   ``signoff run`` on the top                                 ``-j 8``      92 min
 slice-7  ``signoff run`` on the slice                               ``-j 4``      28 min
+slice-8  ``signoff run`` on the slice                               ``-j 4``      14 min
 slice-6  ``make rc-correlation``                                    3             6 to 7 min
 slice-7  ``make handoff-check``                                     4 sessions    1.5 min
 =======  =========================================================  ============  ====================================
 
-The records give the slice flow's thread count (8, slice-2 and top-31) and the top's up to the tree (4, top-31), but no time for either, so none is given here. Routing takes most of the top's time.
+The slice and top times of slice-7, slice-8 and top-32 were read from the file times of their stage databases on 2026-12-22 and are recorded in *Port registers at the fast corner, the clock trunk rule and the last global-route overflow* and *Slice run 8 signed off with the fitted layer RC*. Routing takes most of the top's time. From an empty build folder, the top's chain alone (views, synthesis, tree, global route, detailed route, final stage and sign-off) takes more than six hours, so ``make signoff`` has to start at the beginning of a session.
 
 Workarounds
 -----------

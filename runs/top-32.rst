@@ -1,7 +1,7 @@
 Port registers at the fast corner, the clock trunk rule and the last global-route overflow
 ==========================================================================================
 
-The machine was replaced again, so slice run 7 and the top were rebuilt from the committed scripts (slice ``6_final.odb`` sha256 ``7da23109f230`` as before; the top's synthesis, floorplan, placement and tree on 4 threads). The top's tree stage repeated top-31's figures exactly, and ``make top-port-clocks`` gave the same result at both corners: balance +8.0 ps, no port register outside the window at SS and two at FF. The global route started on that tree was lost, because a ``kill`` of a stray make took its process group with it.
+The machine was replaced again, so slice run 7 and the top were rebuilt from the committed scripts (slice ``6_final.odb`` sha256 ``7da23109f230`` as before; the top's synthesis, floorplan, placement and tree on 4 threads). The top's tree stage repeated top-31's figures exactly, and ``make top-port-clocks`` gave the same result at both corners: balance +8.0 ps, no port register outside the window at SS and two at FF. By the file times of the databases, the slice took 37 minutes to GDS and views on 8 threads, and the top 10 minutes for synthesis, 28 for floorplan and placement and 22 for the tree on 4 threads (top-32's tree took 25). The global route started on that tree was lost, because a ``kill`` of a stray make took its process group with it.
 
 Port registers at FF (review row C2)
 ------------------------------------
