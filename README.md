@@ -60,6 +60,7 @@ Open:
 - Flat timing on the routed top fails: setup -178.1 ps, hold -71.2 ps (run top-20).
 - The layer RC correlation: with the fitted values the slice's means pass at every stage, and 57.2% of its nets over 10 um lie within 10% at global route against 90%. Three attempts missed, the best 76.1% (slice-9), limited by each net's coupling to its neighbours. The top has not been routed with the fitted values, so its correlation and the derivation of its 40 ps stage margin are open (signoff/pending).
 - The whole design has 207,094 to 212,166 cells against about 193,000 planned, the excess in the top's repair, hold, clock and port buffers (doc/spec.rst, Sizes).
+- Time: from an empty build folder the top's chain (slice views, synthesis to tree, global route, detailed routing, final stage, sign-off) takes more than six hours on this machine (doc/flow.rst, Run times), and top-33's detailed routing had 5,990 violations after two iterations (1 h 2 min). `make signoff` must therefore start at the beginning of a session, and detailed routing has to get shorter, most of its violations being end-of-line keep-outs on M2.
 - The top's outline grew from the plan's 495 x 330 um to 503.01 x 335.34 um, because the north band had to go from 15 to 30 um.
 
 Every known miss stands in signoff/pending with its figure.
