@@ -90,7 +90,8 @@ if {[info exists ::env(GLOBAL_ROUTE_ARGS)] && "-allow_congestion" in $::env(GLOB
 # The stage applies DONT_USE_CELLS again after this hook, which bars the HB delay cells that the
 # tree stage freed for hold repair, so the stage's repair gets them back here. Without them, top-31's
 # hold repair at global route took 65 minutes with buffers alone.
-if {[info commands ::mcr_repair_timing_helper] eq ""} {
+# The congestion probe sources this hook outside ORFS, where the helper does not exist.
+if {[info commands ::repair_timing_helper] ne "" && [info commands ::mcr_repair_timing_helper] eq ""} {
   source $::env(TECH_TCL)
   rename ::repair_timing_helper ::mcr_repair_timing_helper
   proc ::repair_timing_helper {args} {
