@@ -52,13 +52,29 @@ Top-33's repair at global route (5 threads, 1 h 31 min for the stage, 44 minutes
 
 a chain hop between two clock branches, the case that review row C6 wants a lock-up latch for. Five pins stay over the 320 ps slew limit, the worst the top's ``scan_out[0]`` port at 730 ps, which slice 0 drives across the die to the east edge with no buffer. The stage left 54,098 cells with 4.0% SLVT.
 
-Top-33's detailed routing (12 threads, ``make top-route``) started at 23:24 UTC from this global route. Its violations after each iteration, against top-20's from a global route with 3,024 overflows::
+Top-33's detailed routing (12 threads, ``make top-route``) started at 23:24 UTC from this global route. Its violations after each iteration, against top-20's from a global route with 3,024 overflows (top-20 stopped after two)::
 
     iteration   top-33    top-20
     0           31,472    35,257
     1            5,990     7,492 (after iteration 1 of 2)
 
-After iteration 1, 2,337 of the 5,990 are end-of-line keep-outs on M2, and 639 are shorts (359 on M2, 140 on M3, 102 on M4, 17 on M6). Iterations took 27 and 35 minutes. The route was still running when this record was written.
+    2            4,876
+    3              243
+    4               55
+    7               26
+    18              22
+    63               6
+
+After iteration 1, 2,337 of the 5,990 are end-of-line keep-outs on M2, and 639 are shorts (359 on M2, 140 on M3, 102 on M4, 17 on M6). Iterations 0 and 1 took 27 and 35 minutes, and the router ended after 64 iterations, 1 h 49 min in all, with 6 violations. All six are M6 shorts between slice 6's obstruction and the north-band nets of the global route's first overflow group, at its west edge (x = 257.52 um)::
+
+    Short  inst:g_slice[6].u_slice net:in_cmd[7]       (257.520, 240.960) - (257.707, 240.992) on M6
+    Short  inst:g_slice[6].u_slice net:in_cmd[8]       (257.520, 280.704) - (257.835, 280.736) on M6
+    Short  inst:g_slice[6].u_slice net:in_data[196]    (257.520, 298.240) - (257.963, 298.272) on M6
+    Short  inst:g_slice[6].u_slice net:net23882        (257.520, 298.496) - (257.771, 298.528) on M6
+    Short  inst:g_slice[6].u_slice net:in_cmd[51]      (257.520, 274.432) - (258.027, 274.464) on M6
+    Short  inst:g_slice[6].u_slice net:net22044        (257.520, 268.224) - (257.899, 268.256) on M6
+
+The detailed router follows the guides of those nets into the slice's edge gcells and cannot leave them, so the overflow at global route is what remains after detailed routing. The second group (beside the row channel at x = 346.6 um) routed clean. The north band above slice 6's west end is therefore the one place to fix for C4 and C5: with it clean, this run would have routed without a violation. The final stage was started on this routed database.
 
 The fixes follow from these causes and are for the next placement: a partial placement blockage over the north band above the column channel between slices 5 and 6, so that steering's broadcast drivers spread along the band, and clock chains of the top's registers laid along the column channels rather than the row channel. Neither has been run.
 
