@@ -4,7 +4,7 @@ Abrasion-MCR is the multicast remote-store replicator of a mesh training process
 
 ![Slice after routing, run slice-7](runs/mcr_slice_route7.png)
 
-**The slice is signed off; the top is not.** The slice's sign-off is now slice run 8, built with the fitted layer RC that both levels use (runs/slice-signoff-4.rst): `signoff run --record` ended in SIGNOFF PASS with 28 checks passed, setup +55.6 ps and hold +8.3 ps. Its predecessor, slice run 7, passed too, also when rebuilt from the committed scripts on three new machines (the last on 2026-12-22). The top has its first GDS and its first sign-off run in full (run top-20, runs/top-20.rst), from a routing pass that let global route end congested and stopped detailed routing after two iterations. It fails sign-off on timing, slew, clock skew, LVS shorts and the checks listed in signoff/pending. Since then the corridor above the keep-out holds no cells, the slices are balanced against the top's registers by the tree, every port register lies in its window at both corners before routing (run top-32), and the top's global route ends with no overflow in the south band (finding R7) and 17 gcell overflows in all (run top-33). The routing stage repairs at global route, and the final stage repairs setup by threshold-voltage swaps on the routed layout. No run since top-20 has been routed in detail to the router's end. RTL freeze is declared at `730f3ed`.
+**The slice is signed off; the top is not.** The slice's sign-off is now slice run 8, built with the fitted layer RC that both levels use (runs/slice-signoff-4.rst): `signoff run --record` ended in SIGNOFF PASS with 28 checks passed, setup +55.6 ps and hold +8.3 ps. Its predecessor, slice run 7, passed too, also when rebuilt from the committed scripts on three new machines (the last on 2026-12-22). The top has its first GDS and its first sign-off run in full (run top-20, runs/top-20.rst), from a routing pass that let global route end congested and stopped detailed routing after two iterations. It fails sign-off on timing, slew, clock skew, LVS shorts and the checks listed in signoff/pending. Since then the corridor above the keep-out holds no cells, the slices are balanced against the top's registers by the tree, every port register lies in its window at both corners before routing (run top-32), and the top's global route ends with no overflow in the south band (finding R7) and 17 gcell overflows in all (run top-33). The routing stage repairs at global route, and the final stage repairs setup by threshold-voltage swaps on the routed layout. Top-33 was routed in detail to the router's end and left 6 shorts, all on nets of the global route's remaining overflow. RTL freeze is declared at `730f3ed`.
 
 ## Targets and results
 
@@ -23,7 +23,7 @@ Figures come from the runs named in the last column (runs/runs.rst and the recor
 | Static IR drop | 0.5% slice, 1.5% top | slice 0.34%, top 0.92% (sign-off) | slice-7, top-20 |
 | Top global route | no overflow, none in the south band (finding R7) | 17 gcell overflows, none in the south band, each a single wire at an edge of slice 6 (runs/top-32.rst) | top-33 |
 | Port registers within 47.15 ps of their mean, before routing | all | all 1,641 at SS and FF, at least 17.1 ps to spare | top-32 |
-| Detailed routing | clean | slice clean; top 7,492 violations after two iterations, 263 shorts in sign-off's LVS | slice-7, top-20 |
+| Detailed routing | clean | slice clean; top 6 violations after 64 iterations, all M6 shorts into slice 6's west edge on nets of the global route's overflow (the router's count); top-20: 263 shorts in sign-off's LVS | slice-7, top-33, top-20 |
 | Mutants | 26 of 30, 14 of 20 | slice 27 of 30, 17 of 20 | slice-7 |
 | Coverage | 90% lines and branches | slice 99.3% lines, 99.2% branches | slice-7 |
 | Layer RC, mean capacitance error | within 3% at each stage | slice -0.14%, -0.09%, -0.52% with the fitted values; top -2.77%, -1.69%, +8.01% with the platform's (placement, tree, global route) | slice-8, top-20 |
