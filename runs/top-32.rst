@@ -74,7 +74,15 @@ After iteration 1, 2,337 of the 5,990 are end-of-line keep-outs on M2, and 639 a
     Short  inst:g_slice[6].u_slice net:in_cmd[51]      (257.520, 274.432) - (258.027, 274.464) on M6
     Short  inst:g_slice[6].u_slice net:net22044        (257.520, 268.224) - (257.899, 268.256) on M6
 
-The detailed router follows the guides of those nets into the slice's edge gcells and cannot leave them, so the overflow at global route is what remains after detailed routing. The second group (beside the row channel at x = 346.6 um) routed clean. The north band above slice 6's west end is therefore the one place to fix for C4 and C5: with it clean, this run would have routed without a violation. The final stage was started on this routed database.
+The detailed router follows the guides of those nets into the slice's edge gcells and cannot leave them, so the overflow at global route is what remains after detailed routing. The second group (beside the row channel at x = 346.6 um) routed clean. The north band above slice 6's west end is therefore the one place to fix for C4 and C5: with it clean, this run would have routed without a violation. The final stage (``make top-final``, 13 minutes) repaired setup by threshold-voltage swaps on the extracted layout: 78 cells went to SLVT, and setup at SS went from -53.0 ps on 112 endpoints to -0.3 ps on one. Hold is not repaired in that stage, and after routing it misses by -54.2 ps at FF on 47 endpoints (TNS -792 ps), against -12.9 ps at global route; 261 pins break the slew limit::
+
+    eco before slow: setup WNS -53.0 TNS -1475.7, hold WNS -5.0 TNS -6.7 ps
+    eco before fast: setup WNS 245.7 TNS 0.0, hold WNS -54.2 TNS -792.6 ps
+    eco: 78 cells swapped (L to SL 20, R to SL 58)
+    eco after slow: setup WNS -0.3 TNS -0.3, hold WNS -5.0 TNS -6.7 ps
+    eco after: 1 setup and 47 hold endpoints failing, 261 slew and 0 capacitance violations
+
+A hold and slew round on the routed database belongs in the same scripted stage (``flow/mcr/route_eco.tcl``) and is not written yet.
 
 The fixes follow from these causes and are for the next placement: a partial placement blockage over the north band above the column channel between slices 5 and 6, so that steering's broadcast drivers spread along the band, and clock chains of the top's registers laid along the column channels rather than the row channel. Neither has been run.
 
