@@ -82,6 +82,10 @@ The detailed router follows the guides of those nets into the slice's edge gcell
     eco after slow: setup WNS -0.3 TNS -0.3, hold WNS -5.0 TNS -6.7 ps
     eco after: 1 setup and 47 hold endpoints failing, 261 slew and 0 capacitance violations
 
+.. image:: mcr_route33.png
+
+Top-33 after the final stage (``make top-picture`` on its ``6_final.odb``, reduced to half size).
+
 A hold and slew round on the routed database belongs in the same scripted stage (``flow/mcr/route_eco.tcl``) and is not written yet.
 
 The fixes follow from these causes and are for the next placement: a partial placement blockage over the north band above the column channel between slices 5 and 6, so that steering's broadcast drivers spread along the band, and clock chains of the top's registers laid along the column channels rather than the row channel. Neither has been run.
