@@ -101,4 +101,6 @@ These are committed after top-33 and have not been through a full run:
 
 - A lock-up latch (``DLLx1``, open while the launching clock is low) on each scan hop whose capturing register is clocked over 40 ps after the launching one at SS, before the tree stage's hold repair (``flow/mcr/lockup.tcl``, ``8d1c00f``), listed under ``[[allow]]`` in ``signoff/mcr.toml``. In a session on top-33's tree database it latched 8 hops, with hold slack of +398 to +437 ps at FF and setup slack of +204 ps or more through the latches. The hop that hold repair left at -12.9 ps on top-33 had less than 40 ps of skew at SS and is not among them, so the threshold may need to come down once a full run shows the hold repair's remainder.
 
+A probe of the global route alone on top-33's tree database with M2's adjustment raised from 0.25 to 0.6 (3 threads, the same 30 extra iterations), because most of the detailed router's first violations were end-of-line keep-outs on M2 and the slice had routed better so (slice-9), did not converge: after 29 iterations the router took the rule off ``clknet_0_ring_clk`` to reduce congestion (GRT-0273) and began its iterations again, and it was stopped there after 52 minutes. M2 keeps 0.25 at the top.
+
 Still to do at the top: the two placement fixes for the last overflows above.
