@@ -69,6 +69,9 @@ top-route:
 top-final:
 	$(call top_needs,$(TOP_RESULTS)/5_route.odb)
 	$(TOP_ORFS) do-finish
+	ECO_ROUTED_DB=$(TOP_RESULTS)/6_eco_routed.odb ECO_SWAPS=$(TOP_RESULTS)/6_eco_swaps.txt \
+		ECO_FINAL_DB=$(TOP_RESULTS)/6_final.odb ECO_FINAL_DEF=$(TOP_RESULTS)/6_final.def \
+		openroad -no_init -no_splash -exit flow/mcr/route_eco_apply.tcl
 	$(TOP_ORFS) do-gds
 
 # CHECKS

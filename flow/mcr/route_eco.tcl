@@ -81,6 +81,13 @@ proc eco_layout_compare {before after} {
     return $swaps
 }
 
+# ROUTED DATABASE
+# extract_parasitics drops the router's patches from the wires, and ORFS writes 6_final.odb after
+# this hook, so on top-33 the written layout lost them (38,649 min-area marks on M2 in sign-off).
+# The routed database is saved here as it is, and flow/mcr/route_eco_apply.tcl puts the swaps
+# of this session on that copy.
+orfs_write_db $::env(RESULTS_DIR)/6_eco_routed.odb
+
 # PARASITICS BEFORE REPAIR
 # The platform's extraction rules hold one corner, so the slow and the fast scene read the same
 # SPEF.
@@ -143,3 +150,10 @@ foreach before $hold_before after $hold_after {
 }
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
+
+# SWAP LIST
+set channel [open $::env(RESULTS_DIR)/6_eco_swaps.txt w]
+foreach swap $swaps {
+    puts $channel [join $swap]
+}
+close $channel
