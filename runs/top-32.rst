@@ -82,6 +82,23 @@ The detailed router follows the guides of those nets into the slice's edge gcell
     eco after slow: setup WNS -0.3 TNS -0.3, hold WNS -5.0 TNS -6.7 ps
     eco after: 1 setup and 47 hold endpoints failing, 261 slew and 0 capacitance violations
 
+Sign-off on top-33, without the function and DRC checks
+--------------------------------------------------------
+
+``signoff run signoff/mcr.toml -D work=build/mcr-c -j 12 --only placement,grid,size,structure,design,lvs,crossings,electrical,parasitics,slack,corners,routing,constrained,clocks,sdc,exceptions,macros`` (42 minutes) ended in SIGNOFF FAIL: 11 passed (size, placement, design, crossings, grid, macros, parasitics, corners, constrained, exceptions, sdc), structure failed, and routing, lvs, slack, clocks and electrical are open under their rows in signoff/pending::
+
+    FAIL  structure    [[allow]] names that match no finding: latch lockup_latch_*
+    OPEN  slack        setup -0.3 ps (func, SS, 1 endpoint); hold -5.0 ps at SS, -31.9 ps at TT, -47.9 ps at FF (44 endpoints)
+    OPEN  clocks       port skew 122.0 ps at SS, 119.1 ps at TT, 114.5 ps at FF against 47.15 ps, 19 of 1,641 over
+                       (worst u_completion_merge.g_queue[3].u_queue.credit at 663.8 ps, mean 541.8 ps);
+                       clock slew 129.8 ps at TT against 60 ps on 78 pins (worst u_ring_node.u_core_reset_sync.sync_out)
+    OPEN  electrical   slew: 261 pins over at SS, 85 at TT, 74 at FF
+    OPEN  lvs          7 wires, vias or pins of the database missing from the GDS, all on M2
+    OPEN  routing      5 of 23 items passed: min area 38,649 on M2 and 11,101 on M3 to M6, corner spacing 8,023 on M2 to M7,
+                       6 shorts on M6 and 50 end-of-line and spacing marks on M3 and M4
+
+The structure failure is the lock-up latch entry, committed after this run's tree, with no latch to match. The routing check noted that no wire had a patch: the final stage's extraction had dropped the router's patches before ORFS wrote the database, which explains the min-area marks and is fixed in ``d41876b`` (route_eco_apply.tcl). Sign-off's port registers have a mean of 541.8 ps at SS with extracted parasitics, against 637.6 ps with the tree stage's estimate, so the estimate of the clock wire was about 100 ps long, and the registers that routing left late are the completion merge's credit registers, as on top-20. The port window therefore still fails after routing (review row C2), and the lock-up latches, the port buffers and a hold round after routing are not in this run.
+
 .. image:: mcr_route33.png
 
 Top-33 after the final stage (``make top-picture`` on its ``6_final.odb``, reduced to half size).
