@@ -99,6 +99,13 @@ Sign-off on top-33, without the function and DRC checks
 
 The structure failure is the lock-up latch entry, committed after this run's tree, with no latch to match. The routing check noted that no wire had a patch: the final stage's extraction had dropped the router's patches before ORFS wrote the database, which explains the min-area marks and is fixed in ``d41876b`` (route_eco_apply.tcl). Sign-off's port registers have a mean of 541.8 ps at SS with extracted parasitics, against 637.6 ps with the tree stage's estimate, so the estimate of the clock wire was about 100 ps long, and the registers that routing left late are the completion merge's credit registers, as on top-20. The port window therefore still fails after routing (review row C2), and the lock-up latches, the port buffers and a hold round after routing are not in this run.
 
+With the patches kept (``d41876b``), ``make top-final`` was run again on top-33's routed database (78 swaps put on the saved copy) and ``signoff run ... --only routing,lvs -j 14`` (21 minutes) found the layout clean but for the six shorts::
+
+    FAIL  lvs          7 of 8 items passed: nothing fails under the pending row mcr:lvs: remove the row
+    OPEN  routing      5 of 6 items passed: 6 shorts on M6 (in_cmd[51], in_cmd[7], in_cmd[8], ... and g_slice[6])
+
+Sign-off's LVS traces the layout without a short, VDD to VSS included, so review row C5 is closed at its cause: top-20's shorts were signal routing left unfinished, not the grid. The only routing marks left are the six M6 shorts of the north-band nets at slice 6's west edge (C4).
+
 .. image:: mcr_route33.png
 
 Top-33 after the final stage (``make top-picture`` on its ``6_final.odb``, reduced to half size).
