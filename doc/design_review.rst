@@ -141,8 +141,8 @@ The architecture plan was reviewed before any design work, from the requirements
    * - C5
      - Shorts between VDD and VSS in top-20's LVS. The detailed router's report of top-20 lists 373 shorts, all between signal wires and VDD or VSS, none between two grid shapes, most on M6 at x 50 to 150 um, y 100 to 200 um (over the west slices) and on M3 and M4 near x 200 to 250 um in the south. LVS merges VDD and VSS through signal nets that touch both, so the shorts come from signal routing left unfinished after two iterations, not from the grid. The layout itself was not inspected.
      - high
-     - No change to flow/mcr/pdn.tcl; a routed run to the router's end is needed to confirm.
-     - open: the router's report of top-20 only
+     - No change to flow/mcr/pdn.tcl. Top-33, routed to the router's end, has no short in sign-off's LVS, VDD to VSS included; its final stage no longer drops the router's patches (flow/mcr/route_eco_apply.tcl).
+     - top-33 (sign-off's lvs and routing checks on the layout of d41876b's final stage): closed
    * - C6
      - Slew on scan inputs: the worst slew pin at SS is a channel 3 flit register's scan input (547 ps), and flat hold in shift misses by -71.2 ps (top-20).
      - medium

@@ -4,7 +4,7 @@ Abrasion-MCR is the multicast remote-store replicator of a mesh training process
 
 ![Slice after routing, run slice-7](runs/mcr_slice_route7.png)
 
-**The slice is signed off; the top is not.** The slice's sign-off is now slice run 8, built with the fitted layer RC that both levels use (runs/slice-signoff-4.rst): `signoff run --record` ended in SIGNOFF PASS with 28 checks passed, setup +55.6 ps and hold +8.3 ps. Its predecessor, slice run 7, passed too, also when rebuilt from the committed scripts on three new machines (the last on 2026-12-22). The top has its first GDS and its first sign-off run in full (run top-20, runs/top-20.rst), from a routing pass that let global route end congested and stopped detailed routing after two iterations. It fails sign-off on timing, slew, clock skew, LVS shorts and the checks listed in signoff/pending. Since then the corridor above the keep-out holds no cells, the slices are balanced against the top's registers by the tree, every port register lies in its window at both corners before routing (run top-32), and the top's global route ends with no overflow in the south band (finding R7) and 17 gcell overflows in all (run top-33). The routing stage repairs at global route, and the final stage repairs setup by threshold-voltage swaps on the routed layout. Top-33 was routed in detail to the router's end and left 6 shorts, all on nets of the global route's remaining overflow. RTL freeze is declared at `730f3ed`.
+**The slice is signed off; the top is not.** The slice's sign-off is now slice run 8, built with the fitted layer RC that both levels use (runs/slice-signoff-4.rst): `signoff run --record` ended in SIGNOFF PASS with 28 checks passed, setup +55.6 ps and hold +8.3 ps. Its predecessor, slice run 7, passed too, also when rebuilt from the committed scripts on three new machines (the last on 2026-12-22). The top has its first GDS and its first sign-off run in full (run top-20, runs/top-20.rst), from a routing pass that let global route end congested and stopped detailed routing after two iterations. It fails sign-off on timing, slew, clock skew, LVS shorts and the checks listed in signoff/pending. Since then the corridor above the keep-out holds no cells, the slices are balanced against the top's registers by the tree, every port register lies in its window at both corners before routing (run top-32), and the top's global route ends with no overflow in the south band (finding R7) and 17 gcell overflows in all (run top-33). The routing stage repairs at global route, and the final stage repairs setup by threshold-voltage swaps on the routed layout. Top-33 was routed in detail to the router's end. Sign-off without its function and DRC checks (runs/top-32.rst) passes LVS with no short and 11 other checks, and finds 6 M6 shorts at slice 6's west edge, setup -0.3 ps, hold -47.9 ps at FF, port skew 122 ps on 19 registers, clock slew 129.8 ps and 261 slew pins. RTL freeze is declared at `730f3ed`.
 
 ## Targets and results
 
@@ -12,7 +12,7 @@ Figures come from the runs named in the last column (runs/runs.rst and the recor
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock period, SS | 0.943 ns | slice: setup +55.6 ps, hold +8.3 ps at FF, signed off; top, sign-off: setup -135.5 ps, and -36.1 ps after the post-route repair, hold -70.7 ps at SS and -50.8 ps at FF; flat: setup -178.1 ps, hold -71.2 ps | slice-8, top-20 |
+| Clock period, SS | 0.943 ns | slice: setup +55.6 ps, hold +8.3 ps at FF, signed off; top, sign-off: setup -0.3 ps after the final stage's swaps, hold -5.0 ps at SS and -47.9 ps at FF; flat (top-20): setup -178.1 ps, hold -71.2 ps | slice-8, top-33, top-20 |
 | Copy flits per 1,000 cycles | at least 3,800 | 4,000 | bench, workload |
 | First copy latency | at most 12 cycles | 10 cycles | bench, latency |
 | Placed cells, whole design | about 193,000 | 207,094 with slice run 7 (8 x 19,240) and 212,166 with slice run 8 (8 x 19,874), with 53,174 in the top after the tree; the specification's sizes now give these counts | slice-7, slice-8, top-32 |
@@ -23,12 +23,12 @@ Figures come from the runs named in the last column (runs/runs.rst and the recor
 | Static IR drop | 0.5% slice, 1.5% top | slice 0.34%, top 0.92% (sign-off) | slice-7, top-20 |
 | Top global route | no overflow, none in the south band (finding R7) | 17 gcell overflows, none in the south band, each a single wire at an edge of slice 6 (runs/top-32.rst) | top-33 |
 | Port registers within 47.15 ps of their mean, before routing | all | all 1,641 at SS and FF, at least 17.1 ps to spare | top-32 |
-| Detailed routing | clean | slice clean; top 6 violations after 64 iterations, all M6 shorts into slice 6's west edge on nets of the global route's overflow (the router's count); top-20: 263 shorts in sign-off's LVS | slice-7, top-33, top-20 |
+| Detailed routing | clean | slice clean; top: sign-off's routing check finds 6 M6 shorts into slice 6's west edge, on nets of the global route's overflow, and LVS passes with no short | slice-7, top-33 |
 | Mutants | 26 of 30, 14 of 20 | slice 27 of 30, 17 of 20 | slice-7 |
 | Coverage | 90% lines and branches | slice 99.3% lines, 99.2% branches | slice-7 |
 | Layer RC, mean capacitance error | within 3% at each stage | slice -0.14%, -0.09%, -0.52% with the fitted values; top -2.77%, -1.69%, +8.01% with the platform's (placement, tree, global route) | slice-8, top-20 |
 | Layer RC, nets over 10 um within 10% at global route | 90% | slice 57.2% with the fitted values (best of three attempts 76.1%), top 56.6% with the platform's | slice-8, slice-9, top-20 |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS; top FAIL: 22 checks passed; routing, drc, lvs, slack, clocks, electrical and record failed, and crossings passes since its entries were added | slice-7, top-20 |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS; top FAIL (top-33, function and DRC checks not run): lvs and 11 more pass; slack, clocks, electrical and routing open, structure fails on the lock-up latch entry that top-33 predates | slice-8, top-33 |
 
 ## What is closed and what is open
 
@@ -51,7 +51,7 @@ Closed:
 
 Open:
 
-- The top fails sign-off (run top-20): setup -135.5 ps and hold -70.7 ps, 314 pins over the slew limit at SS, port skew and clock slew, 263 shorts in LVS and 7,003 routing violations left by two detailed-routing iterations, and 405 DRC markers on the windows that the deck ran. Each stands in signoff/pending with its figure, and the top has no row in runs/signoff.csv yet.
+- The top fails sign-off (run top-33, function and DRC checks not run): hold -47.9 ps at FF on 44 endpoints with no hold round after routing, port skew 122 ps on 19 of 1,641 registers (all in the window at the tree stage, whose clock estimate ran about 100 ps long), clock slew 129.8 ps against 60 ps at TT, 261 slew pins, and 6 M6 shorts at slice 6's west edge. DRC was last run on top-20 (405 markers). Each stands in signoff/pending with its figure, and the top has no row in runs/signoff.csv yet.
 - The top's routing stage still lets global route end congested (`-allow_congestion`) and skips antenna repair (flow/mcr/config.mk). The kit's technology LEF has no antenna rules, and sign-off reports its antenna check as not applicable. The tree's rule now stays on its root nets and on the clock gates' feeding nets through global route (MCR_CLOCK_NDR, as top-33 ran it, at no cost in overflow).
 - Top-33's global route ends at 17 gcell overflows, each one wire at an edge of slice 6: north-band nets of steering detoured down the column channel beside it, and the row channel beside its south-edge outputs filled by clock chains (runs/top-32.rst). The fixes for the next placement are written down there and not yet run.
 - Hold and slew after global route (top-33, runs/top-32.rst): hold repair ends at -12.9 ps on one scan hop between clock branches (ack demux into crossbar queue 4), and five pins stay over the 320 ps slew limit, the worst the top's `scan_out[0]` at 730 ps, driven from 293 um away. Setup is +35.8 ps at global route (the flow's figure). Lock-up latches on scan hops between clock branches and buffers at far output ports are committed (review row C6, `8d1c00f`, `1aafa37`) and were tried only in sessions on top-33's databases.
