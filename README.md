@@ -2,6 +2,8 @@
 
 Abrasion-MCR is the multicast remote-store replicator of a mesh training processor's compute tile. A core issues a store of 4 to 8 flits of 32 bytes with a command that names a rectangle of destination tiles. The block sends one copy of the store to every tile in the rectangle through the router's four injection channels, counts the acknowledgments, and returns one completion to the core. It is written in SystemVerilog and implemented on ASAP7 with OpenROAD-flow-scripts at 1.06 GHz (SS, 0.63 V, 100 C), as two levels: the slice `mcr_slice`, hardened once and placed eight times, and the top `mcr`.
 
+![Top after routing, run top-33](runs/mcr_route33.png)
+
 ![Slice after routing, run slice-7](runs/mcr_slice_route7.png)
 
 **The slice is signed off; the top is not.** The slice's sign-off is now slice run 8, built with the fitted layer RC that both levels use (runs/slice-signoff-4.rst): `signoff run --record` ended in SIGNOFF PASS with 28 checks passed, setup +55.6 ps and hold +8.3 ps. Its predecessor, slice run 7, passed too, also when rebuilt from the committed scripts on three new machines (the last on 2026-12-22). The top has its first GDS and its first sign-off run in full (run top-20, runs/top-20.rst), from a routing pass that let global route end congested and stopped detailed routing after two iterations. It fails sign-off on timing, slew, clock skew, LVS shorts and the checks listed in signoff/pending. Since then the corridor above the keep-out holds no cells, the slices are balanced against the top's registers by the tree, every port register lies in its window at both corners before routing (run top-32), and the top's global route ends with no overflow in the south band (finding R7) and 17 gcell overflows in all (run top-33). The routing stage repairs at global route, and the final stage repairs setup by threshold-voltage swaps on the routed layout. Top-33 was routed in detail to the router's end. Sign-off without its function and DRC checks (runs/top-32.rst) passes LVS with no short and 11 other checks, and finds 6 M6 shorts at slice 6's west edge, setup -0.3 ps, hold -47.9 ps at FF, port skew 122 ps on 19 registers, clock slew 129.8 ps and 261 slew pins. RTL freeze is declared at `730f3ed`.
@@ -48,6 +50,7 @@ Closed:
 - `make top-port-clocks` reports the clock arrival at the top's port registers before routing. With the tree's clock gates clustered by fours within 60 um (flow/mcr/config.mk), 83 of 1,639 lie more than 47.15 ps from their mean on top-24's tree, against 379 on top-23's.
 - Port registers at both corners before routing (review row C2, runs/top-32.rst): the chains that hang the top's own registers have a buffer every 30 um, so that their clock has the tree's share of wire. On top-32's tree all 1,641 port registers lie within 47.15 ps of their mean at SS and at FF, with at least 17.1 ps to spare, where top-31 had two late at FF.
 - The specification's sizes give the built design's counts and where the top's growth lies (review row C8, doc/spec.rst). The flow for a new block is described in doc/flow.rst with a configuration template (flow/template/config.mk, not run), and the integration notes give the pins by edge, the orientation, the clock arrival at the port registers, the reset order and the open items.
+- The top routed in detail to the router's end (run top-33, runs/top-32.rst): sign-off's LVS passes with no short, so the VDD to VSS shorts of top-20 were unfinished signal routing (review row C5), and its routing check finds only 6 M6 shorts. The final stage keeps the router's patches (flow/mcr/route_eco_apply.tcl): before that fix it dropped them, and sign-off counted 49,750 min-area marks.
 
 Open:
 
