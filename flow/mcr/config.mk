@@ -121,6 +121,11 @@ export PRE_GLOBAL_ROUTE_TCL = flow/mcr/grt_pre.tcl
 # The tree's rule stays on its root nets and goes on the nets that feed the clock gates, so that
 # routing cannot move a gated branch against the free one. On top-33 it cost no overflow.
 export MCR_CLOCK_NDR = 1
+# M4 and M6 keep 85% of their tracks (grt_pre.tcl): over the slices they are blocked anyway, so
+# this acts in the bands and channels only. On top-33's tree database the global route alone
+# (3 threads, 30 extra iterations) ended at zero overflow after 15 iterations with it, and after
+# 20 with M6 alone at 0.10; the stage on top-33 ended at 17 overflows with 0.25 (15 on M6).
+export MCR_GRT_LAYER_ADJUSTMENTS = M4 0.15 M6 0.15
 # With the slice as CLASS RING during global route (grt_pre.tcl), top-16's tree database ended
 # at 3,024 gcell overflows after 3 extra iterations and at 22 after 30 (the congestion probe, on 2
 # threads beside detailed routing, 71 minutes). The last few are left to detailed routing, with

@@ -5,6 +5,18 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # Over the slices M7 carries only straight north-south wires, with no pins or vias along them, so
 # it keeps 90% of its tracks there and elsewhere.
 set_global_routing_layer_adjustment M7 0.10
+# M4 and M6, the top's horizontal layers above M2, are blocked over the slices by the slices'
+# obstructions, so their adjustment acts only in the bands and channels, where they carry long
+# straight wires: the broadcast along the north band and the slices' edge nets along the row
+# channel. At 0.25 the north band above the column channel between slices 5 and 6 ran out of
+# horizontal tracks, and the router detoured nine broadcast nets down the channel into slice 6's
+# edge gcells, where detailed routing left six M6 shorts (run top-33). MCR_GRT_LAYER_ADJUSTMENTS
+# holds layer and adjustment pairs (flow/mcr/config.mk).
+if {[info exists ::env(MCR_GRT_LAYER_ADJUSTMENTS)]} {
+  foreach {layer adjustment} $::env(MCR_GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 
 # SLICE CLASS DURING GLOBAL ROUTE
 # For a CLASS BLOCK master the global router copies the obstruction of the layer below the top
