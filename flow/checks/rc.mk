@@ -3,7 +3,6 @@
 # run's stage databases in RC_DB_DIR (never writes there) and fails when the layer RC or the
 # stage margins miss their targets. For the top: make rc-correlation RC_DESIGN=mcr
 RC_DESIGN ?= mcr_slice
-RC_LAYER_FILE ?= flow/common/layer_rc.tcl
 RC_OUT ?= build/rc/$(RC_DESIGN)
 RC_THREADS ?= 3
 RC_TIMEOUT ?= 3600
@@ -13,10 +12,12 @@ ifeq ($(RC_DESIGN),mcr)
 RC_CONFIG = $(TOP_CONFIG)
 RC_DB_DIR ?= $(TOP_RESULTS)
 RC_LEVEL_ARGS = SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_STUB=$(TOP_STUB)
+RC_LAYER_FILE ?= flow/mcr/layer_rc.tcl
 else ifeq ($(RC_DESIGN),mcr_slice)
 RC_CONFIG = $(SLICE_CONFIG)
 RC_DB_DIR ?= $(SLICE_RESULTS)
 RC_LEVEL_ARGS =
+RC_LAYER_FILE ?= flow/common/layer_rc.tcl
 else
 $(error RC_DESIGN must be mcr_slice or mcr)
 endif

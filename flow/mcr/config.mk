@@ -31,7 +31,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/mcr_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/mcr_slice_fast.lib
-export LAYER_PARASITICS_FILE = flow/common/layer_rc.tcl
+export LAYER_PARASITICS_FILE = flow/mcr/layer_rc.tcl
 
 # CELLS
 export ASAP7_USE_VT = $(TECH_VT_LIST)
