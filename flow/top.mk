@@ -70,8 +70,10 @@ top-final:
 	$(call top_needs,$(TOP_RESULTS)/5_route.odb)
 	$(TOP_ORFS) do-finish
 	ECO_ROUTED_DB=$(TOP_RESULTS)/6_eco_routed.odb ECO_SWAPS=$(TOP_RESULTS)/6_eco_swaps.txt \
+		ECO_HOLDS=$(TOP_RESULTS)/6_eco_holds.txt \
 		ECO_FINAL_DB=$(TOP_RESULTS)/6_final.odb ECO_FINAL_DEF=$(TOP_RESULTS)/6_final.def \
-		openroad -no_init -no_splash -exit flow/mcr/route_eco_apply.tcl
+		$(TOP_ORFS) NUM_CORES=$(TOP_DRT_THREADS) run RUN_SCRIPT=flow/mcr/route_eco_apply.tcl \
+		RUN_LOG_NAME_STEM=6_eco_apply
 	$(TOP_ORFS) do-gds
 
 # CHECKS

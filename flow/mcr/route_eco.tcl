@@ -157,3 +157,43 @@ foreach swap $swaps {
     puts $channel [join $swap]
 }
 close $channel
+
+# HOLD CELLS
+# Endpoints whose hold slack at either corner is below ECO_HOLD_SELECT_PS get delay cells in
+# front of their pin, enough for ECO_HOLD_MARGIN_PS of hold slack while setup keeps
+# ECO_HOLD_SETUP_MARGIN_PS (hold_eco.tcl). They are chosen here on the extracted parasitics and
+# put on the routed database, and routed, by route_eco_apply.tcl when ECO_HOLD_ROUTE is 1.
+# Top-33 ended the routing stage with 47 endpoints missing hold at FF, by up to 54.2 ps.
+source $::env(MCR_DIR)/hold_eco.tcl
+set hold_select [expr {[info exists ::env(ECO_HOLD_SELECT_PS)] ? $::env(ECO_HOLD_SELECT_PS) : 0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 10}]
+set hold_setup_margin [expr {[info exists ::env(ECO_HOLD_SETUP_MARGIN_PS)] ? $::env(ECO_HOLD_SETUP_MARGIN_PS) : 10}]
+unset_dont_use $hold_eco::cells
+lassign [hold_eco::choose $hold_select $hold_margin $hold_setup_margin] hold_chosen hold_unmet
+set channel [open $::env(RESULTS_DIR)/6_eco_holds.txt w]
+# An endpoint that cannot reach the margin keeps the cells that brought it closer.
+foreach record [concat $hold_chosen $hold_unmet] {
+    if {[llength [lindex $record 1]]} {
+        puts $channel [concat [list [lindex $record 0]] [lindex $record 1]]
+    }
+}
+close $channel
+foreach record $hold_unmet {
+    lassign $record pin kept before after setup
+    utl::warn FLW 883 [format "eco: hold at %s stays at %.1f ps (from %.1f) with %s, setup %.1f ps" \
+        $pin $after $before [expr {[llength $kept] ? [join $kept] : "no cell"}] $setup]
+}
+utl::info FLW 884 "eco: [llength $hold_chosen] endpoints get hold cells, [llength $hold_unmet] cannot be mended within the setup margin"
+eco_timing_summary hold_cells
+# The cells come out of this session again, so that the final report and the netlist it writes
+# describe the routed database; route_eco_apply.tcl puts them on that database.
+set hold_tries {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match eco_hold_try* [$inst getName]]} {
+        lappend hold_tries $inst
+    }
+}
+foreach inst $hold_tries {
+    hold_eco::remove $inst
+}
+utl::info FLW 885 "eco: [llength $hold_tries] hold cells taken out of the report session again"
