@@ -77,52 +77,66 @@ Top stages
 
 ``top.mk`` runs ``top-synth``, ``top-floorplan``, ``top-place``, ``top-cts``, ``top-grt``, ``top-route`` and ``top-final`` once the slice's views exist. Every stage runs on 4 threads except global route, which runs on 5 (``TOP_GRT_THREADS``), and detailed routing, which runs on 12 (``TOP_DRT_THREADS``), and each count is pinned on make's command line because the router's result depends on it. Synthesis runs when its inputs are newer than its netlist. Each later stage target checks that the database of the stage before it exists, and runs whenever it is called.
 
-Synthesis sees each slice as a black box whose ports come from the slice's slow Liberty view, and keeps the crossbar queues as flops (``SYNTH_MEMORY_MAX_BITS``). ``top-cts`` needs the slice's tree-delay file. ``top-final`` writes the GDS with the slice's own layout in place of its abstract.
+Synthesis sees each slice as a black box whose ports come from the slice's slow Liberty view, and keeps the crossbar queues as flops (``SYNTH_MEMORY_MAX_BITS``). ``top-cts`` needs the slice's tree-delay file. ``top-final`` runs ORFS's final stage, then ``mcr/route_eco_apply.tcl`` through ORFS's ``run`` target on 12 threads (``TOP_DRT_THREADS``), and then writes the GDS with the slice's own layout in place of its abstract.
 
-=========================  ========================  ========================================
-Variable                   File                      What it does and why
-=========================  ========================  ========================================
-``TECH_TCL``               ``build/tech/asap7.tcl``  As at the slice.
-``PRE_FLOORPLAN_TCL``      ``mcr/die.tcl``           Sets a 3:2 die from the slice LEF's size, a 75 um south band, a north band of at least 30 um, 11.95 um channels and side margins (``mcr/geometry.tcl``).
-``FOOTPRINT_TCL``          ``mcr/footprint.tcl``     Makes the sensor keep-out, cuts the rows over it and over the corridor above it, puts soft blockages on the channels and side margins, and places every pin on its track, so ORFS skips its own pin placement.
-``POST_FLOORPLAN_TCL``     ``mcr/scan.tcl``          Runs the scan swap and has ORFS copy the constraints file instead of writing it, because ``write_sdc`` would write the exceptions that named the old flops broken.
-``MACRO_PLACEMENT_TCL``    ``mcr/slices.tcl``        Numbers each slice by its tied ``slice_id``, places it in R0 in two rows of four, and fails on a channel over the specification's 12 um.
-``PDN_TCL``                ``mcr/pdn.tcl``           Lays rails, M5 and M6 straps, M7 at 5.4 um onto the slices' M6 straps, and an M8 and M9 mesh at 5 um, so every bump pad spans three straps of its net.
-``PRE_GLOBAL_PLACE_TCL``   ``mcr/place_pre.tcl``     Packs the registers of steering, the completion merge, the register block and the ring node into the north band at the mean x of their nearest placed pins, and holds them there.
-``POST_GLOBAL_PLACE_TCL``  ``mcr/place_post.tcl``    Frees those registers and stitches the chains with the flops behind one clock gate kept together (``SCAN_ORDER_BY_GATE``).
-``POST_DETAIL_PLACE_TCL``  ``mcr/place_repair.tcl``  Buffers each output port whose driver lies more than 50 um away at the port's pin and repairs the inner net, then repairs setup after detailed placement. Hold waits for the tree, since before it the slices' clock insertion shows as hold misses.
-``PRE_CTS_TCL``            ``mcr/cts_pre.tcl``       Runs the common hook, then takes the eight slice clock pins off the net, so that the tree is built for the top's own registers and clock gates.
-``POST_CTS_TCL``           ``mcr/cts_post.tcl``      Hangs the slices on the tree, then runs the common hook's repair.
-(sourced)                  ``mcr/slice_clocks.tcl``  Brings the clock gates' groups and the ungated registers to the top registers' mean, then hangs each slice through BUFx12 every 60 um so that its registers meet that mean, and trims with BUFx4. Late top registers are hung on chains with a buffer every 30 um, so that their clock has the tree's share of wire and tracks it at the fast corner.
-``PRE_GLOBAL_ROUTE_TCL``   ``mcr/grt_pre.tcl``       Sets M2 to M7 (clock from M4) at 25% adjustment and 10% on M7, makes the slice CLASS RING during ``global_route``, keeps the tree's non-default rule and adds it to the clock gates' feeding nets (``MCR_CLOCK_NDR``, 1 in the configuration; 0 drops it), keeps ``-allow_congestion``, and gives the HB delay cells back to the stage's hold repair.
-``POST_GLOBAL_ROUTE_TCL``  ``common/grt_post.tcl``   As at the slice.
-``PRE_DETAIL_ROUTE_TCL``   ``mcr/drt_pre.tcl``       Sets the layer range again and fails when the database's top layer or any guide lies above M7.
-``PRE_FINAL_REPORT_TCL``   ``mcr/final_pre.tcl``     Checks the SLVT cap, gives M8 and M9 their resistance and runs the post-route repair.
-(sourced)                  ``mcr/route_eco.tcl``     Extracts with OpenRCX and repairs setup by threshold-voltage swaps alone, and fails if a cell moved, a wire changed or hold got worse.
-=========================  ========================  ========================================
+=========================  ===========================  ========================================
+Variable                   File                         What it does and why
+=========================  ===========================  ========================================
+``TECH_TCL``               ``build/tech/asap7.tcl``     As at the slice.
+``PRE_FLOORPLAN_TCL``      ``mcr/die.tcl``              Sets a 3:2 die from the slice LEF's size, a 75 um south band, a north band of at least 30 um, 11.95 um channels and side margins (``mcr/geometry.tcl``).
+``FOOTPRINT_TCL``          ``mcr/footprint.tcl``        Makes the sensor keep-out, cuts the rows over it and over the corridor above it, puts soft blockages on the channels and side margins, and places every pin on its track, so ORFS skips its own pin placement.
+``POST_FLOORPLAN_TCL``     ``mcr/scan.tcl``             Runs the scan swap and has ORFS copy the constraints file instead of writing it, because ``write_sdc`` would write the exceptions that named the old flops broken.
+``MACRO_PLACEMENT_TCL``    ``mcr/slices.tcl``           Numbers each slice by its tied ``slice_id``, places it in R0 in two rows of four, and fails on a channel over the specification's 12 um.
+``PDN_TCL``                ``mcr/pdn.tcl``              Lays rails, M5 and M6 straps, M7 at 5.4 um onto the slices' M6 straps, and an M8 and M9 mesh at 5 um, so every bump pad spans three straps of its net.
+``PRE_GLOBAL_PLACE_TCL``   ``mcr/place_pre.tcl``        Packs the registers of steering, the completion merge, the register block and the ring node into the north band at the mean x of their nearest placed pins, and holds them there.
+``POST_GLOBAL_PLACE_TCL``  ``mcr/place_post.tcl``       Frees those registers and stitches the chains with the flops behind one clock gate kept together (``SCAN_ORDER_BY_GATE``).
+``POST_DETAIL_PLACE_TCL``  ``mcr/place_repair.tcl``     Buffers each output port whose driver lies more than 50 um away at the port's pin and repairs the inner net, then repairs setup after detailed placement. Hold waits for the tree, since before it the slices' clock insertion shows as hold misses.
+``PRE_CTS_TCL``            ``mcr/cts_pre.tcl``          Runs the common hook, then takes the eight slice clock pins off the net, so that the tree is built for the top's own registers and clock gates.
+``POST_CTS_TCL``           ``mcr/cts_post.tcl``         Hangs the slices on the tree, splits the ring clock's leaves and puts lock-up latches on scan hops, then runs the common hook's repair.
+(sourced)                  ``mcr/slice_clocks.tcl``     Brings the clock gates' groups and the ungated registers to the top registers' mean, then hangs each slice through BUFx12 every 60 um so that its registers meet that mean, and trims with BUFx4. Late top registers are hung on chains with a buffer every 30 um, so that their clock has the tree's share of wire and tracks it at the fast corner.
+(sourced)                  ``mcr/ring_clocks.tcl``      Cuts the registers of every ``ring_clk`` leaf net, in order of x, into groups no wider than 30 um (``RING_LEAF_SPAN_UM``) and no larger than 16, each under a BUFx4 of its own at the group's centre.
+(sourced)                  ``mcr/lockup.tcl``           Puts a lock-up latch on each scan hop whose capturing register is clocked more than 40 ps after its launching register or slice.
+``PRE_GLOBAL_ROUTE_TCL``   ``mcr/grt_pre.tcl``          Sets M2 to M7 (clock from M4) at 25% adjustment, 10% on M7 and 15% on M4 and M6 (``MCR_GRT_LAYER_ADJUSTMENTS``), makes the slice CLASS RING during ``global_route``, keeps the tree's non-default rule and adds it to the clock gates' feeding nets (``MCR_CLOCK_NDR``, 1 in the configuration; 0 drops it), keeps ``-allow_congestion``, and gives the HB delay cells back to the stage's hold repair.
+``POST_GLOBAL_ROUTE_TCL``  ``common/grt_post.tcl``      As at the slice.
+``PRE_DETAIL_ROUTE_TCL``   ``mcr/drt_pre.tcl``          Sets the layer range again and fails when the database's top layer or any guide lies above M7.
+``PRE_FINAL_REPORT_TCL``   ``mcr/final_pre.tcl``        Checks the SLVT cap, gives M8 and M9 their resistance and runs the post-route repair.
+(sourced)                  ``mcr/route_eco.tcl``        Saves the routed database, extracts it with OpenRCX, repairs setup by threshold-voltage swaps alone and fails if a cell moved, a wire changed or hold got worse, then chooses the hold cells. The swaps go to ``6_eco_swaps.txt`` and the hold cells to ``6_eco_holds.txt``.
+(sourced)                  ``mcr/hold_eco.tcl``         Chooses HB1 to HB4 delay cells for each endpoint with hold slack below 0, sized by ``replace_cell`` on the extracted parasitics, and puts the list on the routed database in ``route_eco_apply.tcl``.
+``RUN_SCRIPT``             ``mcr/route_eco_apply.tcl``  Run by ``top-final`` after the final report. Puts the swaps on the database saved before extraction, and the hold cells only with ``ECO_HOLD_ROUTE=1``, and writes ``6_final.odb`` and ``6_final.def``.
+=========================  ===========================  ========================================
+
+The ring clock's registers stand along the north band wherever their ports and the slices' pins pull them, and the tree builder's sink clusters there spanned up to 215 um. On top-33 all 78 clock pins over the 60 ps clock slew limit at TT were on ``ring_clk`` leaves. ``mcr/ring_clocks.tcl`` runs after the slices hang on the tree and before the lock-up latches. Every ring register then sits one buffer below its old leaf, so the ring tree keeps one level count throughout. In a session on top-33's tree database, the ring register clock pins over 40 ps at SS (placement estimate) fell from 82 (worst 253 ps) to 29 (worst 41 ps). On run top-34's tree stage it split 10 leaf nets into 13 groups. Clock slew after routing has not been measured with the split yet.
+
+The final stage repairs the routed top on OpenRCX parasitics. Setup is repaired first by threshold-voltage swaps, which move no cell and change no wire (top-33: setup at SS from -53.0 to -0.3 ps with 78 swaps). Hold is then mended by delay cells. Every endpoint with hold slack below 0 at either corner (``ECO_HOLD_SELECT_PS``) gets HB1 to HB4 cells in front of its pin, up to three in a row, the smallest that reaches 10 ps of hold (``ECO_HOLD_MARGIN_PS``) while setup keeps 10 ps (``ECO_HOLD_SETUP_MARGIN_PS``). Each cell is sized by ``replace_cell``, so the extracted parasitics stay on the nets. An endpoint that cannot reach the margin keeps the cells that brought it closer. The cells leave the session again, so the final report and the netlist it writes describe the routed database. On top-33's final database 47 of 48 endpoints were mended with 65 cells in under a second, and the worst hold went from -54.2 to -1.4 ps.
+
+``extract_parasitics`` drops the router's patches from the wires, so ``route_eco.tcl`` saves the routed database before it extracts (``6_eco_routed.odb``), and ``route_eco_apply.tcl`` puts the session's changes on that copy. The swaps need no new wire. With ``ECO_HOLD_ROUTE=1`` the hold cells are legalised with every other cell locked, the nets they touch are routed again by incremental global route and ``detailed_route``, and the fill is placed again. By default the script only reports the hold list, so the written layout has no hold cell and the hold misses after routing stay in it. In a test on top-33's database, the detailed router's first pass over the routed top had covered 30% of the die after about 25 minutes on 8 threads. No run has yet put the hold cells into a routed layout.
 
 Other settings of the top that differ from the slice's:
 
-==========================  ==================================================  ========================================
-Setting                     Value                                               Reason
-==========================  ==================================================  ========================================
-``CTS_ARGS``                ``-balance_levels``, clock gates by fours in 60 um  With the stock tree the gated registers were clocked up to 450 ps from the free ones (top-5). With 60 um instead of the builder's 218 um, 85 rather than 395 of 1,641 port registers lay outside the skew window in a probe on top-23's placement.
-``TNS_END_PERCENT``         20                                                  Setup repair after the tree on all 1,180 failing endpoints took over 30 minutes (top-5 and top-6).
-``GPL_ROUTABILITY_DRIVEN``  0                                                   The placer's congestion estimate spreads each net over the slices, where the top has M7 alone, and never converges.
-``GLOBAL_ROUTE_ARGS``       30 extra iterations, ``-allow_congestion``          Top-16's tree ended at 3,024 overflows after 3 iterations and at 20 after 30 (top-20, top-21).
-``SKIP_ANTENNA_REPAIR``     1, also after detailed routing                      See the workarounds below.
-==========================  ==================================================  ========================================
+=============================  =====================================================  ========================================
+Setting                        Value                                                  Reason
+=============================  =====================================================  ========================================
+``CTS_ARGS``                   ``-balance_levels``, clock gates by fours in 60 um     With the stock tree the gated registers were clocked up to 450 ps from the free ones (top-5). With 60 um instead of the builder's 218 um, 85 rather than 395 of 1,641 port registers lay outside the skew window in a probe on top-23's placement.
+``TNS_END_PERCENT``            20                                                     Setup repair after the tree on all 1,180 failing endpoints took over 30 minutes (top-5 and top-6).
+``GPL_ROUTABILITY_DRIVEN``     0                                                      The placer's congestion estimate spreads each net over the slices, where the top has M7 alone, and never converges.
+``GLOBAL_ROUTE_ARGS``          30 extra iterations, ``-allow_congestion``             Top-16's tree ended at 3,024 overflows after 3 iterations and at 20 after 30 (top-20, top-21).
+``MCR_GRT_LAYER_ADJUSTMENTS``  ``M4 0.15 M6 0.15``, after 0.25 on all and 0.10 on M7  M4 and M6 are blocked over the slices, so their adjustment acts only in the bands and channels. Top-33's routing stage ended at 17 overflows (15 on M6) with 0.25, where the north band above the column channel between slices 5 and 6 ran out of horizontal tracks. On top-33's tree database the global route alone (3 threads, 30 extra iterations) ended at 0 overflows after 15 iterations with M4 and M6 at 0.15, at 0 after 20 with M6 alone at 0.10, and at 18 (M6 17, M7 1) with 0.25 on the same database and thread count.
+``SKIP_ANTENNA_REPAIR``        1, also after detailed routing                         See the workarounds below.
+``LAYER_PARASITICS_FILE``      ``mcr/layer_rc.tcl``                                   The top's own fit (see Layer RC).
+=============================  =====================================================  ========================================
 
 Layer RC
 --------
 
-``common/layer_rc.tcl`` serves both levels (``LAYER_PARASITICS_FILE``), and also the abstract views, the tree-delay file and the correlation check. It is the fit of ``make rc-correlation`` to slice run 7 and gives the resistance and capacitance of M1 to M7 and the vias for the global-route estimate, and one value per direction for signal wires and for clock wires for the placement estimate. Until slice run 8 the file sourced the platform's ``setRC.tcl`` and took the clock wire's values from M5. M8 and M9 get no values here.
+Each level reads its own layer file (``LAYER_PARASITICS_FILE``). The slice's, ``common/layer_rc.tcl``, also serves its abstract views and tree-delay file. It is the fit of ``make rc-correlation`` to slice run 7 and gives the resistance and capacitance of M1 to M7 and the vias for the global-route estimate, and one value per direction for signal wires and for clock wires for the placement estimate. Until slice run 8 the file sourced the platform's ``setRC.tcl`` and took the clock wire's values from M5. M8 and M9 get no values here.
 
-``make rc-correlation`` (``checks/rc.mk``, ``RC_DESIGN=mcr_slice`` by default or ``mcr``) measures the file against a routed run. It reads the run's databases at placement, after the tree, at global route and after routing, one ORFS session each on ``RC_THREADS`` (3) with a time-out of an hour, and never writes to them. ``RC_LAYER_FILE`` names the file under test. Net by net, each stage's estimate is compared with OpenRCX extraction of the routed database, on nets that have the same pins in both, and both sides take the routed database's pin capacitance. The check fails on a mean net-capacitance error above 3% at any stage, on fewer than 90% of the nets over 10 um within 10% at global route, on a fitted value that is not positive, and on an endpoint that met the global-route target (``SETUP_SLACK_MARGIN``) and fails setup after routing.
+``make rc-correlation`` (``checks/rc.mk``, ``RC_DESIGN=mcr_slice`` by default or ``mcr``) measures the file against a routed run. It reads the run's databases at placement, after the tree, at global route and after routing, one ORFS session each on ``RC_THREADS`` (3) with a time-out of an hour, and never writes to them. ``RC_LAYER_FILE`` names the file under test, by default the level's own. Net by net, each stage's estimate is compared with OpenRCX extraction of the routed database, on nets that have the same pins in both, and both sides take the routed database's pin capacitance. The check fails on a mean net-capacitance error above 3% at any stage, on fewer than 90% of the nets over 10 um within 10% at global route, on a fitted value that is not positive, and on an endpoint that met the global-route target (``SETUP_SLACK_MARGIN``) and fails setup after routing.
 
 The fit rests on the estimates being linear in the layer values. A session with a unit capacitance on one layer gives each net's estimated length on that layer, so the figures for any other values follow without a new run. The global-route capacitances are fitted so that the mean error over all nets is zero and, within that, the relative error of the nets over 10 um is least. Resistances are fitted to each layer's routed wire, the vias keep their values, and layers without wire keep theirs. The placement estimate gets one value per direction, for signal and clock nets apart. The check writes the result as a complete layer file, ``build/rc/DESIGN/layer_rc_fitted.tcl``, beside its report.
 
 The fitted values are adopted since slice run 8, which was built with them and passes sign-off with mean errors of -0.14%, -0.09% and -0.52% (*Slice run 8 signed off with the fitted layer RC*). On slice-7 they were predicted to bring the mean error to -0.17%, +0.13% and -0.00% at the three stages and leave 59.4% of the long nets within 10% at global route. They pass the means and still fail the long-net limit (57.2% on run 8), which layer values alone cannot meet. The placement estimate's resistance rose by 60 to 90%, so the top's placement repair has more slew to fix with them. The global-route estimate adds about 0.3 um of wire per pin, most of it on M2, so short nets carry the mean error, while long nets scatter with their surroundings. The figures with the present file are in the README's table of targets, and the fit and its causes in the record *RC correlation and stage margins of the slice* (runs slice-6 and slice-7).
+
+The top has its own file, ``mcr/layer_rc.tcl``, generated by ``make rc-correlation RC_DESIGN=mcr`` on run top-33 (whose placement and tree are top-32's) and fitted over the slice's file. The slice's fit rests on short M2 and M3 nets. Its placement resistance of 52 and 63 ohm/um put the first placement of run top-34a at -646 ps on the broadcast into slice 3, and that run was stopped, while top-33's long nets fit 35 and 28 ohm/um. Run top-34, built with the top's own file, placed at +2.2 ps, and its tree stage ended at setup +39.8 ps and hold +9.95 ps with 53,831 cells. The check of the top's file on top-33's databases gives mean net-capacitance errors of -0.47%, +0.38% and -0.00% at placement, tree and global route (limit 3%). It fails the long-net limit, with 41.5% of the nets over 10 um within 10% at global route against 90%, and the setup item (see Stage margins).
 
 Stage margins
 -------------
@@ -139,7 +153,7 @@ Global route              80 ps  40 ps  ORFS's repair at global route
 After routing             none   0 ps   ``mcr/route_eco.tcl`` (``ECO_SETUP_MARGIN``)
 ========================  =====  =====  ========================================
 
-Hold is repaired to 10 ps at the tree and at global route at both levels. The slice's inputs are also repaired against an arrival 20 ps before the budget's zero, because the mean clock arrival that the budgets count from moved that much between the tree and the extracted layout.
+Hold is repaired to 10 ps at the tree and at global route at both levels. At the top, the final stage also chooses hold cells for 10 ps after routing, which reach the written layout only with ``ECO_HOLD_ROUTE=1`` (see Top stages). The slice's inputs are also repaired against an arrival 20 ps before the budget's zero, because the mean clock arrival that the budgets count from moved that much between the tree and the extracted layout.
 
 The slice's 80 ps comes from slice-2, whose worst path lost about 79 ps between the tree and the extracted routed layout and ended at -43.5 ps. Slice-6 then measured every endpoint's loss from each stage to the first extraction, before any repair after routing (placement with ideal clocks):
 
@@ -155,7 +169,17 @@ Losses are in ps. The margin that a stage needs is its worst loss, 217 ps at pla
 
 The flow keeps one margin of 80 ps for the tree and global route. The requirement holds with it on slice-6 (the worst path goes from +121.5 ps at global route to +1.8 ps) and on slice-7 (no endpoint that met 80 ps fails, worst routed slack +48.4 ps). The record's proposal, the fitted file with at least 144 ps at global route and about 100 ps after the tree, is not adopted.
 
-The top's 40 ps in ``mcr/config.mk`` is not derived from a measured loss distribution. It stands until the correlated layer RC gives a figure (review row C7, open). The only measurement is top-20's, which skipped repair at global route: 24 endpoints that met 40 ps at global route fail setup after routing. No loss table by stage has been recorded for the top.
+The top's 40 ps in ``mcr/config.mk`` is not derived from a measured loss distribution. The top's first loss table comes from the check of its own layer file on run top-33's databases:
+
+============  =========  ==========  =====  =====  ======
+Stage         Endpoints  Worst loss  99.9%  99%    Median
+============  =========  ==========  =====  =====  ======
+Placement     28,319     433.1       305.1  236.1  19.5
+Clock tree    28,319     214.4       145.7  119.0  0.7
+Global route  28,319     161.8       125.5  103.5  3.6
+============  =========  ==========  =====  =====  ======
+
+Losses are in ps. The flow keeps ``SETUP_SLACK_MARGIN`` at 40 ps at the tree and global route, and the final stage's threshold-voltage swaps repair after routing. With this margin, 4 endpoints that met 40 ps at global route failed setup after routing on top-33, three of them inputs of slice 3 and the worst at -17.9 ps, so the specification's requirement that none does is not met (review row C7, open). Top-20, which skipped repair at global route, had 24 such endpoints.
 
 Run times
 ---------
@@ -230,7 +254,7 @@ We keep no second design in the repository. ``template/config.mk`` is a commente
 3. Write the constraints as ``mcr_slice/mcr_slice.sdc`` is written: one file for every mode, selected by ``SIGNOFF_MODE`` and in the flow's own mode when it is unset, with port budgets that count from the mean clock arrival once ``::clock_tree_built`` is set.
 4. Write the level's own hooks for the outline, macros, pins and grid. The post-floorplan hook places the macros by query and then sources ``common/scan_swap.tcl``. The common hooks serve as they are.
 5. Write a make file for the level after ``slice.mk``, with the don't-use list on the command line, a pinned thread count and the stage stamps, and add the level's targets to the floorplan check (``checks/floorplan.tcl``) and a sign-off configuration for it.
-6. After the first routed run, run ``make rc-correlation`` on it and set each stage's margin to the worst loss that it reports.
+6. After the first routed run, add the level to ``checks/rc.mk``, run ``make rc-correlation`` on it, take the fitted file as the level's own layer file as the top did, and set each stage's margin to the worst loss that it reports.
 
 A level that holds hardened blocks takes the top's hooks as its model: the geometry read from the child's LEF, the child's clock pins hung at its own tree delay, CLASS RING during global route and detailed routing held to the top layer.
 
