@@ -32,7 +32,7 @@ flat_libs = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DES
 FLAT_slow_LIBS = $(call flat_libs,SLOW)
 FLAT_fast_LIBS = $(call flat_libs,FAST)
 
-FLAT_OPENROAD = env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLAT_LAYER_RC=flow/common/layer_rc.tcl \
+FLAT_OPENROAD = env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	FLAT_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	timeout $(FLAT_TIMEOUT) openroad -no_init -no_splash -threads 3 -exit flow/checks/flat_views.tcl
 
@@ -48,8 +48,8 @@ flat-timing:
 		tclsh flow/checks/flat_summary.tcl
 
 # NETLISTS AND PARASITICS
-# flat_level DATABASE LEVEL PARASITICS: the netlist, and a link to the flow's SPEF when it is
-# current, else a new one.
+# flat_level DATABASE LEVEL PARASITICS LAYER_RC: the netlist, and a link to the flow's SPEF when
+# it is current, else a new one (an estimate takes the level's own layer RC).
 define flat_level
 	@test -f $(1) || { echo "flat views: FAIL $(1) is missing" | tee $(FLAT_WORK)/$(2)_views.log; exit 1; }
 	@echo "flat views: $(2) from $(1)"
@@ -63,6 +63,7 @@ define flat_level
 		parasitics=$(3); \
 	fi; \
 	FLAT_DB=$(1) FLAT_NETLIST=$(FLAT_WORK)/$(2).v FLAT_SPEF=$(FLAT_WORK)/$(2).spef FLAT_PARASITICS=$$parasitics \
+		FLAT_LAYER_RC=$(4) \
 		FLAT_LIB_FILES='$(FLAT_slow_LIBS) $(TOP_SLICE_VIEWS)/mcr_slice_slow.lib' \
 		$(FLAT_OPENROAD) > $(FLAT_WORK)/$(2)_views.log 2>&1 \
 		|| { grep -h "FAIL\|ERROR\|Error" $(FLAT_WORK)/$(2)_views.log; echo "flat views: FAIL $(2) (see $(FLAT_WORK)/$(2)_views.log)"; exit 1; }
@@ -71,10 +72,10 @@ endef
 flat-views: flat-top-views flat-slice-views
 
 flat-top-views:
-	$(call flat_level,$(FLAT_TOP_DB),top,$(FLAT_TOP_PARASITICS))
+	$(call flat_level,$(FLAT_TOP_DB),top,$(FLAT_TOP_PARASITICS),flow/mcr/layer_rc.tcl)
 
 flat-slice-views:
-	$(call flat_level,$(FLAT_SLICE_DB),slice,extract)
+	$(call flat_level,$(FLAT_SLICE_DB),slice,extract,flow/common/layer_rc.tcl)
 
 # SESSIONS
 # One mode and one corner a session: with several corners loaded, a clock's latency mixes them.
