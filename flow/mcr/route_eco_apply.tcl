@@ -134,5 +134,8 @@ if {[llength $choices] && !$hold_route} {
     puts "route_eco_apply: no hold cell"
 }
 
+# The fill cells of the routing stage join the supplies here: without it, the hand-off's netlist
+# with power pins left 538,158 supply pins of top-33's fill cells unconnected.
+global_connect
 write_db $::env(ECO_FINAL_DB)
 write_def $::env(ECO_FINAL_DEF)
