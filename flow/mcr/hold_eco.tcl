@@ -151,3 +151,80 @@ proc hold_eco::insert {choices} {
     }
     return [list $insts $nets]
 }
+
+# HOLD BY THRESHOLD VOLTAGE
+# The slower twin of a cell, of the same width: SLVT to LVT to RVT, or "" at RVT.
+proc hold_eco::slower_twin {master_name} {
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master_name -> base vt]} {
+        return ""
+    }
+    set next [dict get {SL L L R R ""} $vt]
+    if {$next eq ""} {
+        return ""
+    }
+    set twin "${base}_ASAP7_75t_$next"
+    if {[[ord::get_db] findMaster $twin] eq "NULL" || ![llength [get_lib_cells -quiet */$twin]]} {
+        return ""
+    }
+    return $twin
+}
+
+# The worst setup slack through a cell's outputs.
+proc hold_eco::cell_setup {cell} {
+    set worst ""
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+        set slack [get_property $pin slack_max]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Cells on the data path of each endpoint whose hold slack is below select_ps take their slower
+# twins, one step at a time, while the setup slack through them keeps setup_margin_ps and the
+# endpoint's hold improves. No cell moves and no wire changes, so the routed database takes the
+# swaps as they are. Returns the number of swaps.
+proc hold_eco::vt_swaps {select_ps setup_margin_ps} {
+    set paths [find_timing_paths -path_delay min -slack_max $select_ps \
+        -group_path_count 100000 -endpoint_path_count 1]
+    # The paths are read out first: a swap makes the timer's path objects invalid.
+    set work {}
+    foreach path $paths {
+        set end [get_full_name [get_property $path endpoint]]
+        set cells {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
+                continue
+            }
+            set name [get_full_name $cell]
+            if {[get_property $pin direction] eq "output" && $name ni $cells} {
+                lappend cells $name
+            }
+        }
+        lappend work [list $end $cells]
+    }
+    set swaps 0
+    foreach item $work {
+        lassign $item end names
+        foreach name $names {
+            set cell [get_cells $name]
+            while {[slack $end min] < $select_ps} {
+                set old [get_property $cell ref_name]
+                set twin [slower_twin $old]
+                if {$twin eq ""} {
+                    break
+                }
+                set hold_before [slack $end min]
+                replace_cell $cell $twin
+                if {[cell_setup $cell] < $setup_margin_ps || [slack $end min] <= $hold_before} {
+                    replace_cell $cell $old
+                    break
+                }
+                incr swaps
+            }
+        }
+    }
+    return $swaps
+}
