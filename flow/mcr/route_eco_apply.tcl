@@ -19,10 +19,10 @@ foreach line [split [read $channel] "\n"] {
     if {[string trim $line] eq ""} {
         continue
     }
-    if {[llength $line] != 3} {
+    # Plain words, not a Tcl list: database names keep their backslashes (u_x.y\[16\]$_DFF_P_).
+    if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> name old new]} {
         error "route_eco_apply: cannot read line '$line' of $::env(ECO_SWAPS)"
     }
-    lassign $line name old new
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "route_eco_apply: no instance $name"
