@@ -45,6 +45,8 @@ top-30     mcr          730f3ed   clock tree      +39.3     0        +10.0      
 top-31     mcr          730f3ed   global route    +6.2      0        +6.8       35         --      53,914 logic, GRT        top-25.rst
 top-32     mcr          730f3ed   clock tree      +39.6     0        +10.0      19         --      53,174 logic, tree       top-32.rst
 top-33     mcr          730f3ed   global route    +35.8     0        -12.9      17         --      54,098 logic, GRT        top-32.rst
+top-34a    mcr          730f3ed   clock tree      -646.7    --       --         --         --      stopped in the tree      top-34.rst
+top-34     mcr          730f3ed   GDS             +0.2      0        -16.3      0          0       54,183 logic, routed     top-34.rst
 =========  ===========  ========  ==============  ========  =======  =========  =========  ======  =======================  ==========================
 
 "early" marks runs made on the RTL before it was committed, which differs from ``10d2bb0`` in the slice's acknowledgment table and a few small fixes. Slice-1 and top-1 serve only the first cell counts.
@@ -56,6 +58,8 @@ Top-3 ran with the completion-queue change of commit ``14ae0c1`` and with flow e
 Slice-3 is slice-2 with setup repaired to an 80 ps margin at the clock tree and global route (commit ``452439b``). In the flow's own extraction its worst setup slack is +38.3 ps, and its worst hold path, at the fast corner into a payload macro's write data, has +0.5 ps, while the flow's count reports one hold violation. It has not been through sign-off.
 
 Top-1 to top-3 placed the top against an abstract of the slice written by hand for the top's flow, not against views of the routed slice. Top-4 is the first run against slice-3's own LEF and Liberty, with the flow of commit ``8d16ecf``, which adds setup repair after detailed placement. Before that repair it missed by 54.0 ps on 34 endpoints; after it, WNS is +3.4 ps and TNS 0 at the slow corner. Its hold figure is with ideal clocks, where the slices' clock insertion shows as misses that the tree removes. The worst paths still start at ``core_cpl_ready`` (+3.4, +6.3 and +9.6 ps), so the register at the north edge stays the next RTL fix.
+
+Top-34a is the repair's starting slack at the tree stage with the slice's layer RC, before it was stopped. Top-34's WNS is the final stage's after its swaps (sign-off's setup is met at every corner), its hold WNS sign-off's at FF, and its DRC column the detailed router's count.
 
 Slice-6 and slice-7 figures are sign-off's (SS setup, FF hold), not the flow's. Slice-7 passes sign-off in full, and ``signoff run --record`` wrote its figures to signoff.csv beside this file.
 
