@@ -190,6 +190,16 @@ Times and thread counts from the run records:
 Run      Work                                                       Threads       Time
 =======  =========================================================  ============  ====================================
 slice-8  slice flow to GDS, rebuilt from ``c4bed6f``                 4             39 min
+top-34   top's synthesis and floorplan                              4             1 and 1 min
+top-34   top's placement                                            4             18 min
+top-34   top's tree with its repair                                 4             13 min
+top-34   top's global route with its repair (no overflow)           5             21 min, 5 min of it repair_timing
+top-34   top's detailed routing to the router's end, 8 iterations   12            1 h 29 min, peak 32.6 GB
+top-34   top's final stage (fill, report, swaps, hold list, GDS)    12            16 min
+top-34   ``signoff run`` on the top, without DRC, two parts         ``-j 10/8``   20 and 8 min
+top-34   ``make rc-correlation RC_DESIGN=mcr``                      2             about 7 min
+top-34   ``make flat-timing``                                       2 sessions    about 10 min
+top-34   ``make handoff`` and ``make handoff-check``, both levels   4             about 15 min
 slice-7  slice flow to GDS and views, rebuilt                       8             37 min
 top-32   top's synthesis                                            4             10 min
 top-32   top's floorplan and placement                              4             28 min
