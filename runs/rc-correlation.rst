@@ -234,3 +234,25 @@ Open points after run 8
 - The values are fitted on the slice alone. M7, which only the top routes, keeps the platform's value, and the top's correlation with the fitted file has not been run.
 - Run 9 had no sign-off, and attempt 1's searched values were judged on the runs they were searched on.
 - The check reads the constraints again in each stage's session, and the SDC picks the register at the mean clock arrival as the reference of the port delays in that session. On run 8 the check's worst routed slack is 59.7 ps on a macro's write data, while the flow's final report has 55.34 ps on ``in_data[136]``, which the check times at 61.9 ps. On run 7 the two agree. Port endpoints' losses therefore carry a difference of reference as well as of parasitics.
+
+Final runs of both levels: slice run 8 and top-34
+-------------------------------------------------
+
+``make rc-correlation`` on the slice's work folder (the reproduction of slice run 8, ``6_final.odb`` sha256 ``fdaf705e108e``, 2 threads) and ``make rc-correlation RC_DESIGN=mcr`` on top-34 (2 threads, about 7 minutes each), each level with its own layer file: the slice ``flow/common/layer_rc.tcl``, fitted on slice run 7, and the top ``flow/mcr/layer_rc.tcl``, fitted on top-33 (runs/top-34.rst).
+
+==============  ============================  =====================  ===========================================
+Level, stage    Net capacitance, mean error   Long nets within 10%   Setup lost to the routed extraction
+==============  ============================  =====================  ===========================================
+slice, place    -0.14%                        81.6%                  median 27.9 ps, 99% 179.8 ps
+slice, tree     -0.09%                        75.2%                  median -0.3 ps, 99% 31.1 ps, worst 41.0 ps
+slice, GRT      -0.52%                        57.2% (target 90%)     median 8.8 ps, 99% 46.9 ps, worst 65.1 ps
+top, place      +0.03%                        50.7%                  median 27.3 ps, 99% 213.9 ps
+top, tree       +0.98%                        54.2%                  median -0.3 ps, 99% 90.8 ps, worst 139.3 ps
+top, GRT        -0.29%                        40.4% (target 90%)     median 1.5 ps, 99% 103.3 ps, worst 152.6 ps
+==============  ============================  =====================  ===========================================
+
+The endpoint check holds at both levels: no endpoint that met its global-route target (80 ps at the slice, 40 ps at the top) fails setup at the first extraction after routing (slice worst routed slack +59.7 ps; top +0.2 ps, after the final stage's 15 setup swaps). The top's fit, read again on top-34, moves little (placed signal wire 33.2 and 29.0 ohm/um against 35.5 and 28.3; per-layer capacitance within 3% on M2 to M7), so it was not adopted again.
+
+The margins: the slice's 80 ps at the tree and global route covers its worst loss of 65.1 ps from global route. The top keeps 40 ps and the final stage's threshold-voltage swaps, which took its setup from -52.6 ps to +0.2 ps after routing; its loss from global route (99% 103.3 ps) lies on slice 3's inputs and the east crossbar channels, and on registers whose clock passes a hang-chain hop that routing made slower than its estimate (runs/top-34.rst). A margin that covers it at global route would need about 100 ps there; it has not been tried.
+
+The long-net target misses at both levels. Its best figure is the slice's 76.1% (slice-9, three attempts, see Long nets at global route); the top's 40.4% has had no attempt of its own. The limit is each net's coupling to its neighbours, which no per-layer value sees. It stands in signoff/pending.
