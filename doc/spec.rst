@@ -3,7 +3,7 @@ Multicast remote-store replicator
 
 Abrasion-MCR copies a core's remote stores to a rectangle of tiles of the mesh. The core hands the block a store of 4 to 8 flits of 32 bytes, with a 64-bit command, on the north edge. One of eight identical slices buffers the store, walks the rectangle and issues one copy for every destination tile. A crossbar in the top puts the copies onto the router's four injection channels on the south edge. Every destination acknowledges its copy, and the slice returns one completion to the core when the last acknowledgment has arrived.
 
-The block closes at 1.06 GHz at the slow corner (SS, 0.63 V, 100 C) on ASAP7, with about 193,000 placed cells and 32 SRAMs (207,094 as built, see Sizes). We build it at two levels. The slice ``mcr_slice`` is hardened once and placed eight times, and the top ``mcr`` holds the slices and the shared logic. The parameter ``NUM_SLICES`` sets the slice count, and it is 8.
+The block closes at 1.06 GHz at the slow corner (SS, 0.63 V, 100 C) on ASAP7, with about 193,000 placed cells and 32 SRAMs (213,175 as built, see Sizes). We build it at two levels. The slice ``mcr_slice`` is hardened once and placed eight times, and the top ``mcr`` holds the slices and the shared logic. The parameter ``NUM_SLICES`` sets the slice count, and it is 8.
 
 Ports, formats and registers are fixed in *Interface of the multicast remote-store replicator*, and this note refers to it instead of repeating them.
 
@@ -403,12 +403,12 @@ The plan estimated 22,000 cells for a slice, 17,000 for the top's logic and 193,
 ================  ===========  ===========  ============  ==========================================================
 Level             Synthesis    Placed       Macros        Notes
 ================  ===========  ===========  ============  ==========================================================
-``mcr_slice``     16,218       19,240       4 SRAMs       2,632 flops, 101.25 x 109.08 um, routed (slice run 7)
-``mcr`` logic     37,520       53,174       8 slices      12,129 flops, 503.01 x 335.34 um, after the tree (top-32)
-whole design      167,264      207,094      32 SRAMs      8 slices
+``mcr_slice``     16,218       19,874       4 SRAMs       2,632 flops, 101.25 x 109.08 um, routed (slice run 8)
+``mcr`` logic     37,520       54,183       8 slices      12,129 flops, 503.01 x 335.34 um, routed (top-34)
+whole design      167,264      213,175      32 SRAMs      8 slices
 ================  ===========  ===========  ============  ==========================================================
 
-Slice run 8, built with the fitted layer RC and now the signed-off slice, has 19,874 cells, most of the 634 more in hold buffers, which makes the whole design 212,166 with the same top. The slice is 2,126 to 2,760 cells below its estimate, because it has 2,632 flops against the 3,500 planned. The top is where the whole design exceeds the plan. Its synthesis already has 37,520 cells, 12,129 of them flops, since the crossbar queues alone hold 9,216 flops with their write and read selection. From synthesis to the tree, repair takes out 1,002 of the synthesized cells and adds 16,656 buffers, counted by their instance names on top-32's tree database:
+Slice run 8, built with the fitted layer RC and the signed-off slice, has 19,874 cells, most of the 634 more than slice run 7 in hold buffers. The routed top of run top-34 has 54,183 cells: 53,831 after its tree and 352 more from repair at global route; its final stage only swaps cells. The slice is 2,126 to 2,760 cells below its estimate, because it has 2,632 flops against the 3,500 planned. The top is where the whole design exceeds the plan. Its synthesis already has 37,520 cells, 12,129 of them flops, since the crossbar queues alone hold 9,216 flops with their write and read selection. From synthesis to the tree, repair takes out 1,002 of the synthesized cells and adds 16,656 buffers, counted by their instance names on top-32's tree database:
 
 =====================================================  =======
 Added between synthesis and the tree                   Cells
