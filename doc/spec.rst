@@ -423,7 +423,7 @@ other repair buffers                                   110
 
 The repair after placement buffers the high-fanout select and broadcast nets of the crossbar and the long wires across the 503 um die. Repair at global route added another 1,047 cells on top-25 and 1,383 on top-31. Neither level is padded or cut to meet the estimate.
 
-SLVT cells are at most 35% of the cells, and LVT is unrestricted. We hold each level to the cap, which at the built sizes is 6,734 SLVT cells in a slice and 18,610 in the top logic. The flow writes its cell lists and the cap from the installed platform by script.
+SLVT cells are at most 35% of the cells, and LVT is unrestricted. We hold each level to the cap, which at the built sizes is 6,956 SLVT cells in a slice and 18,964 in the top logic. The flow writes its cell lists and the cap from the installed platform by script.
 
 RTL freeze
 ----------
