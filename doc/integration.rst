@@ -3,7 +3,7 @@ Integration notes for the multicast remote-store replicator
 
 The block sits in every one of the 128 tiles, between the tile's core on its north edge and the tile's router on its south edge, with the register ring passing through it from west to east. It is delivered as one hard macro ``mcr``, which contains eight placed copies of the hard slice ``mcr_slice``. Ports and formats are given in *Interface of the multicast remote-store replicator*, and the design in *Multicast remote-store replicator*. These notes list what the tile and the chip must do around it.
 
-The slice is signed off (run slice-7). The top is not, and the last section lists what still fails.
+The slice is signed off (slice run 8). The top's latest run, top-34, is routed clean but not signed off, and the last section lists what still fails.
 
 Placement in the tile
 ---------------------
@@ -60,18 +60,22 @@ The router must take the same ``core_rst_n`` as the block, synchronized into ``c
 Clock arrival at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The port budgets count from the mean clock arrival at the block's registers, not from the ``core_clk`` pin. The chip's clock must therefore reach the block's pin early by the block's insertion delay, so that the port registers of the core and the router are clocked with the block's. Sign-off holds every port register of the block within 47.15 ps of their mean.
+The port budgets count from the mean clock arrival at the block's registers, not from the ``core_clk`` pin. The chip's clock must therefore reach the block's pin early by the block's insertion delay, so that the port registers of the core and the router are clocked with the block's. Sign-off holds every ``core_clk`` port register of the block within 47.15 ps of their mean.
 
-The only figures for the tile's tree are those of run top-31 (runs/top-25.rst), measured after the tree stage with placement parasitics, before routing. Arrivals are counted from the ``core_clk`` pin.
+The figures below are sign-off's on run top-34, with extracted parasitics after routing. Arrivals are counted from each clock's pin and averaged over that clock's port registers, and the largest distance is that of the port register farthest from the mean. For ``core_clk`` the mean arrival is the insertion delay that the chip's clock must make up.
 
-======  ==================  ====================  =====================  ===============================================
-Corner  Port registers      Mean arrival          Least to most          Outside the 47.15 ps window
-======  ==================  ====================  =====================  ===============================================
-SS      1,641               633.3 ps              606.5 to 653.0 ps      none
-FF      1,641               374.7 ps              356.9 to 423.8 ps      2 (``u_ack_demux.slice_ack_valid``, 423.8 ps)
-======  ==================  ====================  =====================  ===============================================
+============  ======  ==============  ============  ================  ====================================================
+Clock         Corner  Port registers  Mean arrival  Largest distance  Outside the window
+============  ======  ==============  ============  ================  ====================================================
+``core_clk``  SS      1,641           542.7 ps      62.2 ps           1 (``u_completion_merge.g_queue[7].u_queue.count[0]``)
+``core_clk``  TT      1,641           410.2 ps      66.9 ps           1, the same register
+``core_clk``  FF      1,641           336.1 ps      68.0 ps           1, the same register
+``ring_clk``  SS      77              354.8 ps      33.3 ps           none
+``ring_clk``  TT      77              275.5 ps      27.2 ps           none
+``ring_clk``  FF      77              230.7 ps      23.2 ps           none
+============  ======  ==============  ============  ================  ====================================================
 
-No record gives these figures at the typical corner. Routing will move them, and no run with this tree has been routed in detail, so the routed insertion delay and skew are open (review row C2). The only routed tree so far, top-20's, was built before the slices were balanced against the top and had a port skew of 99.9 ps at SS. The insertion delay of ``ring_clk`` has not been measured.
+The window is 47.15 ps for ``core_clk`` and 0.5 ns for ``ring_clk``. Every other ``core_clk`` port register lies within 47.15 ps of the mean at all three corners. The one outside is clocked late (604.9 ps at SS against the mean of 542.7 ps), through a hop of its clock chain that routing made slower than its estimate. At the tree stage of the same run every port register lay within the window at the slow and fast corners (runs/top-34.rst), so the routed port skew stays open (review row C2). Clock slew is 34.0 ps at TT against the limit of 60 ps.
 
 Reset order
 ~~~~~~~~~~~
@@ -181,14 +185,14 @@ The top's analysis loads each slice instance with the slice's total power, its c
 
 Sign-off measures power on the final netlist with extracted parasitics, at the typical corner, in functional mode at 1.06 GHz, with the activity of the testbench's workload run, which keeps all four channels issuing. The top's figure takes each slice instance at the slice's own sign-off figure, as the top's sign-off configuration names the slice's report.
 
-=========  ============  =================  ========  ============================
-Level      Power         Static IR drop     Limit     Run
-=========  ============  =================  ========  ============================
-slice      31.6 mW       0.34%              0.5%      slice-7, signed off
-top        271.4 mW      0.92%              1.5%      top-20, not signed off
-=========  ============  =================  ========  ============================
+=========  ============  =====================  ========  ============================
+Level      Power         Static IR drop         Limit     Run
+=========  ============  =====================  ========  ============================
+slice      31.6 mW       0.34%                  0.5%      slice-8, signed off
+top        275.7 mW      0.90% VDD, 1.29% VSS   1.5%      top-34, not signed off
+=========  ============  =====================  ========  ============================
 
-Of the slice's 31.6 mW, 25.8 mW is its SRAMs'. Top-20's layout failed sign-off on other checks, and its routing was a first pass, so its power and drop will move with the next routed run. Taken for all 128 tiles, top-20's figure gives about 34.7 W, an estimate until the top is signed off.
+Of the slice's 31.6 mW, 25.8 mW is its SRAMs'. Of the top's 275.7 mW, 252.5 mW is the eight slice instances at the slice's figure. The top's worst drop is 6.27 mV on VDD and 9.0 mV on VSS. Added, the worst drops of the two levels give at most 1.62% on a rail, within the 2%. Top-34 is not signed off, and its power and drop can move with the repairs that remain (see Known limitations and open items). Taken for all 128 tiles, top-34's figure gives about 35.3 W, an estimate while the top is not signed off.
 
 Timing at the boundary
 ----------------------
@@ -231,33 +235,49 @@ manifest      ``manifest.txt``                                 every file with i
 
 Each Liberty view is written with one corner loaded, because a session with several corners gives every view the slow delays. The clock ports get no driving cell there, so that the driver's delay is not counted into every arc. The hand-off SDC needs neither the sign-off command's procedures nor an environment variable. Its port budgets count from the register nearest the mean clock arrival at the slow and fast corners together, and it names that register's clock pin as the reference.
 
-Both targets have been run on the slice alone (run slice-7). ``make handoff-check`` passed every item there, and the netlist gave the database's slack exactly in both modes at all three corners. The top's views have not been written, because no routed database of the top is at hand.
+Both targets have been run on slice run 8 and top-34. ``make handoff`` wrote the ten views of each level, and the manifest names commit ``9835f03`` with two tracked files changed in the working tree. ``make handoff-check`` passed 17 of its 20 items. At both levels the netlist gave the database's slack exactly in both modes at all three corners. The top's LEF, written from top-34's routed database, has no obstruction or pin shape in the keep-out.
+
+Three setup figures differ between the hand-off SDC and the repository's constraints by more than the check's 1 ps tolerance. The repository's constraints take the port budgets' reference register in each one-corner session, while the hand-off SDC names one register for both corners.
+
+=============  ======  ======  ====================  ========================  ==========
+Level          Mode    Corner  Setup, hand-off SDC   Setup, repository's SDC   Difference
+=============  ======  ======  ====================  ========================  ==========
+``mcr_slice``  func    slow    57.15 ps              55.64 ps                  1.51 ps
+``mcr_slice``  func    fast    174.61 ps             175.85 ps                 1.24 ps
+``mcr``        func    fast    164.22 ps             163.03 ps                 1.19 ps
+=============  ======  ======  ====================  ========================  ==========
+
+At the slice's slow corner the hand-off SDC is the optimistic one, by 1.51 ps.
 
 Known limitations and open items
 --------------------------------
 
-The top is not signed off. Its only sign-off run in full, on run top-20's layout (runs/top-20.rst), failed on these checks, each of which stands in signoff/pending with its figure.
+The top is not signed off. Its latest sign-off, on run top-34's layout (runs/top-34.rst), was run in two parts side by side, without the DRC deck. Routing and LVS are clean, setup is met, and IR drop and clock slew pass. These checks remain, each of which stands in signoff/pending with its figure.
 
 ============  ==============================================================================
-Check         Figure, run top-20
+Check         Figure, run top-34
 ============  ==============================================================================
-slack         setup -135.5 ps (``func``, SS), hold -70.7 ps at SS, -55.7 ps at TT and -50.8 ps at FF
-electrical    314 pins over the 320 ps slew limit at SS, 134 at TT and 104 at FF
-clocks        ``core_clk`` port skew 99.9 ps at SS against 47.15 ps, clock slew 164.9 ps against 60 ps on 78 pins at TT
-lvs           263 shorts in the traced layout, VDD to VSS among them
-routing       7,003 violations left by two detailed-routing iterations
-drc           405 markers of 13 rules on the 347 of 1,734 windows that the deck ran
+slack         setup met in every mode and corner (+0.2 ps in ``func`` at SS), hold +4.0 ps at SS, -10.9 ps at TT on 2 endpoints and -16.3 ps at FF on 315
+electrical    217 pins over the 320 ps slew limit at SS, 67 at TT and 80 at FF
+clocks        ``core_clk`` port skew 62.2 ps at SS, 66.9 ps at TT and 68.0 ps at FF against 47.15 ps, on 1 of 1,641 port registers
+drc           not judged on top-34, because the kit's deck was still running on its GDS when these notes were written
 record        no row for the top in runs/signoff.csv
 ============  ==============================================================================
 
-Top-20 was a first routing pass, with global route allowed to end congested and detailed routing stopped after two iterations. Repairing setup by threshold-voltage swaps on that layout brought setup to -36.1 ps. The project's own checks on the same layout also fail: flat timing across the hierarchy gives setup -178.1 ps (``func``, slow corner) and hold down to -71.2 ps (``shift``, slow corner), and the layer RC correlation misses at global route at both levels (runs/rc-correlation.rst).
+Two more checks failed with nothing wrong in the design. Routing failed only because its pending row had nothing left under it, and that row has since been removed. The goals check found the die area in the first part and the bench figures (4,000 copy flits per 1,000 cycles, first copy after 10 cycles) in the second, each within its bound, but neither part had both. The last DRC figure is top-20's, 405 markers of 13 rules on the 347 of 1,734 windows that its deck ran, on a first routing pass that top-34 replaces.
 
-Since top-20 the slices have been balanced against the top's tree (review row C1), with the figures of Clock arrival at the port registers. The rebuilt top, run top-31, has reached global route (35 gcell overflows, setup +6.2 ps and hold +6.8 ps in the flow's figures) and has not been routed in detail. Until it is, the following are open for integration:
+The project's own flat timing across the hierarchy, on top-34 with slice run 8, also fails. Setup misses by 32.9 ps at the slow corner on 5 endpoints from steering into slice 3, and hold by 16.3 ps at the fast corner in both modes, the top's own misses. After routing the slices' registers are clocked 18.1 ps after the top's on average at SS, against 5.2 ps at the tree stage.
 
-* the routed insertion delay and port skew (review row C2), and the two FF port registers outside the window at the tree stage;
-* clock slew and the tree's routing rule (review row C3), and slew on scan inputs (review row C6);
-* the routing settings of the first pass, antenna repair among them (review row C4), and the VDD to VSS shorts (review row C5);
-* the top's power, IR drop and hand-off views, which are top-20's or missing;
-* the keep-out cut in the top's abstract LEF, which has been written and checked only from top-33's tree database, since no routed top is at hand.
+The following are open for integration:
 
-The outline grew from the plan's 495 x 330 um to 503.01 x 335.34 um, because the north band had to go from 15 to 30 um, and the whole design has about 208,000 cells against about 193,000 planned (review row C8).
+* hold after routing at TT and FF (review rows C1 and C6), on scan hops and on registers whose clock comes through chain hops that routing made slower than their estimate, with the flow's listed hold cells not put in;
+* the one late ``core_clk`` port register after routing (review row C2);
+* slew on 217 pins at SS (review row C6), with no slew repair after routing yet;
+* DRC on top-34's GDS;
+* flat setup into slice 3 and flat hold at the fast corner;
+* the three hand-off setup figures outside the read-back's tolerance (see Hand-off views);
+* the top's power and IR drop, which are those of a layout that is not signed off.
+
+Antenna repair is skipped and sign-off's antenna check is not applicable, because the kit's technology LEF has no antenna rules.
+
+The outline grew from the plan's 495 x 330 um to 503.01 x 335.34 um, because the north band had to go from 15 to 30 um. The whole design has 213,175 cells (eight slices of run 8 at 19,874 each and 54,183 in top-34 after routing) against about 193,000 planned (review row C8).
