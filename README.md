@@ -65,6 +65,7 @@ Open:
 - The whole design has 213,175 cells against about 193,000 planned, the excess in the top's repair, hold, clock and port buffers (doc/spec.rst, Sizes).
 - Time: top-34 took 18 minutes to place, 13 for the tree, 21 for global route, 1 h 29 min for detailed routing and 16 for the final stage, on 4, 4, 5, 12 and 12 threads; the slice adds 39 minutes when it has to be rebuilt. A clean `make signoff` (both levels, sign-off with the DRC deck, and the project's checks) therefore takes four to five hours, and has not been run from an empty build folder in one piece.
 - The top's outline grew from the plan's 495 x 330 um to 503.01 x 335.34 um, because the north band had to go from 15 to 30 um.
+- Release 1.0 is not made and `v1.0` is not tagged: the release run of `make signoff` from a clean clone into an empty build folder has not been made, nor `signoff run signoff/mcr.toml --release`, and the top is not signed off. `signoff run signoff/mcr_slice.toml --release` on slice run 8 ends in SIGNOFF PASS (29 passed).
 
 Every known miss stands in signoff/pending with its figure.
 
@@ -85,7 +86,7 @@ The tools are the machine's: yosys, OpenROAD and OpenROAD-flow-scripts (`FLOW_HO
 | `make top-port-clocks` | the clock arrival at the top's port registers before routing (TOP_PORT_CLOCKS_STAGE, 4_cts by default) |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels into build/handoff with a manifest, and their read-back (doc/flow.rst); run on slice run 8 and top-34 |
 
-CI runs `.ci/run`, which calls `make ci`. A clean clone of `1aafa37`, with an empty HOME, passed it in about 21 minutes beside a detailed route on 12 threads (ci: 4 passed, 0 failed). The early sign-off of the top reads no `[[allow]]` entry, so the lock-up latch entry added after it does not reach CI.
+CI runs `.ci/run`, which calls `make ci`. A clean clone of `0fdffb4`, with an empty HOME, passed it in about 13 minutes beside the top's DRC run on 4 threads (ci: 4 passed, 0 failed). The early sign-off of the top reads no `[[allow]]` entry, so the lock-up latch entry does not reach CI.
 
 ## Layout
 
