@@ -128,15 +128,15 @@ export MCR_CLOCK_NDR = 1
 export MCR_GRT_LAYER_ADJUSTMENTS = M4 0.15 M6 0.15
 # With the slice as CLASS RING during global route (grt_pre.tcl), top-16's tree database ended
 # at 3,024 gcell overflows after 3 extra iterations and at 22 after 30 (the congestion probe, on 2
-# threads beside detailed routing, 71 minutes). The last few are left to detailed routing, with
-# -allow_congestion, until the floorplan clears them.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose -allow_congestion
+# threads beside detailed routing, 71 minutes). With M4 and M6 at 0.15, top-34's global route ended
+# at zero overflow after 16 iterations and no later route of the stage was congested, so
+# -allow_congestion, which top-34 still had, did not act and is gone: a congested end now stops
+# the stage.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
 # Repair at global route runs: the first pass skipped it and left setup -135.5 ps, hold -70.7 ps
-# and 314 slew pins to sign-off (run top-20). Its incremental routes keep -allow_congestion
-# (grt_pre.tcl). Detailed routing runs to the router's own end.
-# Antenna repair reroutes through the incremental global router, which clears -allow_congestion
-# and stops the stage once it ends congested (GRT-0232). sign-off has no antenna check on this kit
-# (not applicable in the slice's run), so this pass leaves antennas unrepaired.
+# and 314 slew pins to sign-off (run top-20). Detailed routing runs to the router's own end.
+# Antenna repair stays off: the kit's technology LEF has no antenna rules, and sign-off reports its
+# antenna check as not applicable at both levels (top-34).
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_GLOBAL_ROUTE_TCL = flow/common/grt_post.tcl
