@@ -137,7 +137,7 @@ The architecture plan was reviewed before any design work, from the requirements
      - The top's first-pass routing settings: -allow_congestion, the tree's rule taken off and antenna repair skipped. Top-25's global route ends at 8 gcell overflows (M6 4, M7 4) with -allow_congestion.
      - medium
      - The hold buffers in the column channels fell from 1,677 at the tree to 12 at global route with C1's fix (top-25). Top-33's 17 overflows are located (runs/top-32.rst): north-band nets of steering detoured down the column channel beside slice 6, and the row channel beside slice 6's south-edge outputs filled by clock chains. A partial blockage in the north band and chains laid along the column channels are the next fixes, not yet run. Antenna repair stays skipped: the kit's technology LEF has no antenna rules and sign-off reports its antenna check as not applicable.
-     - top-34: M4 and M6 at 0.15 (flow/mcr/config.mk, MCR_GRT_LAYER_ADJUSTMENTS) end the global route at zero overflow after 16 iterations, where the same probe with 0.25 ends at 18; detailed routing ends at zero violations and sign-off's routing and LVS checks pass. ``-allow_congestion`` is still in the configuration and did not act (no route of the stage ended congested); it goes with the next run: open for that
+     - top-34: M4 and M6 at 0.15 (flow/mcr/config.mk, MCR_GRT_LAYER_ADJUSTMENTS) end the global route at zero overflow after 16 iterations, where the same probe with 0.25 ends at 18; detailed routing ends at zero violations and sign-off's routing and LVS checks pass. ``-allow_congestion`` was still set on top-34 and did not act (no route of the stage ended congested); it is out of the configuration since 1cb8db2, and no run has been made without it: closed at top-34's figures
    * - C5
      - Shorts between VDD and VSS in top-20's LVS. The detailed router's report of top-20 lists 373 shorts, all between signal wires and VDD or VSS, none between two grid shapes, most on M6 at x 50 to 150 um, y 100 to 200 um (over the west slices) and on M3 and M4 near x 200 to 250 um in the south. LVS merges VDD and VSS through signal nets that touch both, so the shorts come from signal routing left unfinished after two iterations, not from the grid. The layout itself was not inspected.
      - high

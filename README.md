@@ -23,7 +23,7 @@ Figures come from the runs named in the last column (runs/runs.rst and the recor
 | Slice starting utilization | 53% | 57.7% after routing | slice-7 |
 | Top outline | 3:2, channels at most 12 um, at most 169,000 um2 | 503.01 x 335.34 um (168,679 um2), channels 11.93 to 11.98 um | top-14, top-34 |
 | Static IR drop | 0.5% slice, 1.5% top | slice 0.34%, top 0.90% VDD and 1.29% VSS (sign-off) | slice-7, top-34 |
-| Top global route | no overflow, none in the south band (finding R7) | zero overflow after 16 extra iterations, with `-allow_congestion` still set and not acting | top-34 |
+| Top global route | no overflow, none in the south band (finding R7) | zero overflow after 16 extra iterations (with `-allow_congestion` set and not acting; the flag is out since `1cb8db2`) | top-34 |
 | Port registers within 47.15 ps of their mean | all | tree stage: all 1,641 at SS and FF (29.1 and 16.2 ps to spare); sign-off: 1,640 at every corner, the one left 62.2 ps at SS and 68.0 ps at FF | top-34 |
 | Clock slew at TT | at most 60 ps | 34.0 ps (sign-off) | top-34 |
 | Detailed routing | clean | slice clean; top: 0 router violations after 8 iterations, sign-off's routing and LVS checks pass | slice-7, top-34 |
@@ -60,7 +60,7 @@ Open:
 - DRC on the top: the kit's deck was still running on top-34's GDS when these figures were written; in the windows it had finished, most markers are via width rules above the cells (V7.M8.AUX.2, V6.M7.AUX.2, V5.M6.AUX.2, V4.M5.AUX.2, V2.M3.AUX.2), which point at the power grid's vias on M7 and M8 and at vias of the signal routing. DRC was last judged in full on top-20 (signoff/pending).
 - Flat timing on the routed top fails: setup -32.9 ps on 5 endpoints from steering into slice 3, hold -16.3 ps at FF in both modes (the top's own misses); the blocks' registers are clocked 18.1 ps after the top's at SS after routing, against +5.2 ps at the tree stage.
 - The hand-off read-back passes 17 of 20 items; three setup figures differ by 1.2 to 1.5 ps between the hand-off SDC and the repository's constraints (the slice's func slow and fast, the top's func fast), over the 1 ps tolerance. The repository's SDC takes the port budgets' reference register in each session, the hand-off SDC names one register for both corners.
-- The global route still runs with `-allow_congestion`, which did not act on top-34; it goes with the next run (row C4). Antenna repair stays skipped: the kit's technology LEF has no antenna rules, and sign-off reports the antenna check as not applicable.
+- `-allow_congestion` is out of the global route since `1cb8db2` (row C4). Top-34 ran with it, and it did not act there, since no route of the stage ended congested; no run has been made without it. Antenna repair stays skipped: the kit's technology LEF has no antenna rules, and sign-off reports the antenna check as not applicable.
 - The layer RC long-net target: 57.2% of the slice's and 40.4% of the top's nets over 10 um lie within 10% at global route, against 90%. Three attempts on the slice missed, the best 76.1%, limited by each net's coupling to its neighbours (signoff/pending).
 - The whole design has 213,175 cells against about 193,000 planned, the excess in the top's repair, hold, clock and port buffers (doc/spec.rst, Sizes).
 - Time: top-34 took 18 minutes to place, 13 for the tree, 21 for global route, 1 h 29 min for detailed routing and 16 for the final stage, on 4, 4, 5, 12 and 12 threads; the slice adds 39 minutes when it has to be rebuilt. A clean `make signoff` (both levels, sign-off with the DRC deck, and the project's checks) therefore takes four to five hours, and has not been run from an empty build folder in one piece.
