@@ -10,7 +10,7 @@ Abrasion-MCR is the multicast remote-store replicator of a mesh training process
 
 ## Targets and results
 
-Figures come from the runs named in the last column (runs/runs.rst and the records beside it). The slice's figures are sign-off's, from slice run 8 where a row names it (flow of `c4bed6f`) and otherwise from slice run 7 (RTL unchanged since `10d2bb0`, flow of `0555cdb`, bench of `66b6786`). The top's are from run top-34 (RTL of `730f3ed`, flow of `1760fab` through detailed routing, final stage of `2bd214c`), sign-off's where the row says so, with the sign-off configuration of `203efed` (DRC with that of `0fdffb4`, the same file).
+Figures come from the runs named in the last column (runs/runs.rst and the records beside it). The slice's figures are sign-off's, from slice run 8 where a row names it (flow of `c4bed6f`) and otherwise from slice run 7 (RTL unchanged since `10d2bb0`, flow of `0555cdb`, bench of `66b6786`). The top's are from run top-34 (RTL of `730f3ed`, flow of `1760fab` through detailed routing, final stage of `2bd214c`), sign-off's where the row says so, with the sign-off configuration `signoff/mcr.toml` of `8d1c00f` (unchanged since) and the pending list as it stood when each part started.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
