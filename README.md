@@ -17,7 +17,7 @@ Figures come from the runs named in the last column (runs/runs.rst and the recor
 | Clock period, SS | 0.943 ns | slice: setup +55.6 ps, hold +8.3 ps at FF, signed off; top, sign-off: setup +0.2 ps at SS and met at TT and FF, hold +4.0 ps at SS, -10.9 ps at TT, -16.3 ps at FF; flat: setup -32.9 ps (5 endpoints into slice 3), hold -16.3 ps at FF | slice-8, top-34 |
 | Copy flits per 1,000 cycles | at least 3,800 | 4,000 | bench, workload |
 | First copy latency | at most 12 cycles | 10 cycles | bench, latency |
-| Placed cells, whole design | about 193,000 | 213,175 with slice run 8 (8 x 19,874) and 54,183 in the top after routing; the specification's sizes give the counts of top-32 and run 7 | slice-8, top-34 |
+| Placed cells, whole design | about 193,000 | 213,175 with slice run 8 (8 x 19,874) and 54,183 in the top after routing; the specification's sizes give these counts | slice-8, top-34 |
 | SRAMs | 32 | 32 (4 per slice) | slice-7 |
 | SLVT share | at most 35% | slice 11.7%, top 4.2% after global route | slice-7, top-34 |
 | Slice starting utilization | 53% | 57.7% after routing | slice-7 |
@@ -32,7 +32,7 @@ Figures come from the runs named in the last column (runs/runs.rst and the recor
 | Layer RC, mean capacitance error | within 3% at each stage | slice -0.14%, -0.09%, -0.52%; top +0.03%, +0.98%, -0.29% with its own values (placement, tree, global route) | slice-8, top-34 |
 | Layer RC, nets over 10 um within 10% at global route | 90% | slice 57.2% (best of three attempts 76.1%), top 40.4% | slice-8, slice-9, top-34 |
 | Endpoints that meet the global-route setup target and fail after routing | none | slice 0, top 0 | slice-8, top-34 |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS; top not signed off: in three runs, 23 checks pass and DRC passes but for its stale pending row (removed), slack, clocks and electrical stay open under their rows in signoff/pending, routing failed only on its pending row (no longer needed, removed) and goals were measured half in each run (die area in one, bench figures in the other, each within its bounds) | slice-8, top-34 |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS (and `--release` PASS); top not signed off, in three sign-off runs: 23 checks pass; slack, clocks and electrical stay open under their rows in signoff/pending; routing and DRC are clean and failed only on their stale pending rows (removed); goals were measured half in each of two parts (die area in one, bench figures in the other), each within its bounds | slice-8, top-34 |
 
 ## What is closed and what is open
 
@@ -54,7 +54,7 @@ Closed:
 
 Open:
 
-- The top is not signed off (run top-34). Hold: -10.9 ps at TT on 2 endpoints and -16.3 ps at FF on 315 (TNS -638 ps), scan hops and registers whose clock comes through hang-chain hops that routing made slower than their estimate (runs/top-34.rst). The final stage lists hold cells for its 70 endpoints (by its own estimate 16 would stay below zero, the worst at -2.1 ps), but does not put them in by default: routing them on the whole top took over an hour and 33 GB in a trial, and was stopped by the kernel for memory. The fix at the cause, chains laid along the column channels rather than the crowded row channel, is not written.
+- The top is not signed off (run top-34). Hold: -10.9 ps at TT on 2 endpoints and -16.3 ps at FF on 315 (TNS -638 ps), scan hops and registers whose clock comes through hang-chain hops that routing made slower than their estimate (runs/top-34.rst). The final stage lists hold cells for its 70 endpoints (by its own estimate 16 would stay below zero, the worst at -2.1 ps), but does not put them in by default; its two-corner session also counts 70 misses where sign-off, one corner a session, counts 315: routing them on the whole top took over an hour and 33 GB in a trial, and was stopped by the kernel for memory. The fix at the cause, chains laid along the column channels rather than the crowded row channel, is not written.
 - Port skew: one port register (`u_completion_merge.g_queue[7].u_queue.count[0]`) lies 62.2 ps from the mean at SS and 68.0 ps at FF after routing, against 47.15 ps (19 on top-33), for the same cause.
 - Slew: 217 pins over 320 ps at SS, 67 at TT and 80 at FF after routing, although repair at global route left none at its estimate; no slew round after routing yet.
 - Flat timing on the routed top fails: setup -32.9 ps on 5 endpoints from steering into slice 3, hold -16.3 ps at FF in both modes (the top's own misses); the blocks' registers are clocked 18.1 ps after the top's at SS after routing, against +5.2 ps at the tree stage.
