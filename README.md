@@ -54,7 +54,7 @@ Closed:
 
 Open:
 
-- The top is not signed off (run top-34). Hold: -10.9 ps at TT on 2 endpoints and -16.3 ps at FF on 315 (TNS -638 ps), scan hops and registers whose clock comes through hang-chain hops that routing made slower than their estimate (runs/top-34.rst). The final stage lists hold cells for its 70 endpoints (by its own estimate 16 would stay below zero, the worst at -2.1 ps), but does not put them in by default; its two-corner session also counts 70 misses where sign-off, one corner a session, counts 315: routing them on the whole top took over an hour and 33 GB in a trial, and was stopped by the kernel for memory. The fix at the cause, chains laid along the column channels rather than the crowded row channel, is not written.
+- The top is not signed off (run top-34). Hold: -10.9 ps at TT on 2 endpoints and -16.3 ps at FF on 315 (TNS -638 ps), scan hops and registers whose clock comes through hang-chain hops that routing made slower than their estimate (runs/top-34.rst). The final stage lists hold cells for its 70 endpoints (by its own estimate 16 would stay below zero, the worst at -2.1 ps), but does not put them in by default: routing them on the whole top took over an hour and 33 GB in a trial, and was stopped by the kernel for memory. Its session, with both corners loaded, also counts 70 misses where sign-off, one corner a session, counts 315. The fix at the cause, hang chains laid along the channels and bands with every buffer on a legal site (a chain hop of 114 um over slice 4 on top-34), is not written.
 - Port skew: one port register (`u_completion_merge.g_queue[7].u_queue.count[0]`) lies 62.2 ps from the mean at SS and 68.0 ps at FF after routing, against 47.15 ps (19 on top-33), for the same cause.
 - Slew: 217 pins over 320 ps at SS, 67 at TT and 80 at FF after routing, although repair at global route left none at its estimate; no slew round after routing yet.
 - Flat timing on the routed top fails: setup -32.9 ps on 5 endpoints from steering into slice 3, hold -16.3 ps at FF in both modes (the top's own misses); the blocks' registers are clocked 18.1 ps after the top's at SS after routing, against +5.2 ps at the tree stage.
