@@ -101,6 +101,11 @@ export POST_CTS_TCL = flow/mcr/cts_post.tcl
 # The slice's own tree delay at the slow corner, for hanging the slices on the tree
 export SLICE_TREE_SLOW = $(SLICE_VIEWS)/mcr_slice_slow.tree
 export SKIP_CTS_REPAIR_TIMING = 1
+# MCR_CHAIN_AVOID_SLICES = 1 keeps the hang chains' buffers off the slices (slice_clocks.tcl). On
+# top-34's placement it cut the chain hops over 80 um from 58 to 10, but the slices then came
+# 14.8 ps before the top's registers at FF (limit 10 ps), so it stays off until the balance is
+# held at both corners (run top-35, tree stage only).
+export MCR_CHAIN_AVOID_SLICES ?= 0
 # The routed slice lost up to 79 ps of setup from the tree's estimate to its extraction. The top's
 # worst paths are long wires, so its setup is repaired to 40 ps until the correlated layer RC
 # gives a measured figure.

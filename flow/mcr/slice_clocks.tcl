@@ -25,6 +25,8 @@ namespace eval slice_clocks {
     # register with 129 ps of clock wire against 61 ps for its neighbours met the window at SS
     # and lay 49 ps late at FF (top-31).
     variable leaf_segment_um 30.0
+    # Chains kept off the slices (see hang_at); off unless MCR_CHAIN_AVOID_SLICES is 1.
+    variable avoid_slices [expr {[info exists ::env(MCR_CHAIN_AVOID_SLICES)] && $::env(MCR_CHAIN_AVOID_SLICES) == 1}]
     variable counter 0
     # Buffers and nets laid for each slice pin, by instance name
     variable chains [dict create]
@@ -157,6 +159,92 @@ proc slice_clocks::unhang {iterm} {
     }
 }
 
+# CHAIN PATHS
+# A path is a flat list of corner points {x0 y0 x1 y1 ...} in database units, axis-parallel.
+proc slice_clocks::slice_boxes {} {
+    variable block
+    variable boxes
+    if {![info exists boxes]} {
+        set boxes {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+proc slice_clocks::inside_slice {x y} {
+    foreach box [slice_boxes] {
+        lassign $box x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Length of the path that runs over a slice.
+proc slice_clocks::over_slices {path} {
+    set total 0
+    foreach {xa ya} [lrange $path 0 end-2] {xb yb} [lrange $path 2 end] {
+        if {$xb eq ""} {
+            break
+        }
+        foreach box [slice_boxes] {
+            lassign $box x1 y1 x2 y2
+            if {$ya == $yb && $ya > $y1 && $ya < $y2} {
+                set lo [expr {max(min($xa, $xb), $x1)}]
+                set hi [expr {min(max($xa, $xb), $x2)}]
+            } elseif {$xa == $xb && $xa > $x1 && $xa < $x2} {
+                set lo [expr {max(min($ya, $yb), $y1)}]
+                set hi [expr {min(max($ya, $yb), $y2)}]
+            } else {
+                continue
+            }
+            if {$hi > $lo} {
+                set total [expr {$total + $hi - $lo}]
+            }
+        }
+    }
+    return $total
+}
+
+proc slice_clocks::point_along {path along} {
+    foreach {xa ya} [lrange $path 0 end-2] {xb yb} [lrange $path 2 end] {
+        if {$xb eq ""} {
+            break
+        }
+        set seg [expr {abs($xb - $xa) + abs($yb - $ya)}]
+        if {$along <= $seg} {
+            set f [expr {$seg > 0 ? $along / double($seg) : 0.0}]
+            return [list [expr {$xa + ($xb - $xa) * $f}] [expr {$ya + ($yb - $ya) * $f}]]
+        }
+        set along [expr {$along - $seg}]
+    }
+    return [lrange $path end-1 end]
+}
+
+# The nearest distance along the path to `along` whose point is not over a slice.
+proc slice_clocks::outside_along {path along length} {
+    variable block
+    set step [$block getDbUnitsPerMicron]
+    for {set k 0} {$k * $step <= $length} {incr k} {
+        foreach candidate [list [expr {$along - $k * $step}] [expr {$along + $k * $step}]] {
+            if {$candidate < 0 || $candidate > $length} {
+                continue
+            }
+            lassign [point_along $path $candidate] x y
+            if {![inside_slice $x $y]} {
+                return $candidate
+            }
+        }
+    }
+    return $along
+}
+
 # Hang one slice pin: choose the tap and lay the chain.
 proc slice_clocks::hang {iterm root target} {
     lassign [center [$iterm getBBox]] px py
@@ -211,19 +299,26 @@ proc slice_clocks::hang_at {iterms px py owner root target own segment_um} {
     }
     lassign $best net qx qy stages distance
     # The chain runs first along x, then along y, one buffer per segment, the first beside the
-    # tap's driver, so that the tapped net gains only a pin and a short wire.
+    # tap's driver, so that the tapped net gains only a pin and a short wire. With
+    # MCR_CHAIN_AVOID_SLICES at 1 the chain takes whichever of the two L-shaped paths runs less over
+    # the slices, and a buffer that would stand over a slice moves along the path to the nearest
+    # point outside it: legalisation had moved such buffers to the slice's edges and left hops of
+    # up to 114 um, slower after routing than their estimate (top-34, runs/top-34.rst).
+    set path [list $qx $qy $px $qy $px $py]
+    if {$slice_clocks::avoid_slices} {
+        set other [list $qx $qy $qx $py $px $py]
+        if {[over_slices $other] < [over_slices $path]} {
+            set path $other
+        }
+    }
     set length [expr {abs($qx - $px) + abs($qy - $py)}]
     set from $net
     for {set i 1} {$i <= $stages} {incr i} {
         set along [expr {$length * ($i - 1) / double($stages)}]
-        set dx [expr {abs($px - $qx)}]
-        if {$along <= $dx} {
-            set x [expr {$qx + ($px > $qx ? $along : -$along)}]
-            set y $qy
-        } else {
-            set x $px
-            set y [expr {$qy + ($py > $qy ? ($along - $dx) : -($along - $dx))}]
+        if {$slice_clocks::avoid_slices} {
+            set along [outside_along $path $along $length]
         }
+        lassign [point_along $path $along] x y
         set from [add_buffer $owner $slice_clocks::drive_cell $from $x $y]
     }
     foreach iterm $iterms {
