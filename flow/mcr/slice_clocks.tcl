@@ -316,9 +316,18 @@ proc slice_clocks::hang_at {iterms px py owner root target own segment_um} {
     for {set i 1} {$i <= $stages} {incr i} {
         set along [expr {$length * ($i - 1) / double($stages)}]
         if {$slice_clocks::avoid_slices} {
-            set along [outside_along $path $along $length]
+            lassign [point_along $path [outside_along $path $along $length]] x y
+        } else {
+            # As laid before the option, to the last database unit
+            set dx [expr {abs($px - $qx)}]
+            if {$along <= $dx} {
+                set x [expr {$qx + ($px > $qx ? $along : -$along)}]
+                set y $qy
+            } else {
+                set x $px
+                set y [expr {$qy + ($py > $qy ? ($along - $dx) : -($along - $dx))}]
+            }
         }
-        lassign [point_along $path $along] x y
         set from [add_buffer $owner $slice_clocks::drive_cell $from $x $y]
     }
     foreach iterm $iterms {
