@@ -105,7 +105,9 @@ Variable                   File                         What it does and why
 ``RUN_SCRIPT``             ``mcr/route_eco_apply.tcl``  Run by ``top-final`` after the final report. Puts the swaps on the database saved before extraction, and the hold cells only with ``ECO_HOLD_ROUTE=1``, and writes ``6_final.odb`` and ``6_final.def``.
 =========================  ===========================  ========================================
 
-The ring clock's registers stand along the north band wherever their ports and the slices' pins pull them, and the tree builder's sink clusters there spanned up to 215 um. On top-33 all 78 clock pins over the 60 ps clock slew limit at TT were on ``ring_clk`` leaves. ``mcr/ring_clocks.tcl`` runs after the slices hang on the tree and before the lock-up latches. Every ring register then sits one buffer below its old leaf, so the ring tree keeps one level count throughout. In a session on top-33's tree database, the ring register clock pins over 40 ps at SS (placement estimate) fell from 82 (worst 253 ps) to 29 (worst 41 ps). On run top-34's tree stage it split 10 leaf nets into 13 groups. Clock slew after routing has not been measured with the split yet.
+The ring clock's registers stand along the north band wherever their ports and the slices' pins pull them, and the tree builder's sink clusters there spanned up to 215 um. On top-33 all 78 clock pins over the 60 ps clock slew limit at TT were on ``ring_clk`` leaves. ``mcr/ring_clocks.tcl`` runs after the slices hang on the tree and before the lock-up latches. Every ring register then sits one buffer below its old leaf, so the ring tree keeps one level count throughout. In a session on top-33's tree database, the ring register clock pins over 40 ps at SS (placement estimate) fell from 82 (worst 253 ps) to 29 (worst 41 ps). On run top-34's tree stage it split 10 leaf nets into 13 groups, and top-34's sign-off measured a clock slew of 34.0 ps at TT after routing.
+
+The hang chains of ``mcr/slice_clocks.tcl`` run first along x and then along y from their tap. Where that path crosses a slice, legalisation moves the buffers laid over it to the slice's edges, and the hop left between them (up to 129 um on top-34's tree) came out slower after routing than its estimate, which is what leaves top-34's registers late and its hold missed at FF (runs/top-34.rst). ``MCR_CHAIN_AVOID_SLICES = 1`` takes the L-path that runs less over the slices and keeps each buffer off them; on top-34's placement it cut the hops over 80 um from 58 to 10 but put the slices 14.8 ps before the top at FF, so it is off by default.
 
 The final stage repairs the routed top on OpenRCX parasitics. Setup is repaired first by threshold-voltage swaps, which move no cell and change no wire (top-33: setup at SS from -53.0 to -0.3 ps with 78 swaps). Hold is then mended by delay cells. Every endpoint with hold slack below 0 at either corner (``ECO_HOLD_SELECT_PS``) gets HB1 to HB4 cells in front of its pin, up to three in a row, the smallest that reaches 10 ps of hold (``ECO_HOLD_MARGIN_PS``) while setup keeps 10 ps (``ECO_HOLD_SETUP_MARGIN_PS``). Each cell is sized by ``replace_cell``, so the extracted parasitics stay on the nets. An endpoint that cannot reach the margin keeps the cells that brought it closer. The cells leave the session again, so the final report and the netlist it writes describe the routed database. On top-33's final database 47 of 48 endpoints were mended with 65 cells in under a second, and the worst hold went from -54.2 to -1.4 ps.
 
