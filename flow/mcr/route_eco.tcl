@@ -90,12 +90,20 @@ orfs_write_db $::env(RESULTS_DIR)/6_eco_routed.odb
 
 # PARASITICS BEFORE REPAIR
 # The platform's extraction rules hold one corner, so the slow and the fast scene read the same
-# SPEF.
+# SPEF, each by read_spef -corner of its own. Read once without -corner, the SPEF reached the slow
+# scene only: on top-34's final database that session counted 70 endpoints below zero hold at FF
+# (worst -18.5 ps, TNS -158.3 ps) where sign-off, one corner a session, counted 315 (worst
+# -16.3 ps, TNS -638.1 ps); read for each scene, it gives sign-off's figures exactly.
+proc eco_read_spef {spef} {
+    foreach name $::env(CORNERS) {
+        log_cmd read_spef -corner $name $spef
+    }
+}
 define_process_corner -ext_model_index 0 X
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef_before $::env(OBJECTS_DIR)/6_eco_before.spef
 log_cmd write_spef $spef_before
-log_cmd read_spef $spef_before
+eco_read_spef $spef_before
 
 # TIMING BEFORE REPAIR
 set hold_before [eco_timing_summary before]
@@ -149,7 +157,7 @@ utl::info FLW 878 "eco: [llength $swaps] cells swapped ([join [lmap {key count} 
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef_after $::env(OBJECTS_DIR)/6_eco_after.spef
 log_cmd write_spef $spef_after
-log_cmd read_spef $spef_after
+eco_read_spef $spef_after
 
 # TIMING AFTER REPAIR
 # Faster cells can shorten hold paths, so the database is not written if hold got worse.
