@@ -101,11 +101,13 @@ export POST_CTS_TCL = flow/mcr/cts_post.tcl
 # The slice's own tree delay at the slow corner, for hanging the slices on the tree
 export SLICE_TREE_SLOW = $(SLICE_VIEWS)/mcr_slice_slow.tree
 export SKIP_CTS_REPAIR_TIMING = 1
-# MCR_CHAIN_AVOID_SLICES = 1 keeps the hang chains' buffers off the slices (slice_clocks.tcl). On
-# top-34's placement it cut the chain hops over 80 um from 58 to 10, but the slices then came
-# 14.8 ps before the top's registers at FF (limit 10 ps), so it stays off until the balance is
-# held at both corners (run top-35, tree stage only).
-export MCR_CHAIN_AVOID_SLICES ?= 0
+# MCR_CHAIN_AVOID_SLICES = 1 keeps the hang chains' buffers off the slices (slice_clocks.tcl):
+# legalisation had moved buffers laid over a slice to its edges and left hops of up to 129 um,
+# slower after routing than their estimate. On top-34's placement, with the tree's arrivals read
+# on the rising edge, the hops over 80 um fell from 58 to 5 and the slices stood -2.1 ps (SS) and
+# -7.4 ps (FF) from the top's registers (run top-36's tree variants; 0 gives 58 hops, +3.4 and
+# +1.4 ps). 0 lays the chains as before.
+export MCR_CHAIN_AVOID_SLICES ?= 1
 # The routed slice lost up to 79 ps of setup from the tree's estimate to its extraction. The top's
 # worst paths are long wires, so its setup is repaired to 40 ps until the correlated layer RC
 # gives a measured figure.
@@ -131,6 +133,14 @@ export MCR_CLOCK_NDR = 1
 # (3 threads, 30 extra iterations) ended at zero overflow after 15 iterations with it, and after
 # 20 with M6 alone at 0.10; the stage on top-33 ended at 17 overflows with 0.25 (15 on M6).
 export MCR_GRT_LAYER_ADJUSTMENTS = M4 0.15 M6 0.15
+# The global-route stage's repair_design keeps slews 25% under the limit (240 ps at SS), for the
+# routed wire of long nets that is slower than the estimate (grt_pre.tcl; 217 pins over 320 ps
+# after routing on top-34).
+export MCR_GRT_SLEW_MARGIN = 25
+# The registers that capture from a slice repair hold at global route with 15 ps more than the
+# others: such paths lost up to 26 ps of hold from the global-route estimate to routing on top-34
+# (grt_pre.tcl).
+export MCR_GRT_SLICE_HOLD_MARGIN = 15
 # With the slice as CLASS RING during global route (grt_pre.tcl), top-16's tree database ended
 # at 3,024 gcell overflows after 3 extra iterations and at 22 after 30 (the congestion probe, on 2
 # threads beside detailed routing, 71 minutes). With M4 and M6 at 0.15, top-34's global route ended

@@ -18,6 +18,18 @@ if {[info exists ::env(MCR_GRT_LAYER_ADJUSTMENTS)]} {
   }
 }
 
+# SLEW MARGIN OF THE STAGE'S REPAIR
+# The stage's repair_design (ORFS's repair_design_helper) reads SLEW_MARGIN, a percentage of the
+# limit. Top-34's global-route repair left 3 slew violations at its estimate, and sign-off then
+# found 217 pins over the 320 ps limit at SS after routing, up to 481.6 ps: most are long nets from
+# a slice's output pins or from placement's repair buffers, whose routed wire is slower than the
+# estimate (the long-net figure of the layer RC check). On top-34's routed database 2,043 pins
+# exceed 240 ps. MCR_GRT_SLEW_MARGIN (flow/mcr/config.mk) sets the margin for this stage alone, so
+# that the placement and the tree before it do not change.
+if {[info exists ::env(MCR_GRT_SLEW_MARGIN)]} {
+  set ::env(SLEW_MARGIN) $::env(MCR_GRT_SLEW_MARGIN)
+}
+
 # SLICE CLASS DURING GLOBAL ROUTE
 # For a CLASS BLOCK master the global router copies the obstruction of the layer below the top
 # routing layer onto the top layer (GlobalRouter::extendObstructions), so the slice's M6
@@ -103,11 +115,99 @@ if {[info exists ::env(GLOBAL_ROUTE_ARGS)] && "-allow_congestion" in $::env(GLOB
 # tree stage freed for hold repair, so the stage's repair gets them back here. Without them, top-31's
 # hold repair at global route took 65 minutes with buffers alone.
 # The congestion probe sources this hook outside ORFS, where the helper does not exist.
+#
+# HOLD MARGIN OF THE REGISTERS THAT CAPTURE FROM A SLICE
+# Paths from a slice's outputs into the top's registers lost up to 26 ps of hold slack at FF from
+# the global-route estimate to the routed extraction on top-34 (10 ps of margin at global route,
+# -16.3 ps in sign-off on 306 crossbar queue entries fed by slices 2 and 3). On one of them, read
+# at the tree stage and after routing, the slice's clock came 11.2 ps earlier, its output 5.3 ps
+# earlier and the wire 2.7 ps faster, while the capturing register's clock came 2.0 ps later.
+# While the stage repairs timing, the clock pins of the registers that a slice output reaches
+# through at most four cells get MCR_GRT_SLICE_HOLD_MARGIN (flow/mcr/config.mk) of hold
+# uncertainty on top of the clock's own; it is taken off again before the stage writes its
+# constraints.
+proc mcr_slice_capture_clock_pins {} {
+  set block [ord::get_db_block]
+  set pins [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set front {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend front [$iterm getNet]
+      }
+    }
+    set seen [dict create]
+    for {set depth 0} {$depth <= 4 && [llength $front]} {incr depth} {
+      set next {}
+      foreach net $front {
+        if {[dict exists $seen [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set load [$iterm getInst]
+          set master [$load getMaster]
+          if {[$master isBlock]} {
+            continue
+          }
+          if {[$master isSequential]} {
+            foreach clock_iterm [$load getITerms] {
+              if {[$clock_iterm isClocked] || [[$clock_iterm getMTerm] getName] eq "CLK"} {
+                dict set pins "[$load getName]/[[$clock_iterm getMTerm] getName]" 1
+                break
+              }
+            }
+            continue
+          }
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return [lmap name [dict keys $pins] {get_pins $name}]
+}
+
+proc mcr_clock_hold_uncertainty {clock} {
+  set sdc $::env(RESULTS_DIR)/4_cts.sdc
+  set channel [open $sdc r]
+  set text [read $channel]
+  close $channel
+  if {![regexp "set_clock_uncertainty -hold (\\S+) $clock\n" $text -> value]} {
+    utl::error FLW 892 "grt_pre: no hold uncertainty of $clock in $sdc"
+  }
+  return $value
+}
+
 if {[info commands ::repair_timing_helper] ne "" && [info commands ::mcr_repair_timing_helper] eq ""} {
   source $::env(TECH_TCL)
   rename ::repair_timing_helper ::mcr_repair_timing_helper
   proc ::repair_timing_helper {args} {
     unset_dont_use $::tech(hold_buffers)
+    set extra [expr {[info exists ::env(MCR_GRT_SLICE_HOLD_MARGIN)] ? $::env(MCR_GRT_SLICE_HOLD_MARGIN) : 0}]
+    set pins {}
+    if {$extra > 0} {
+      set pins [mcr_slice_capture_clock_pins]
+      if {[llength $pins] < 1000} {
+        utl::error FLW 893 "grt_pre: only [llength $pins] registers capture from the slices"
+      }
+      set uncertainty [expr {[mcr_clock_hold_uncertainty core_clk] + $extra}]
+      set_clock_uncertainty -hold $uncertainty $pins
+      utl::info FLW 894 "grt_pre: hold uncertainty $uncertainty ps on [llength $pins] registers that capture from the slices"
+    }
     uplevel 1 [list ::mcr_repair_timing_helper {*}$args]
+    if {[llength $pins]} {
+      unset_clock_uncertainty -hold $pins
+    }
   }
 }

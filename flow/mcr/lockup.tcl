@@ -3,8 +3,8 @@
 # register is clocked much later than its launching register or slice needs a chain of hold
 # buffers that the repair at global route could not finish (-12.9 ps on one hop of top-33). A
 # latch that is open while the launching clock is low passes the bit half a cycle later instead.
-# Arrivals are the slow corner's, with placement parasitics; a slice launches at its clock pin
-# plus its own tree delay.
+# Arrivals are the rising edge's at the slow corner, with placement parasitics; a slice launches at
+# its clock pin plus its own tree delay.
 
 namespace eval lockup {
     variable block [ord::get_db_block]
@@ -18,7 +18,7 @@ proc lockup::arrival {iterm} {
     if {$pin eq ""} {
         return ""
     }
-    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     if {$path eq "NULL"} {
         return ""
     }

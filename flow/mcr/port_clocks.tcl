@@ -51,8 +51,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # CLOCK ARRIVAL
-# The arrival at each register's clock pin less that of the clock's edge at its port, at the slow
-# corner, for the clock named by PORT_CLOCKS_CLOCK.
+# The arrival of the rising edge, which the registers take, at each register's clock pin less that
+# of the edge at the clock's port, at the corner loaded, for the clock named by PORT_CLOCKS_CLOCK.
 set arrivals {}
 foreach name [dict keys $registers] {
   set inst [$block findInst $name]
@@ -66,7 +66,7 @@ foreach name [dict keys $registers] {
   if {$clock_pin eq ""} {
     continue
   }
-  set path [sta::vertex_worst_arrival_path [lindex [$clock_pin vertices] 0] max]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise max]
   if {$path eq "NULL"} {
     continue
   }
@@ -98,7 +98,7 @@ foreach quantile {0 0.05 0.25 0.5 0.75 0.95 1} {
 # which PORT_CLOCKS_TREE gives for the corner loaded (flow/mcr_slice/tree_mean.tcl, from the routed
 # slice). Their mean is set against the mean over all the top's own registers on the clock.
 proc port_clocks_arrival {pin} {
-  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path eq "NULL"} {
     return ""
   }

@@ -42,9 +42,12 @@ proc slice_clocks::tree_mean {} {
     return $mean
 }
 
-# Clock arrival at a pin from the core_clk port, in ps, or "" when it has none.
+# Clock arrival of the rising edge at a pin from the core_clk port, in ps, or "" when it has none.
+# The registers take the rising edge. The worst arrival of either edge, used before, was the
+# falling edge's on chains of buffers, up to 30 ps later than the rising one at a slice's pin at SS
+# (top-34's tree database).
 proc slice_clocks::arrival {pin} {
-    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     if {$path eq "NULL"} {
         return ""
     }

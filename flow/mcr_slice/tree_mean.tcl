@@ -1,5 +1,5 @@
 # SLICE CLOCK TREE DELAY AT ONE CORNER
-# Writes the clock arrival at the slice's registers and SRAMs, counted from its clock pin, at one
+# Writes the clock arrival (rising edge) at the slice's registers and SRAMs, counted from its clock pin, at one
 # corner of the routed and extracted slice: the mean, the least and the most, and their count.
 # The Liberty view gives only the least and the most (min and max_clock_tree_path). The top's tree
 # is judged against the mean (flow/mcr/port_clocks.tcl), since every path between the slices and
@@ -36,7 +36,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$pin eq ""} {
         continue
     }
-    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     if {$path eq "NULL"} {
         continue
     }
