@@ -37,6 +37,8 @@ HANDOFF_mcr_slice_TYPICAL_MACROS = $(call handoff_print,mcr_slice,ADDITIONAL_LIB
 HANDOFF_mcr_TYPICAL_MACROS = $(TOP_SLICE_VIEWS)/mcr_slice_typical.lib
 handoff_libs = $(if $(filter typical,$(2)),$(call handoff_print,$(1),TC_NLDM_LIB_FILES) $(HANDOFF_$(1)_TYPICAL_MACROS),\
 	$(call handoff_print,$(1),$(if $(filter slow,$(2)),SLOW,FAST)_LIB_FILES))
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
 handoff_lefs = $(call handoff_print,$(1),TECH_LEF) $(call handoff_print,$(1),SC_LEF) $(call handoff_print,$(1),ADDITIONAL_LEFS)
 
 HANDOFF_OPENROAD = timeout $(HANDOFF_TIMEOUT) openroad -no_init -no_splash -exit
@@ -54,11 +56,13 @@ handoff:
 	$(MAKE) --no-print-directory handoff-manifest
 
 # One level: the views session first, then the Liberty and SDC sessions side by side on one
-# thread each.
+# thread each. The SDC is resolved per mode and corner, because the port budgets' reference
+# register is chosen in a session of one corner, as in sign-off.
 HANDOFF_LEVEL ?= mcr_slice
 HANDOFF_DB_DIR = $(HANDOFF_$(HANDOFF_LEVEL)_RESULTS)
 HANDOFF_LEVEL_FILES = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_LEVEL),.gds .v _pg.v .lef \
-	$(foreach corner,slow typical fast,_$(corner).lib) $(foreach mode,func shift,_$(mode).sdc))
+	$(foreach corner,slow typical fast,_$(corner).lib) \
+	$(foreach mode,func shift,$(foreach corner,slow typical fast,_$(mode)_$(corner).sdc)))
 
 handoff-level:
 	@for name in 6_final.odb 6_final.gds; do \
@@ -89,13 +93,12 @@ $(HANDOFF_DIR)/$(HANDOFF_LEVEL)_%.lib: $(HANDOFF_DIR)/$(HANDOFF_LEVEL).spef
 		|| { tail -n 5 $(HANDOFF_WORK)/logs/$(HANDOFF_LEVEL)_$*_lib.log; echo "handoff: $(HANDOFF_LEVEL) $* Liberty failed"; exit 1; }
 
 $(HANDOFF_DIR)/$(HANDOFF_LEVEL)_%.sdc: $(HANDOFF_DIR)/$(HANDOFF_LEVEL).spef
-	@echo "handoff: $(HANDOFF_LEVEL) $* SDC"
+	@echo "handoff: $(HANDOFF_LEVEL) $(subst _, ,$*) SDC"
 	@HANDOFF_DESIGN=$(HANDOFF_LEVEL) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB_DIR)/6_final.odb \
-		HANDOFF_MODE=$* HANDOFF_SDC=$(HANDOFF_$(HANDOFF_LEVEL)_SDC) \
-		HANDOFF_SLOW_LIB_FILES='$(call handoff_libs,$(HANDOFF_LEVEL),slow)' \
-		HANDOFF_FAST_LIB_FILES='$(call handoff_libs,$(HANDOFF_LEVEL),fast)' \
+		HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_SDC=$(HANDOFF_$(HANDOFF_LEVEL)_SDC) \
+		HANDOFF_LIB_FILES='$(call handoff_libs,$(HANDOFF_LEVEL),$(call handoff_corner,$*))' \
 		$(HANDOFF_OPENROAD) -threads 1 flow/handoff/sdc.tcl > $(HANDOFF_WORK)/logs/$(HANDOFF_LEVEL)_$*_sdc.log 2>&1 \
-		|| { tail -n 5 $(HANDOFF_WORK)/logs/$(HANDOFF_LEVEL)_$*_sdc.log; echo "handoff: $(HANDOFF_LEVEL) $* SDC failed"; exit 1; }
+		|| { tail -n 5 $(HANDOFF_WORK)/logs/$(HANDOFF_LEVEL)_$*_sdc.log; echo "handoff: $(HANDOFF_LEVEL) $(subst _, ,$*) SDC failed"; exit 1; }
 
 # MANIFEST
 handoff-manifest:
@@ -136,15 +139,14 @@ HANDOFF_BAD_CASES ?= pin keepout
 handoff-check-bad:
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_BAD_CASES='$(HANDOFF_BAD_CASES)' tests/cases/handoff/run.sh
 
-handoff_mode = $(word 1,$(subst _, ,$(1)))
-handoff_corner = $(word 2,$(subst _, ,$(1)))
 HANDOFF_READBACK = timeout $(HANDOFF_TIMEOUT) openroad -no_init -no_splash -exit -threads 1 flow/handoff/readback.tcl
 
 # handoff_database_session LEVEL MODE_CORNER SIDE: one mode and corner timed on the database
 define handoff_database_session
 	@echo "handoff-check: $(1) $(subst _, ,$(2)) on the database ($(3))"
 	@READBACK_DESIGN=$(1) READBACK_STEP=timing READBACK_OUT=$@ HANDOFF_DIR=$(HANDOFF_DIR) READBACK_SIDE=$(3) \
-		READBACK_MODE=$(call handoff_mode,$(2)) READBACK_DB=$(HANDOFF_$(1)_RESULTS)/6_final.odb \
+		READBACK_MODE=$(call handoff_mode,$(2)) READBACK_CORNER=$(call handoff_corner,$(2)) \
+		READBACK_DB=$(HANDOFF_$(1)_RESULTS)/6_final.odb \
 		READBACK_SDC=$(HANDOFF_$(1)_SDC) READBACK_LIB_FILES='$(call handoff_libs,$(1),$(call handoff_corner,$(2)))' \
 		$(HANDOFF_READBACK) > $(basename $@).log 2>&1
 endef
@@ -180,7 +182,7 @@ $(HANDOFF_CHECK_DIR)/$(1)_%_database.txt:
 $(HANDOFF_CHECK_DIR)/$(1)_%_netlist.txt:
 	@echo "handoff-check: $(1) $$(subst _, ,$$*) on the netlist"
 	@READBACK_DESIGN=$(1) READBACK_STEP=timing READBACK_OUT=$$@ HANDOFF_DIR=$(HANDOFF_DIR) READBACK_SIDE=netlist \
-		READBACK_MODE=$$(call handoff_mode,$$*) \
+		READBACK_MODE=$$(call handoff_mode,$$*) READBACK_CORNER=$$(call handoff_corner,$$*) \
 		READBACK_LIB_FILES='$$(call handoff_libs,$(1),$$(call handoff_corner,$$*))' \
 		timeout $(HANDOFF_TIMEOUT) sta -no_splash -threads 1 -exit flow/handoff/readback.tcl > $$(basename $$@).log 2>&1
 endef

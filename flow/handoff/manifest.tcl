@@ -26,7 +26,9 @@ foreach level $::env(HANDOFF_LEVELS) {
     lappend names ${level}_$corner.lib
   }
   foreach mode {func shift} {
-    lappend names ${level}_$mode.sdc
+    foreach corner {slow typical fast} {
+      lappend names ${level}_${mode}_$corner.sdc
+    }
   }
   foreach name $names {
     set path $out/$name

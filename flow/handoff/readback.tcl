@@ -267,12 +267,13 @@ proc power_netlist {} {
 
 # TIMING
 # One mode at one corner. flow is the database with the repository's constraints of the mode,
-# database the database with the hand-off SDC, netlist the hand-off netlist with the hand-off SDC,
-# each with the hand-off SPEF. The SPEF is read again after the constraints, because a load set
-# after it is timed wrongly until then.
+# database the database with the hand-off SDC of the mode and corner, netlist the hand-off netlist
+# with that SDC, each with the hand-off SPEF. The SPEF is read again after the constraints, because
+# a load set after it is timed wrongly until then.
 proc timing {} {
   global design views
   set mode $::env(READBACK_MODE)
+  set corner $::env(READBACK_CORNER)
   set side $::env(READBACK_SIDE)
   set spef $views/$design.spef
   need $spef
@@ -296,15 +297,16 @@ proc timing {} {
     set ::clock_tree_built 1
     append log [captured {read_sdc $::env(READBACK_SDC)}]
   } else {
-    need $views/${design}_$mode.sdc
-    append log [captured {read_sdc $views/${design}_$mode.sdc}]
+    set sdc $views/${design}_${mode}_$corner.sdc
+    need $sdc
+    append log [captured {read_sdc $sdc}]
   }
   append log [captured {read_spef $spef}]
   set_propagated_clock [all_clocks]
   set warnings [regexp -all -line -inline {^Warning.*$} $log]
   figure warnings [llength $warnings]
   if {[llength $warnings]} {
-    fail "$side $mode: [llength $warnings] warnings reading the SPEF and SDC, first: [lindex $warnings 0]"
+    fail "$side $mode $corner: [llength $warnings] warnings reading the SPEF and SDC, first: [lindex $warnings 0]"
   }
   set annotation [captured {report_parasitic_annotation}]
   if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
