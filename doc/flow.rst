@@ -202,6 +202,7 @@ top-34   ``signoff run`` on the top, without DRC, two parts         ``-j 10/8`` 
 top-34   ``make rc-correlation RC_DESIGN=mcr``                      2             about 7 min
 top-34   ``make flat-timing``                                       2 sessions    about 10 min
 top-34   ``make handoff`` and ``make handoff-check``, both levels   4             about 15 min
+top-34   the same, with the SDC per mode and corner                 3             4 and 7 min
 slice-7  slice flow to GDS and views, rebuilt                       8             37 min
 top-32   top's synthesis                                            4             10 min
 top-32   top's floorplan and placement                              4             28 min
@@ -275,18 +276,18 @@ Hand-off views
 
 ``make handoff HANDOFF_RUN=NAME`` writes the views of both levels into one folder, ``build/handoff``, from the routed databases of the flow. ``HANDOFF_mcr_slice_RESULTS`` and ``HANDOFF_mcr_RESULTS`` name the databases' folders and default to ``build/flow`` and ``build/mcr``. The folder is emptied first. A level whose database is missing fails the target, and no manifest is written then. ``HANDOFF_LEVELS=mcr_slice`` hands off the slice alone.
 
-==================  ========================================
-File                Contents
-==================  ========================================
-``LEVEL.gds``       the flow's final GDS, copied
-``LEVEL.lef``       abstract LEF (``write_abstract_lef -bloat_occupied_layers``)
-``LEVEL_slow.lib``  timing model at the slow corner, likewise ``typical`` and ``fast``
-``LEVEL.v``         netlist without power pins, taps, fill and decaps
-``LEVEL_pg.v``      netlist with power pins and every instance
-``LEVEL.spef``      OpenRCX extraction with the kit's rules file
-``LEVEL_func.sdc``  constraints of the functional mode, likewise ``shift``
-``manifest.txt``    every file with its size, checksum, generator and database
-==================  ========================================
+=========================  ========================================
+File                       Contents
+=========================  ========================================
+``LEVEL.gds``              the flow's final GDS, copied
+``LEVEL.lef``              abstract LEF (``write_abstract_lef -bloat_occupied_layers``)
+``LEVEL_slow.lib``         timing model at the slow corner, likewise ``typical`` and ``fast``
+``LEVEL.v``                netlist without power pins, taps, fill and decaps
+``LEVEL_pg.v``             netlist with power pins and every instance
+``LEVEL.spef``             OpenRCX extraction with the kit's rules file
+``LEVEL_MODE_CORNER.sdc``  constraints of one mode (``func``, ``shift``) at one corner (``slow``, ``typical``, ``fast``)
+``manifest.txt``           every file with its size, checksum, generator and database
+=========================  ========================================
 
 The manifest also holds the run's name, the commit and whether the checkout had changes.
 
@@ -294,7 +295,9 @@ The bloated abstract has one obstruction per layer over the whole outline, which
 
 The kit's rules file has one extraction model, so there is one SPEF, as in the flow's final stage. Each timing model is written in a session that loads only that corner's cells, because a session with several corners gives every view the slow delays. The models use the flow's own constraints with the tree built, as the slice's abstract views do, and the clock ports get no driving cell, because ``write_timing_model`` would add the driver's delay to every arc. The supply pins appear in the models as plain inputs.
 
-Each mode's SDC is the repository's constraints read with ``SIGNOFF_MODE`` set and written back by ``write_sdc``, so it needs neither the sign-off command's SDC procedures nor an environment variable. The port budgets count from the register nearest the mean clock arrival at the slow and fast corners together, and the SDC names that register's clock pin as its reference. ``shift`` holds ``scan_en`` at 1 and uses the 10 ns period.
+Each SDC is the repository's constraints read with ``SIGNOFF_MODE`` set and written back by ``write_sdc``, so it needs neither the sign-off command's SDC procedures nor an environment variable. The port budgets count from the register nearest the mean clock arrival, and the SDC names that register's clock pin as its reference. Sign-off times one corner per session and picks that register at each corner, so the SDC is written once per mode and corner, each in a session that loads only that corner's cells and the SPEF. ``shift`` holds ``scan_en`` at 1 and uses the 10 ns period.
+
+The first hand-off SDC was written once per mode, in a session with the slow and fast corners loaded, and named one register for both corners. That session also read the SPEF without ``-corner``, which in this OpenROAD annotates the first corner only, so the fast corner was timed without the SPEF (on slice run 8, net ``_01000_`` had 0.63 fF of wire capacitance at the fast corner against the SPEF's 1.02 fF). On slice run 8 and top-34 three setup figures then missed the repository's by 1.2 to 1.5 ps (*Integration notes for the multicast remote-store replicator*, section Hand-off views).
 
 Every session reads the SPEF again after the constraints. A load set after the SPEF is timed wrongly until the SPEF is read again, and the first timing models got the SDC's 5 fF output load on top of every load in their tables (14 ps more clock-to-output on ``cpl_valid`` at the slow corner).
 
@@ -308,7 +311,7 @@ Read-back check
 - The GDS has one top cell whose extent is the die, and its labels are exactly the database's pin names. KLayout's Python module reads it (``PYTHON_EXE``).
 - Each Liberty file has every port of the database with its direction. The mean of its delay tables falls from slow to typical to fast.
 - The netlist with power pins links against the kit's and the macros' LEF with as many instances as the database, and none of them has an open supply pin.
-- Each mode is timed at the slow, typical and fast corners in three sessions: the database with the repository's constraints, the database with the hand-off SDC, and the hand-off netlist in OpenSTA with the hand-off SDC. All three use the hand-off SPEF. The netlist must give the database's worst setup and hold slack within 1 ps, with the same number of drivers without parasitics, and the hand-off SDC must give the repository's within 1 ps.
+- Each mode is timed at the slow, typical and fast corners in three sessions: the database with the repository's constraints, the database with the hand-off SDC of that mode and corner, and the hand-off netlist in OpenSTA with the same SDC. All three use the hand-off SPEF. The netlist must give the database's worst setup and hold slack within 1 ps, with the same number of drivers without parasitics, and the hand-off SDC must give the repository's within 1 ps.
 - The manifest lists every file, and each file's checksum still matches.
 
 The sessions run side by side on one thread each (``HANDOFF_THREADS``, 4 by default). The slack table is written to ``build/handoff_work/check/summary.txt``. ``make handoff-check-bad`` takes pin ``out_valid`` out of a copy of the slice's LEF and slow Liberty and expects the check to fail on both (case ``pin``). In a copy of the top's LEF it draws the M4 obstruction over the whole outline again and adds a shape of pin ``ack_credit`` at the middle of the south edge, and expects the keep-out item to fail on both (case ``keepout``). ``HANDOFF_BAD_CASES`` selects the cases, and the inputs are in ``tests/cases/handoff``.

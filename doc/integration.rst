@@ -229,25 +229,34 @@ LEF           ``LEVEL.lef``                                    abstract with pin
 Liberty       ``LEVEL_slow.lib``, ``_typical``, ``_fast``      one corner per session; supply pins appear as plain inputs
 netlist       ``LEVEL.v``, ``LEVEL_pg.v``                      without power pins, taps, fill and decaps; with power pins and every instance
 SPEF          ``LEVEL.spef``                                   OpenRCX with the kit's rules file, which has one extraction model, so one SPEF
-SDC           ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``          the repository's constraints for each mode, written back by ``write_sdc``
+SDC           ``LEVEL_MODE_CORNER.sdc``                        the repository's constraints for each mode (``func``, ``shift``) at each corner (``slow``, ``typical``, ``fast``), written back by ``write_sdc``
 manifest      ``manifest.txt``                                 every file with its size, checksum, generator and database, and the run's name and commit
 ============  ===============================================  ================================================
 
-Each Liberty view is written with one corner loaded, because a session with several corners gives every view the slow delays. The clock ports get no driving cell there, so that the driver's delay is not counted into every arc. The hand-off SDC needs neither the sign-off command's procedures nor an environment variable. Its port budgets count from the register nearest the mean clock arrival at the slow and fast corners together, and it names that register's clock pin as the reference.
+Each Liberty view is written with one corner loaded, because a session with several corners gives every view the slow delays. The clock ports get no driving cell there, so that the driver's delay is not counted into every arc. The hand-off SDC needs neither the sign-off command's procedures nor an environment variable. Its port budgets count from the register nearest the mean clock arrival, and it names that register's clock pin as the reference. That register differs between corners, so there is one SDC per mode and corner, and each corner must be timed with its own file.
 
-Both targets have been run on slice run 8 and top-34. ``make handoff`` wrote the ten views of each level, and the manifest names commit ``9835f03`` with two tracked files changed in the working tree. ``make handoff-check`` passed 17 of its 20 items. At both levels the netlist gave the database's slack exactly in both modes at all three corners. The top's LEF, written from top-34's routed database, has no obstruction or pin shape in the keep-out.
+Both targets have been run on slice run 8 and top-34. ``make handoff`` wrote the 14 views of each level, and the manifest names commit ``0a05cfb`` with two tracked files changed in the working tree (these notes and *Implementation flow*). ``make handoff-check`` passed all 20 of its items. At both levels the hand-off SDC gave the slack of the repository's constraints exactly, and the netlist gave the database's, in both modes at all three corners. The top's LEF, written from top-34's routed database, has no obstruction or pin shape in the keep-out. ``make handoff-check-bad`` failed the check on both of its damaged copies of these views.
 
-Three setup figures differ between the hand-off SDC and the repository's constraints by more than the check's 1 ps tolerance. The repository's constraints take the port budgets' reference register in each one-corner session, while the hand-off SDC names one register for both corners.
+The table gives the worst slack in ps. The column of one SDC per mode is the earlier hand-off of the same databases (manifest commit ``9835f03``), whose SDC was written in one session with the slow and fast corners loaded and named one reference register for both. It gave the same hold figures.
 
-=============  ======  ======  ====================  ========================  ==========
-Level          Mode    Corner  Setup, hand-off SDC   Setup, repository's SDC   Difference
-=============  ======  ======  ====================  ========================  ==========
-``mcr_slice``  func    slow    57.15 ps              55.64 ps                  1.51 ps
-``mcr_slice``  func    fast    174.61 ps             175.85 ps                 1.24 ps
-``mcr``        func    fast    164.22 ps             163.03 ps                 1.19 ps
-=============  ======  ======  ====================  ========================  ==========
+=============  =====  =======  =================  =======================  =====================  ===============
+Level          Mode   Corner   Setup, repository  Setup, one SDC per mode  Setup, SDC per corner  Hold, all three
+=============  =====  =======  =================  =======================  =====================  ===============
+``mcr_slice``  func   slow     55.64              57.15                    55.64                  23.10
+``mcr_slice``  func   typical  132.70             132.66                   132.70                 15.04
+``mcr_slice``  func   fast     175.85             174.61                   175.85                 8.27
+``mcr_slice``  shift  slow     4730.20            4730.46                  4730.20                23.10
+``mcr_slice``  shift  typical  4804.11            4803.82                  4804.11                15.04
+``mcr_slice``  shift  fast     4840.54            4839.73                  4840.54                8.27
+``mcr``        func   slow     0.22               0.22                     0.22                   3.97
+``mcr``        func   typical  116.94             117.36                   116.94                 -10.91
+``mcr``        func   fast     163.03             164.22                   163.03                 -16.31
+``mcr``        shift  slow     148.42             148.42                   148.42                 3.97
+``mcr``        shift  typical  378.60             378.60                   378.60                 -10.91
+``mcr``        shift  fast     501.76             501.76                   501.76                 -16.31
+=============  =====  =======  =================  =======================  =====================  ===============
 
-At the slice's slow corner the hand-off SDC is the optimistic one, by 1.51 ps.
+With one SDC per mode, three setup figures missed the repository's by more than the check's 1 ps tolerance, all in ``func``: by 1.51 ps at the slice's slow corner, where the hand-off SDC was the optimistic one, by 1.24 ps at the slice's fast corner and by 1.19 ps at the top's fast corner.
 
 Known limitations and open items
 --------------------------------
@@ -275,7 +284,6 @@ The following are open for integration:
 * slew on 217 pins at SS (review row C6), with no slew repair after routing yet;
 * DRC on top-34's GDS;
 * flat setup into slice 3 and flat hold at the fast corner;
-* the three hand-off setup figures outside the read-back's tolerance (see Hand-off views);
 * the top's power and IR drop, which are those of a layout that is not signed off.
 
 Antenna repair is skipped and sign-off's antenna check is not applicable, because the kit's technology LEF has no antenna rules.
