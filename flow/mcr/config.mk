@@ -128,19 +128,23 @@ export PRE_GLOBAL_ROUTE_TCL = flow/mcr/grt_pre.tcl
 # The tree's rule stays on its root nets and goes on the nets that feed the clock gates, so that
 # routing cannot move a gated branch against the free one. On top-33 it cost no overflow.
 export MCR_CLOCK_NDR = 1
-# M4 and M6 keep 85% of their tracks (grt_pre.tcl): over the slices they are blocked anyway, so
+# M4 and M6 keep more of their tracks (grt_pre.tcl): over the slices they are blocked anyway, so
 # this acts in the bands and channels only. On top-33's tree database the global route alone
 # (3 threads, 30 extra iterations) ended at zero overflow after 15 iterations with it, and after
 # 20 with M6 alone at 0.10; the stage on top-33 ended at 17 overflows with 0.25 (15 on M6).
-export MCR_GRT_LAYER_ADJUSTMENTS = M4 0.15 M6 0.15
+# With 0.15, top-36's tree (hang chains kept off the slices, their buffers in the channels) ended
+# at 10 overflows (M4 7, M6 3) after 30 iterations, beside slice 6's west pins; with 0.10, and with
+# 0.05, at zero after 10. The layers keep 90% of their tracks.
+export MCR_GRT_LAYER_ADJUSTMENTS = M4 0.10 M6 0.10
 # The global-route stage's repair_design keeps slews 25% under the limit (240 ps at SS), for the
 # routed wire of long nets that is slower than the estimate (grt_pre.tcl; 217 pins over 320 ps
 # after routing on top-34).
 export MCR_GRT_SLEW_MARGIN = 25
-# The registers that capture from a slice repair hold at global route with 15 ps more than the
-# others: such paths lost up to 26 ps of hold from the global-route estimate to routing on top-34
+# The paths that a slice launches repair hold at global route with the slices' clock-to-output
+# arcs derated to 0.86 in place of 0.95 at the early corner: about 15 ps on their 170 ps at FF, for
+# the up to 26 ps of hold that such paths lost from the global-route estimate to routing on top-34
 # (grt_pre.tcl).
-export MCR_GRT_SLICE_HOLD_MARGIN = 15
+export MCR_GRT_SLICE_EARLY_DERATE = 0.86
 # With the slice as CLASS RING during global route (grt_pre.tcl), top-16's tree database ended
 # at 3,024 gcell overflows after 3 extra iterations and at 22 after 30 (the congestion probe, on 2
 # threads beside detailed routing, 71 minutes). With M4 and M6 at 0.15, top-34's global route ended

@@ -116,75 +116,26 @@ if {[info exists ::env(GLOBAL_ROUTE_ARGS)] && "-allow_congestion" in $::env(GLOB
 # hold repair at global route took 65 minutes with buffers alone.
 # The congestion probe sources this hook outside ORFS, where the helper does not exist.
 #
-# HOLD MARGIN OF THE REGISTERS THAT CAPTURE FROM A SLICE
+# HOLD MARGIN OF THE PATHS FROM THE SLICES
 # Paths from a slice's outputs into the top's registers lost up to 26 ps of hold slack at FF from
 # the global-route estimate to the routed extraction on top-34 (10 ps of margin at global route,
 # -16.3 ps in sign-off on 306 crossbar queue entries fed by slices 2 and 3). On one of them, read
 # at the tree stage and after routing, the slice's clock came 11.2 ps earlier, its output 5.3 ps
 # earlier and the wire 2.7 ps faster, while the capturing register's clock came 2.0 ps later.
-# While the stage repairs timing, the clock pins of the registers that a slice output reaches
-# through at most four cells get MCR_GRT_SLICE_HOLD_MARGIN (flow/mcr/config.mk) of hold
-# uncertainty on top of the clock's own; it is taken off again before the stage writes its
-# constraints.
-proc mcr_slice_capture_clock_pins {} {
-  set block [ord::get_db_block]
-  set pins [dict create]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set front {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend front [$iterm getNet]
-      }
-    }
-    set seen [dict create]
-    for {set depth 0} {$depth <= 4 && [llength $front]} {incr depth} {
-      set next {}
-      foreach net $front {
-        if {[dict exists $seen [$net getName]] || [$net getSigType] ne "SIGNAL"} {
-          continue
-        }
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-          if {![$iterm isInputSignal]} {
-            continue
-          }
-          set load [$iterm getInst]
-          set master [$load getMaster]
-          if {[$master isBlock]} {
-            continue
-          }
-          if {[$master isSequential]} {
-            foreach clock_iterm [$load getITerms] {
-              if {[$clock_iterm isClocked] || [[$clock_iterm getMTerm] getName] eq "CLK"} {
-                dict set pins "[$load getName]/[[$clock_iterm getMTerm] getName]" 1
-                break
-              }
-            }
-            continue
-          }
-          foreach output [$load getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
-            }
-          }
-        }
-      }
-      set front $next
-    }
-  }
-  return [lmap name [dict keys $pins] {get_pins $name}]
-}
-
-proc mcr_clock_hold_uncertainty {clock} {
+# While the stage repairs timing, the slices' own arcs (clock to output, about 170 ps at FF) take
+# the early derate MCR_GRT_SLICE_EARLY_DERATE (flow/mcr/config.mk) in place of the constraints'
+# one, so that only the paths that a slice launches repair hold with the extra margin; the
+# constraints' derate comes back before the stage writes them. A first form, extra hold
+# uncertainty on the clock pins of the 9,863 registers that a slice output reaches, also took
+# their scan inputs, and the repair then inserted and removed buffers for over 40 minutes on one
+# scan input that it could not mend (run top-36's first global route).
+proc mcr_sdc_early_cell_derate {} {
   set sdc $::env(RESULTS_DIR)/4_cts.sdc
   set channel [open $sdc r]
   set text [read $channel]
   close $channel
-  if {![regexp "set_clock_uncertainty -hold (\\S+) $clock\n" $text -> value]} {
-    utl::error FLW 892 "grt_pre: no hold uncertainty of $clock in $sdc"
+  if {![regexp {\nset_timing_derate -early (\S+)\n} $text -> value]} {
+    utl::error FLW 892 "grt_pre: no early derate in $sdc"
   }
   return $value
 }
@@ -194,20 +145,22 @@ if {[info commands ::repair_timing_helper] ne "" && [info commands ::mcr_repair_
   rename ::repair_timing_helper ::mcr_repair_timing_helper
   proc ::repair_timing_helper {args} {
     unset_dont_use $::tech(hold_buffers)
-    set extra [expr {[info exists ::env(MCR_GRT_SLICE_HOLD_MARGIN)] ? $::env(MCR_GRT_SLICE_HOLD_MARGIN) : 0}]
-    set pins {}
-    if {$extra > 0} {
-      set pins [mcr_slice_capture_clock_pins]
-      if {[llength $pins] < 1000} {
-        utl::error FLW 893 "grt_pre: only [llength $pins] registers capture from the slices"
+    set slices {}
+    if {[info exists ::env(MCR_GRT_SLICE_EARLY_DERATE)] && $::env(MCR_GRT_SLICE_EARLY_DERATE) ne ""} {
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+          lappend slices [get_cells [$inst getName]]
+        }
       }
-      set uncertainty [expr {[mcr_clock_hold_uncertainty core_clk] + $extra}]
-      set_clock_uncertainty -hold $uncertainty $pins
-      utl::info FLW 894 "grt_pre: hold uncertainty $uncertainty ps on [llength $pins] registers that capture from the slices"
+      if {[llength $slices] != 8} {
+        utl::error FLW 893 "grt_pre: [llength $slices] slices, not 8"
+      }
+      set_timing_derate -early -cell_delay $::env(MCR_GRT_SLICE_EARLY_DERATE) $slices
+      utl::info FLW 894 "grt_pre: early derate $::env(MCR_GRT_SLICE_EARLY_DERATE) on the slices' arcs while the stage repairs"
     }
     uplevel 1 [list ::mcr_repair_timing_helper {*}$args]
-    if {[llength $pins]} {
-      unset_clock_uncertainty -hold $pins
+    if {[llength $slices]} {
+      set_timing_derate -early -cell_delay [mcr_sdc_early_cell_derate] $slices
     }
   }
 }
