@@ -60,9 +60,11 @@ ci: function ci-slice ci-top
 	@echo "ci: 4 passed, 0 failed"
 
 # SIGN-OFF
-# `make -k signoff` rebuilds both levels to GDS from the checkout, runs the sign-off command on
+# `make -k -j2 signoff` rebuilds both levels to GDS from the checkout, runs the sign-off command on
 # each and then the project's own checks. The top's run reads the slice's run for its power and
-# its levels check.
+# its levels check. With -j2 the slice's sign-off runs beside the top's flow, and the project's
+# checks beside the top's sign-off; each flow stage is still one make job (-j1 in SLICE_ORFS,
+# TOP_ORFS and RC_ORFS), so stages never run side by side.
 TOP_SIGNOFF = build/signoff/mcr
 
 slice-signoff: slice-final slice-abstract

@@ -19,7 +19,7 @@ SLICE_SIGNOFF = build/signoff/mcr_slice
 -include $(TECH_MK)
 
 # DONT_USE_CELLS goes on the command line, because the platform's configuration overwrites it.
-SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+SLICE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) \
 	DONT_USE_CELLS='$(TECH_DONT_USE)'
 

@@ -14,7 +14,7 @@ TOP_IR_DB ?= $(TOP_RESULTS)/3_place.odb
 TOP_TIMING_DB ?= $(TOP_RESULTS)/3_place.odb
 
 # DONT_USE_CELLS goes on the command line, because the platform's configuration overwrites it.
-TOP_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=4 \
 	SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_STUB=$(TOP_STUB) \
 	DONT_USE_CELLS='$(TECH_DONT_USE)'

@@ -23,7 +23,7 @@ $(error RC_DESIGN must be mcr_slice or mcr)
 endif
 
 # The session's own folders go under RC_OUT, so the run's logs and results stay untouched.
-RC_ORFS = timeout $(RC_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+RC_ORFS = timeout $(RC_TIMEOUT) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(RC_CONFIG) WORK_HOME=$(RC_OUT)/work NUM_CORES=$(RC_THREADS) \
 	DONT_USE_CELLS='$(TECH_DONT_USE)' $(RC_LEVEL_ARGS)
 
