@@ -105,7 +105,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # legalisation had moved buffers laid over a slice to its edges and left hops of up to 129 um,
 # slower after routing than their estimate. On top-34's placement, with the tree's arrivals read
 # on the rising edge, the hops over 80 um fell from 58 to 5 and the slices stood -2.1 ps (SS) and
-# -7.4 ps (FF) from the top's registers (run top-36's tree variants; 0 gives 58 hops, +3.4 and
+# -7.4 ps (FF) from the top's registers (runs top-35b to top-35d; 0 gives 58 hops, +3.4 and
 # +1.4 ps). 0 lays the chains as before.
 export MCR_CHAIN_AVOID_SLICES ?= 1
 # The routed slice lost up to 79 ps of setup from the tree's estimate to its extraction. The top's
@@ -132,7 +132,7 @@ export MCR_CLOCK_NDR = 1
 # this acts in the bands and channels only. On top-33's tree database the global route alone
 # (3 threads, 30 extra iterations) ended at zero overflow after 15 iterations with it, and after
 # 20 with M6 alone at 0.10; the stage on top-33 ended at 17 overflows with 0.25 (15 on M6).
-# With 0.15, top-36's tree (hang chains kept off the slices, their buffers in the channels) ended
+# With 0.15, top-35d's tree (hang chains kept off the slices, their buffers in the channels) ended
 # at 10 overflows (M4 7, M6 3) after 30 iterations, beside slice 6's west pins; with 0.10, and with
 # 0.05, at zero after 10. The layers keep 90% of their tracks.
 export MCR_GRT_LAYER_ADJUSTMENTS = M4 0.10 M6 0.10
@@ -145,6 +145,9 @@ export MCR_GRT_SLEW_MARGIN = 25
 # the up to 26 ps of hold that such paths lost from the global-route estimate to routing on top-34
 # (grt_pre.tcl).
 export MCR_GRT_SLICE_EARLY_DERATE = 0.86
+# The stage's repair ends after 1,000 passes: top-34's hold repair ended by itself after about 430,
+# and top-35e's cycled on one scan input past 1,180 (grt_pre.tcl).
+export MCR_GRT_REPAIR_MAX_PASSES = 1000
 # With the slice as CLASS RING during global route (grt_pre.tcl), top-16's tree database ended
 # at 3,024 gcell overflows after 3 extra iterations and at 22 after 30 (the congestion probe, on 2
 # threads beside detailed routing, 71 minutes). With M4 and M6 at 0.15, top-34's global route ended

@@ -128,7 +128,13 @@ if {[info exists ::env(GLOBAL_ROUTE_ARGS)] && "-allow_congestion" in $::env(GLOB
 # constraints' derate comes back before the stage writes them. A first form, extra hold
 # uncertainty on the clock pins of the 9,863 registers that a slice output reaches, also took
 # their scan inputs, and the repair then inserted and removed buffers for over 40 minutes on one
-# scan input that it could not mend (run top-36's first global route).
+# scan input that it could not mend (top-35d's global route).
+#
+# PASS LIMIT
+# OpenROAD's hold repair can insert and remove buffers on one endpoint that no buffer mends, up to
+# its default of 10,000 passes (top-35e: 1,180 passes in about 15 minutes, stuck at -2.94 ps on a
+# scan input). MCR_GRT_REPAIR_MAX_PASSES (flow/mcr/config.mk) bounds the stage's repair; what it
+# leaves goes to the final stage's swaps and to the run's record.
 proc mcr_sdc_early_cell_derate {} {
   set sdc $::env(RESULTS_DIR)/4_cts.sdc
   set channel [open $sdc r]
@@ -157,6 +163,9 @@ if {[info commands ::repair_timing_helper] ne "" && [info commands ::mcr_repair_
       }
       set_timing_derate -early -cell_delay $::env(MCR_GRT_SLICE_EARLY_DERATE) $slices
       utl::info FLW 894 "grt_pre: early derate $::env(MCR_GRT_SLICE_EARLY_DERATE) on the slices' arcs while the stage repairs"
+    }
+    if {[info exists ::env(MCR_GRT_REPAIR_MAX_PASSES)] && $::env(MCR_GRT_REPAIR_MAX_PASSES) ne ""} {
+      lappend args -max_passes $::env(MCR_GRT_REPAIR_MAX_PASSES)
     }
     uplevel 1 [list ::mcr_repair_timing_helper {*}$args]
     if {[llength $slices]} {
