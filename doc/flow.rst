@@ -96,18 +96,18 @@ Variable                   File                         What it does and why
 (sourced)                  ``mcr/slice_clocks.tcl``     Brings the clock gates' groups and the ungated registers to the top registers' mean, then hangs each slice through BUFx12 every 60 um so that its registers meet that mean, and trims with BUFx4. Late top registers are hung on chains with a buffer every 30 um, so that their clock has the tree's share of wire and tracks it at the fast corner.
 (sourced)                  ``mcr/ring_clocks.tcl``      Cuts the registers of every ``ring_clk`` leaf net, in order of x, into groups no wider than 30 um (``RING_LEAF_SPAN_UM``) and no larger than 16, each under a BUFx4 of its own at the group's centre.
 (sourced)                  ``mcr/lockup.tcl``           Puts a lock-up latch on each scan hop whose capturing register is clocked more than 40 ps after its launching register or slice.
-``PRE_GLOBAL_ROUTE_TCL``   ``mcr/grt_pre.tcl``          Sets M2 to M7 (clock from M4) at 25% adjustment, 10% on M7 and 15% on M4 and M6 (``MCR_GRT_LAYER_ADJUSTMENTS``), makes the slice CLASS RING during ``global_route``, keeps the tree's non-default rule and adds it to the clock gates' feeding nets (``MCR_CLOCK_NDR``, 1 in the configuration; 0 drops it), keeps ``-allow_congestion``, and gives the HB delay cells back to the stage's hold repair.
+``PRE_GLOBAL_ROUTE_TCL``   ``mcr/grt_pre.tcl``          Sets M2 to M7 (clock from M4) at 25% adjustment, 10% on M7 and 10% on M4 and M6 (``MCR_GRT_LAYER_ADJUSTMENTS``), makes the slice CLASS RING during ``global_route``, keeps the tree's non-default rule and adds it to the clock gates' feeding nets (``MCR_CLOCK_NDR``, 1 in the configuration; 0 drops it), keeps ``-allow_congestion`` on every route of the stage only where ``GLOBAL_ROUTE_ARGS`` has it (it no longer does), gives ``repair_design`` a 25% slew margin (``MCR_GRT_SLEW_MARGIN``), and wraps the stage's ``repair_timing``: the HB delay cells come back, the slices' arcs take an early derate of 0.86 in place of 0.95 while it runs (``MCR_GRT_SLICE_EARLY_DERATE``), and it ends after 1,000 passes (``MCR_GRT_REPAIR_MAX_PASSES``).
 ``POST_GLOBAL_ROUTE_TCL``  ``common/grt_post.tcl``      As at the slice.
 ``PRE_DETAIL_ROUTE_TCL``   ``mcr/drt_pre.tcl``          Sets the layer range again and fails when the database's top layer or any guide lies above M7.
-``PRE_FINAL_REPORT_TCL``   ``mcr/final_pre.tcl``        Checks the SLVT cap, gives M8 and M9 their resistance and runs the post-route repair.
-(sourced)                  ``mcr/route_eco.tcl``        Saves the routed database, extracts it with OpenRCX, repairs setup by threshold-voltage swaps alone and fails if a cell moved, a wire changed or hold got worse, then chooses the hold cells. The swaps go to ``6_eco_swaps.txt`` and the hold cells to ``6_eco_holds.txt``.
+``PRE_FINAL_REPORT_TCL``   ``mcr/final_pre.tcl``        Checks the SLVT cap, gives M8 and M9 their resistance, makes the final report's ``read_spef`` without ``-corner`` read the SPEF into every corner's scene, and runs the post-route repair.
+(sourced)                  ``mcr/route_eco.tcl``        Saves the routed database, extracts it with OpenRCX, reads the SPEF once for each corner (``read_spef -corner``), repairs setup by threshold-voltage swaps alone and fails if a cell moved, a wire changed or hold got worse, then chooses the hold cells. The swaps go to ``6_eco_swaps.txt`` and the hold cells to ``6_eco_holds.txt``.
 (sourced)                  ``mcr/hold_eco.tcl``         Chooses HB1 to HB4 delay cells for each endpoint with hold slack below 0, sized by ``replace_cell`` on the extracted parasitics, and puts the list on the routed database in ``route_eco_apply.tcl``.
 ``RUN_SCRIPT``             ``mcr/route_eco_apply.tcl``  Run by ``top-final`` after the final report. Puts the swaps on the database saved before extraction, and the hold cells only with ``ECO_HOLD_ROUTE=1``, and writes ``6_final.odb`` and ``6_final.def``.
 =========================  ===========================  ========================================
 
 The ring clock's registers stand along the north band wherever their ports and the slices' pins pull them, and the tree builder's sink clusters there spanned up to 215 um. On top-33 all 78 clock pins over the 60 ps clock slew limit at TT were on ``ring_clk`` leaves. ``mcr/ring_clocks.tcl`` runs after the slices hang on the tree and before the lock-up latches. Every ring register then sits one buffer below its old leaf, so the ring tree keeps one level count throughout. In a session on top-33's tree database, the ring register clock pins over 40 ps at SS (placement estimate) fell from 82 (worst 253 ps) to 29 (worst 41 ps). On run top-34's tree stage it split 10 leaf nets into 13 groups, and top-34's sign-off measured a clock slew of 34.0 ps at TT after routing.
 
-The hang chains of ``mcr/slice_clocks.tcl`` run first along x and then along y from their tap. Where that path crosses a slice, legalisation moves the buffers laid over it to the slice's edges, and the hop left between them (up to 129 um on top-34's tree) came out slower after routing than its estimate, which is what leaves top-34's registers late and its hold missed at FF (runs/top-34.rst). ``MCR_CHAIN_AVOID_SLICES = 1`` takes the L-path that runs less over the slices and keeps each buffer off them; on top-34's placement it cut the hops over 80 um from 58 to 10 but put the slices 14.8 ps before the top at FF, so it is off by default.
+The hang chains of ``mcr/slice_clocks.tcl`` run first along x and then along y from their tap. Where that path crosses a slice, legalisation moves the buffers laid over it to the slice's edges, and the hop left between them (up to 129 um on top-34's tree) came out slower after routing than its estimate, which is what leaves top-34's registers late and its hold missed at FF (runs/top-34.rst). ``MCR_CHAIN_AVOID_SLICES = 1`` takes the L-path that runs less over the slices and keeps each buffer off them, and is the default. ``slice_clocks.tcl``, ``port_clocks.tcl``, ``lockup.tcl`` and ``mcr_slice/tree_mean.tcl`` read every arrival on the rising edge (``sta::vertex_worst_arrival_path_rf``), since the worst edge at a slice's clock pin was the falling one, up to 30 ps later than the edge that clocks the slice's registers. On top-34's placement the two together cut the hops over 80 um from 58 to 5 and left the slices -2.1 ps (SS) and -7.4 ps (FF) from the top's registers (top-35d, runs/top-36.rst); the avoidance alone, with worst-edge arrivals, had put the slices 14.8 ps before the top at FF.
 
 The final stage repairs the routed top on OpenRCX parasitics. Setup is repaired first by threshold-voltage swaps, which move no cell and change no wire (top-33: setup at SS from -53.0 to -0.3 ps with 78 swaps). Hold is then mended by delay cells. Every endpoint with hold slack below 0 at either corner (``ECO_HOLD_SELECT_PS``) gets HB1 to HB4 cells in front of its pin, up to three in a row, the smallest that reaches 10 ps of hold (``ECO_HOLD_MARGIN_PS``) while setup keeps 10 ps (``ECO_HOLD_SETUP_MARGIN_PS``). Each cell is sized by ``replace_cell``, so the extracted parasitics stay on the nets. An endpoint that cannot reach the margin keeps the cells that brought it closer. The cells leave the session again, so the final report and the netlist it writes describe the routed database. On top-33's final database 47 of 48 endpoints were mended with 65 cells in under a second, and the worst hold went from -54.2 to -1.4 ps.
 
@@ -121,8 +121,8 @@ Setting                        Value                                            
 ``CTS_ARGS``                   ``-balance_levels``, clock gates by fours in 60 um     With the stock tree the gated registers were clocked up to 450 ps from the free ones (top-5). With 60 um instead of the builder's 218 um, 85 rather than 395 of 1,641 port registers lay outside the skew window in a probe on top-23's placement.
 ``TNS_END_PERCENT``            20                                                     Setup repair after the tree on all 1,180 failing endpoints took over 30 minutes (top-5 and top-6).
 ``GPL_ROUTABILITY_DRIVEN``     0                                                      The placer's congestion estimate spreads each net over the slices, where the top has M7 alone, and never converges.
-``GLOBAL_ROUTE_ARGS``          30 extra iterations, ``-allow_congestion``             Top-16's tree ended at 3,024 overflows after 3 iterations and at 20 after 30 (top-20, top-21).
-``MCR_GRT_LAYER_ADJUSTMENTS``  ``M4 0.15 M6 0.15``, after 0.25 on all and 0.10 on M7  M4 and M6 are blocked over the slices, so their adjustment acts only in the bands and channels. Top-33's routing stage ended at 17 overflows (15 on M6) with 0.25, where the north band above the column channel between slices 5 and 6 ran out of horizontal tracks. On top-33's tree database the global route alone (3 threads, 30 extra iterations) ended at 0 overflows after 15 iterations with M4 and M6 at 0.15, at 0 after 20 with M6 alone at 0.10, and at 18 (M6 17, M7 1) with 0.25 on the same database and thread count.
+``GLOBAL_ROUTE_ARGS``          30 extra iterations, no ``-allow_congestion``          Top-16's tree ended at 3,024 overflows after 3 iterations and at 20 after 30 (top-20, top-21). A congested end stops the stage.
+``MCR_GRT_LAYER_ADJUSTMENTS``  ``M4 0.10 M6 0.10``, after 0.25 on all and 0.10 on M7  M4 and M6 are blocked over the slices, so their adjustment acts only in the bands and channels. Top-33's routing stage ended at 17 overflows (15 on M6) with 0.25, where the north band above the column channel between slices 5 and 6 ran out of horizontal tracks. On top-33's tree database the global route alone (3 threads, 30 extra iterations) ended at 0 overflows after 15 iterations with M4 and M6 at 0.15, at 0 after 20 with M6 alone at 0.10, and at 18 (M6 17, M7 1) with 0.25. Top-35d's tree, whose hang chains run in the channels, ended at 10 overflows with 0.15 and at 0 after 10 iterations with 0.10 and with 0.05 (runs/top-36.rst).
 ``SKIP_ANTENNA_REPAIR``        1, also after detailed routing                         See the workarounds below.
 ``LAYER_PARASITICS_FILE``      ``mcr/layer_rc.tcl``                                   The top's own fit (see Layer RC).
 =============================  =====================================================  ========================================
@@ -239,7 +239,9 @@ SRAM clock pins off the tree and back    ``common/cts_pre.tcl``, ``cts_post.tcl`
 Slices hung at their own tree delay      ``mcr/cts_pre.tcl``, ``slice_clocks.tcl``        The tree builder hangs a hard macro at (rise + fall) / 2 of its largest Liberty clock arcs, 258.4 ps at SS, against the slice's register mean of 234.1 ps. On top-24 the slices' registers came 31.7 ps early on average, on top-31 +8.0 ps at SS and FF (limit 10 ps).
 Detailed routing held to M7              ``mcr/drt_pre.tcl``                              The database kept an earlier M2 to M8 range of global route, and the router laid 1,139 um of signal wire on M8 (top-16). Top-20 has none.
 Tree's non-default rule taken off        ``mcr/grt_pre.tcl``                              The congested router dropped it one net at a time and restarted its extra iterations each time (GRT-0273, top-16). With 17 overflows left it cost nothing (top-33, ``MCR_CLOCK_NDR=1``). Clock slew stays open (review row C3).
-``-allow_congestion`` on every route     ``mcr/grt_pre.tcl``                              An incremental route parses its flags again and clears it, then rips up for up to 31 rounds and stops the stage (GRT-0232, top-16). Open as review row C4.
+``-allow_congestion`` on every route     ``mcr/grt_pre.tcl``                              An incremental route parses its flags again and clears it, then rips up for up to 31 rounds and stops the stage (GRT-0232, top-16). It acts only where ``GLOBAL_ROUTE_ARGS`` has the flag, which it no longer has (review row C4).
+Final report's SPEF at every corner      ``mcr/final_pre.tcl``                            ORFS's final report reads the SPEF without ``-corner``, and OpenSTA then puts it on the slow scene only: top-34's report counted 70 hold misses at FF where sign-off counted 315.
+Pass limit on repair at global route     ``mcr/grt_pre.tcl``                              OpenROAD's hold repair can insert and remove buffers on one endpoint that no buffer mends, up to its default of 10,000 passes (top-35e: past 1,180 passes on one scan input).
 Antenna repair skipped                   ``mcr/config.mk``                                It reroutes through the incremental global router, which ends the stage while congested (GRT-0232). Sign-off has no antenna check on this kit.
 ``DFFHQx4`` barred, scan by our scripts  ``setup/tech_setup.tcl``, ``common/scan_*.tcl``  ``scan_replace`` fails on ASAP7 (the specification, Scan and clock gating), and yosys maps every flop to ``DFFHQx4``, which has no scan twin, when it is free. ``SDFHx*`` has only QN, so the shifted bit inverts at each flop.
 Chains ordered by clock gate             ``SCAN_ORDER_BY_GATE``                           Chains in location order hopped between gated branches clocked far apart. Top-7 had 5,433 hold endpoints with it, against 12,634 on top-6.
