@@ -47,6 +47,11 @@ top-32     mcr          730f3ed   clock tree      +39.6     0        +10.0      
 top-33     mcr          730f3ed   global route    +35.8     0        -12.9      17         --      54,098 logic, GRT        top-32.rst
 top-34a    mcr          730f3ed   clock tree      -646.7    --       --         --         --      stopped in the tree      top-34.rst
 top-34     mcr          730f3ed   GDS             +0.2      0        -16.3      0          0       54,183 logic, routed     top-34.rst
+top-35a    mcr          730f3ed   GDS (final)     +0.2      0        -16.3      --         --      top-34's, final again    top-36.rst
+top-35b    mcr          730f3ed   clock tree      +39.9     0        +9.93      --         --      54,934 logic, tree       top-36.rst
+top-35c    mcr          730f3ed   clock tree      +28.2     0        -17.8      --         --      54,730 logic, tree       top-36.rst
+top-35d    mcr          730f3ed   clock tree      +12.3     0        +9.90      10         --      54,936 logic, tree       top-36.rst
+top-35e    mcr          730f3ed   global route    --        --       -2.94      0          --      stopped in hold repair   top-36.rst
 =========  ===========  ========  ==============  ========  =======  =========  =========  ======  =======================  ==========================
 
 "early" marks runs made on the RTL before it was committed, which differs from ``10d2bb0`` in the slice's acknowledgment table and a few small fixes. Slice-1 and top-1 serve only the first cell counts.
@@ -76,3 +81,5 @@ Top-22 is top-21's routing stage again with repair at global route (``4146803``)
 Top-25 to top-30 are top-24's placement with the trees of runs/top-25.rst, on a machine since replaced. Top-25's slack is the flow's at global route after its repair, and its hold column the worst hold slack after the hold repair at global route (-71.7 ps before it). Top-27 and top-30 give the flow's figures after the tree. Top-31 is the whole top rebuilt from the committed flow of ``f3f527a`` on a new machine (synthesis, floorplan, placement and tree on 4 threads), against the slice rebuilt there, which passed sign-off again; its tree stage repeats top-30's figures exactly (balance +8.2 ps at SS, setup +39.3 ps, hold +10.0 ps, 2,036 hold buffers, 52,531 cells). Its row gives the flow's figures after repair at global route on 12 threads.
 
 Top-32 is top-31's placement with the tree of ``c1ff9cc`` (chains of the top's registers with a buffer every 30 um); its slack is the flow's after the tree, its overflow its first global route on 5 threads, stopped there. Top-33 is the same tree with the tree's rule kept through global route; its slack and hold are the flow's at global route after repair, and its detailed routing had started at the time of writing.
+
+Top-35a to top-35e ran on copies of top-34's databases on a machine that was later replaced (runs/top-36.rst). Top-35a is top-34's routed database through the final stage again with the SPEF read at every corner; its hold is at FF after the stage's swaps. Top-35b to top-35d are top-34's placement with new tree stages (slack and hold the flow's after the tree); top-35d's overflow is its global route's with M4 and M6 at 0.15. Top-35e is top-35d's tree through global route with M4 and M6 at 0.10: zero overflow, and its hold column the repair's worst when the machine was replaced.
