@@ -49,7 +49,7 @@ Closed:
 - The top's own layer RC (flow/mcr/layer_rc.tcl, fitted by `make rc-correlation RC_DESIGN=mcr` on top-33, review row C7): on top-34 the mean capacitance errors are +0.03%, +0.98% and -0.29% at placement, tree and global route, and no endpoint that met the 40 ps global-route target fails setup after routing. The slice's fit had taken the top's first placement of the run (top-34a) to -646.7 ps and was stopped.
 - Setup and hold repair after routing in the top's final stage (flow/mcr/route_eco.tcl, flow/mcr/hold_eco.tcl): threshold-voltage swaps that move no cell and change no wire, for setup and then for hold, put on the routed database with the router's patches kept (flow/mcr/route_eco_apply.tcl). On top-34: setup -52.6 to +0.2 ps and hold at FF -27.1 to -18.5 ps by the flow's count, with 34 swaps.
 - Lock-up latches on scan hops between distant clock branches (3 on top-34) and buffers at far output ports (80), both through a full run (row C6); sign-off's structure check passes with the latch entry.
-- The hand-off views of both levels (`make handoff`, `make handoff-check`): GDS, LEF, Liberty at three corners, netlists with and without power pins, SPEF and the SDC of each mode, with a manifest; built from slice run 8 and top-34 (see Open for the read-back).
+- The hand-off views of both levels (`make handoff`, `make handoff-check`): GDS, LEF, Liberty at three corners, netlists with and without power pins, SPEF and the SDC of each mode and corner, with a manifest; built from slice run 8 and top-34, whose read-back passes 20 of 20 items, every setup and hold figure equal to the repository's constraints' (`746bfb1`, runs/top-34.rst).
 - The specification's sizes give the built design's counts and where the top's growth lies (row C8). The flow for a new block is described in doc/flow.rst with a configuration template.
 
 Open:
@@ -58,7 +58,6 @@ Open:
 - Port skew: one port register (`u_completion_merge.g_queue[7].u_queue.count[0]`) lies 62.2 ps from the mean at SS and 68.0 ps at FF after routing, against 47.15 ps (19 on top-33), for the same cause.
 - Slew: 217 pins over 320 ps at SS, 67 at TT and 80 at FF after routing, although repair at global route left none at its estimate; no slew round after routing yet.
 - Flat timing on the routed top fails: setup -32.9 ps on 5 endpoints from steering into slice 3, hold -16.3 ps at FF in both modes (the top's own misses); the blocks' registers are clocked 18.1 ps after the top's at SS after routing, against +5.2 ps at the tree stage.
-- The hand-off read-back passes 17 of 20 items; three setup figures differ by 1.2 to 1.5 ps between the hand-off SDC and the repository's constraints (the slice's func slow and fast, the top's func fast), over the 1 ps tolerance. The repository's SDC takes the port budgets' reference register in each session, the hand-off SDC names one register for both corners.
 - `-allow_congestion` is out of the global route since `1cb8db2` (row C4). Top-34 ran with it, and it did not act there, since no route of the stage ended congested; no run has been made without it. Antenna repair stays skipped: the kit's technology LEF has no antenna rules, and sign-off reports the antenna check as not applicable.
 - The layer RC long-net target: 57.2% of the slice's and 40.4% of the top's nets over 10 um lie within 10% at global route, against 90%. Three attempts on the slice missed, the best 76.1%, limited by each net's coupling to its neighbours (signoff/pending).
 - The whole design has 213,175 cells against about 193,000 planned, the excess in the top's repair, hold, clock and port buffers (doc/spec.rst, Sizes).
