@@ -79,12 +79,12 @@ The tools are the machine's: yosys, OpenROAD and OpenROAD-flow-scripts (`FLOW_HO
 | `make slice-place`, `make slice-final`, `make slice-abstract` | the slice flow by stage |
 | `make slice-abstract-early` | views of an earlier slice stage (4_cts, or SLICE_EARLY_STAGE), for the top's floorplan work while the slice routes |
 | `make top-synth` to `make top-final` | the top flow by stage (synth, floorplan, place, cts, grt, route, final), after the slice's views exist; global route on 5 threads and detailed routing on 12 |
-| `make -k signoff` | both levels from the checkout to GDS, `signoff run` on each, and the project's own checks |
+| `make -k -j2 signoff` | both levels from the checkout to GDS, `signoff run` on each, and the project's own checks; with `-j2` the slice's sign-off runs beside the top's flow, and the checks beside the top's sign-off (each flow stage stays one make job) |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make ir-feed`, `make rc-correlation` | the project's own checks (doc/checks.rst) |
 | `make top-port-clocks` | the clock arrival at the top's port registers before routing (TOP_PORT_CLOCKS_STAGE, 4_cts by default) |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels into build/handoff with a manifest, and their read-back (doc/flow.rst); run on slice run 8 and top-34 |
 
-CI runs `.ci/run`, which calls `make ci`. A clean clone of `0fdffb4`, with an empty HOME, passed it in about 13 minutes beside the top's DRC run on 4 threads (ci: 4 passed, 0 failed). The early sign-off of the top reads no `[[allow]]` entry, so the lock-up latch entry does not reach CI.
+CI runs `.ci/run`, which calls `make ci`. A clean clone of `407bbfc`, with an empty HOME and an environment holding only PATH, FLOW_HOME and PDK_ROOT, passed it in about 18 minutes beside the slice's detailed routing on 4 threads (ci: 4 passed, 0 failed). The early sign-off of the top reads no `[[allow]]` entry, so the lock-up latch entry does not reach CI.
 
 ## Layout
 
