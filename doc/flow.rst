@@ -96,7 +96,7 @@ Variable                   File                         What it does and why
 (sourced)                  ``mcr/slice_clocks.tcl``     Brings the clock gates' groups and the ungated registers to the top registers' mean, then hangs each slice through BUFx12 every 60 um so that its registers meet that mean, and trims with BUFx4. Late top registers are hung on chains with a buffer every 30 um, so that their clock has the tree's share of wire and tracks it at the fast corner.
 (sourced)                  ``mcr/ring_clocks.tcl``      Cuts the registers of every ``ring_clk`` leaf net, in order of x, into groups no wider than 30 um (``RING_LEAF_SPAN_UM``) and no larger than 16, each under a BUFx4 of its own at the group's centre.
 (sourced)                  ``mcr/lockup.tcl``           Puts a lock-up latch on each scan hop whose capturing register is clocked more than 40 ps after its launching register or slice.
-``PRE_GLOBAL_ROUTE_TCL``   ``mcr/grt_pre.tcl``          Sets M2 to M7 (clock from M4) at 25% adjustment, 10% on M7 and 10% on M4 and M6 (``MCR_GRT_LAYER_ADJUSTMENTS``), makes the slice CLASS RING during ``global_route``, keeps the tree's non-default rule and adds it to the clock gates' feeding nets (``MCR_CLOCK_NDR``, 1 in the configuration; 0 drops it), keeps ``-allow_congestion`` on every route of the stage only where ``GLOBAL_ROUTE_ARGS`` has it (it no longer does), gives ``repair_design`` a 25% slew margin (``MCR_GRT_SLEW_MARGIN``), and wraps the stage's ``repair_timing``: the HB delay cells come back, the slices' arcs take an early derate of 0.86 in place of 0.95 while it runs (``MCR_GRT_SLICE_EARLY_DERATE``), and it ends after 1,000 passes (``MCR_GRT_REPAIR_MAX_PASSES``).
+``PRE_GLOBAL_ROUTE_TCL``   ``mcr/grt_pre.tcl``          Sets M2 to M7 (clock from M4) at 25% adjustment, 10% on M7 and 10% on M4 and M6 (``MCR_GRT_LAYER_ADJUSTMENTS``), makes the slice CLASS RING during ``global_route``, keeps the tree's non-default rule and adds it to the clock gates' feeding nets (``MCR_CLOCK_NDR``, 1 in the configuration; 0 drops it), keeps ``-allow_congestion`` on every route of the stage only where ``GLOBAL_ROUTE_ARGS`` has it (it no longer does), gives ``repair_design`` a 25% slew margin (``MCR_GRT_SLEW_MARGIN``), and wraps the stage's ``repair_timing``: the HB delay cells come back, the slices' arcs take an early derate of 0.86 in place of 0.95 while it runs (``MCR_GRT_SLICE_EARLY_DERATE``), and it is given at most 1,000 passes (``MCR_GRT_REPAIR_MAX_PASSES``, a guard that has not acted).
 ``POST_GLOBAL_ROUTE_TCL``  ``common/grt_post.tcl``      As at the slice.
 ``PRE_DETAIL_ROUTE_TCL``   ``mcr/drt_pre.tcl``          Sets the layer range again and fails when the database's top layer or any guide lies above M7.
 ``PRE_FINAL_REPORT_TCL``   ``mcr/final_pre.tcl``        Checks the SLVT cap, gives M8 and M9 their resistance, makes the final report's ``read_spef`` without ``-corner`` read the SPEF into every corner's scene, and runs the post-route repair.
@@ -241,7 +241,7 @@ Detailed routing held to M7              ``mcr/drt_pre.tcl``                    
 Tree's non-default rule taken off        ``mcr/grt_pre.tcl``                              The congested router dropped it one net at a time and restarted its extra iterations each time (GRT-0273, top-16). With 17 overflows left it cost nothing (top-33, ``MCR_CLOCK_NDR=1``). Clock slew stays open (review row C3).
 ``-allow_congestion`` on every route     ``mcr/grt_pre.tcl``                              An incremental route parses its flags again and clears it, then rips up for up to 31 rounds and stops the stage (GRT-0232, top-16). It acts only where ``GLOBAL_ROUTE_ARGS`` has the flag, which it no longer has (review row C4).
 Final report's SPEF at every corner      ``mcr/final_pre.tcl``                            ORFS's final report reads the SPEF without ``-corner``, and OpenSTA then puts it on the slow scene only: top-34's report counted 70 hold misses at FF where sign-off counted 315.
-Pass limit on repair at global route     ``mcr/grt_pre.tcl``                              OpenROAD's hold repair can insert and remove buffers on one endpoint that no buffer mends, up to its default of 10,000 passes (top-35e: past 1,180 passes on one scan input).
+Pass limit on repair at global route     ``mcr/grt_pre.tcl``                              A guard on the passes of the stage's repair (OpenROAD's default 10,000). Top-36's hold repair made one pass (2,920 iterations for 2,922 endpoints) and ended by itself, so the guard did not act.
 Antenna repair skipped                   ``mcr/config.mk``                                It reroutes through the incremental global router, which ends the stage while congested (GRT-0232). Sign-off has no antenna check on this kit.
 ``DFFHQx4`` barred, scan by our scripts  ``setup/tech_setup.tcl``, ``common/scan_*.tcl``  ``scan_replace`` fails on ASAP7 (the specification, Scan and clock gating), and yosys maps every flop to ``DFFHQx4``, which has no scan twin, when it is free. ``SDFHx*`` has only QN, so the shifted bit inverts at each flop.
 Chains ordered by clock gate             ``SCAN_ORDER_BY_GATE``                           Chains in location order hopped between gated branches clocked far apart. Top-7 had 5,433 hold endpoints with it, against 12,634 on top-6.

@@ -48,9 +48,9 @@ Global route on top-35d's tree
 
 With M4 and M6 at 0.15, top-35d's global route ended with 10 overflows after 30 extra iterations. Probes of the global route alone on the same tree reached zero after 10 iterations with M4 and M6 at 0.10 and at 0.05; the flow takes 0.10 (``888f463``).
 
-To make the paths that the slices launch start earlier in the stage's hold repair, a first form put extra hold uncertainty on the clock pins of the 9,863 registers that a slice output reaches. That also took their scan inputs, and the repair inserted and removed buffers on one of them for over 40 minutes; it was stopped and the form dropped. The form that the flow keeps (``MCR_GRT_SLICE_EARLY_DERATE = 0.86``, ``flow/mcr/grt_pre.tcl``) sets an early cell-delay derate of 0.86 on the eight slice instances for the duration of the stage's repair only, about 15 ps on the slices' 170 ps clock-to-output at FF, and puts back the tree stage's early derate (0.95) after it. ``MCR_GRT_SLEW_MARGIN = 25`` gives the stage's ``repair_design`` a 25% slew margin.
+To make the paths that the slices launch start earlier in the stage's hold repair, a first form put extra hold uncertainty on the clock pins of the 9,863 registers that a slice output reaches. That also took their scan inputs, and the repair ran for over 40 minutes with one of them as its worst endpoint; it was stopped and the form dropped. The form that the flow keeps (``MCR_GRT_SLICE_EARLY_DERATE = 0.86``, ``flow/mcr/grt_pre.tcl``) sets an early cell-delay derate of 0.86 on the eight slice instances for the duration of the stage's repair only, about 15 ps on the slices' 170 ps clock-to-output at FF, and puts back the tree stage's early derate (0.95) after it. ``MCR_GRT_SLEW_MARGIN = 25`` gives the stage's ``repair_design`` a 25% slew margin.
 
-Top-35e, top-35d's tree with ``888f463`` on 5 threads: zero overflow after at most 10 iterations, 67 slew misses repaired with 93 buffers, no setup miss at the 40 ps margin, and hold repair on 2,922 endpoints at -2.94 ps (TNS -4.84 ps) after 1,180 passes, inserting and removing buffers on one scan input, ``u_completion_merge.g_queue[7].u_queue.count[2]/SI``, when the machine was replaced. It went no further.
+Top-35e, top-35d's tree with ``888f463`` on 5 threads: zero overflow after at most 10 iterations, 67 slew misses repaired with 93 buffers, no setup miss at the 40 ps margin, and hold repair on 2,922 endpoints at -2.94 ps (TNS -4.84 ps) after 1,180 iterations, its worst endpoint one scan input, ``u_completion_merge.g_queue[7].u_queue.count[2]/SI``, when the machine was replaced. It went no further.
 
 Slew after routing (review row C3 and the electrical check)
 -----------------------------------------------------------
@@ -67,10 +67,10 @@ Pin                    Estimate (GRT)   Routed
 
 ``wire28149/A``'s net (``net23856``) was routed 129 um upright on M3 in a column channel (x 143.6 um, y 195.7 to 324.2 um); its SPEF gives 4,885 ohm and 34.7 fF, where the estimate assumed the layers above. A 25% slew margin at global route found only 67 misses, so the slew misses after routing are not expected to close by that margin; a slew round after routing is not in the flow.
 
-Hold repair that cycles
------------------------
+Hold repair at global route
+---------------------------
 
-Twice, the flow's ``repair_timing`` at global route inserted and removed buffers on one scan input that no buffer mends, without ending: OpenROAD's repair stops only when a pass repairs nothing or after its default of 10,000 passes. Top-34's repair had ended by itself after about 430 passes (RSZ-0064). The stage's repair now ends after 1,000 passes (``MCR_GRT_REPAIR_MAX_PASSES``, ``7fe45b4``); what it leaves goes to the final stage's swaps.
+Top-35e's hold repair showed the same worst endpoint, ``count[2]``'s scan input at -2.94 ps, from iteration 1,180 on, and was read as cycling. A guard on the passes of the stage's repair went into the flow (``MCR_GRT_REPAIR_MAX_PASSES = 1000``, ``7fe45b4``). Top-36's repair of the same tree showed that the reading was wrong: one iteration is one endpoint of a single pass, and the repair ended by itself after 2,920 iterations over its 2,922 endpoints (25 minutes), at -2.94 ps and TNS -4.84 ps, on the same scan input. The guard did not act. The extra-uncertainty form above was stopped after 40 minutes; whether it cycled or was only slower was not read.
 
 Top-36: ``make -k -j2 signoff`` from a clean clone
 --------------------------------------------------

@@ -145,8 +145,9 @@ export MCR_GRT_SLEW_MARGIN = 25
 # the up to 26 ps of hold that such paths lost from the global-route estimate to routing on top-34
 # (grt_pre.tcl).
 export MCR_GRT_SLICE_EARLY_DERATE = 0.86
-# The stage's repair ends after 1,000 passes: top-34's hold repair ended by itself after about 430,
-# and top-35e's cycled on one scan input past 1,180 (grt_pre.tcl).
+# A guard on the passes of the stage's repair over its failing endpoints (grt_pre.tcl). Top-36's
+# hold repair made one pass of 2,920 iterations over 2,922 endpoints and ended by itself, so the
+# guard did not act.
 export MCR_GRT_REPAIR_MAX_PASSES = 1000
 # With the slice as CLASS RING during global route (grt_pre.tcl), top-16's tree database ended
 # at 3,024 gcell overflows after 3 extra iterations and at 22 after 30 (the congestion probe, on 2

@@ -127,14 +127,16 @@ if {[info exists ::env(GLOBAL_ROUTE_ARGS)] && "-allow_congestion" in $::env(GLOB
 # one, so that only the paths that a slice launches repair hold with the extra margin; the
 # constraints' derate comes back before the stage writes them. A first form, extra hold
 # uncertainty on the clock pins of the 9,863 registers that a slice output reaches, also took
-# their scan inputs, and the repair then inserted and removed buffers for over 40 minutes on one
-# scan input that it could not mend (top-35d's global route).
+# their scan inputs, and the repair then ran for over 40 minutes with one scan input as its
+# worst endpoint, and was stopped (top-35d's global route).
 #
 # PASS LIMIT
-# OpenROAD's hold repair can insert and remove buffers on one endpoint that no buffer mends, up to
-# its default of 10,000 passes (top-35e: 1,180 passes in about 15 minutes, stuck at -2.94 ps on a
-# scan input). MCR_GRT_REPAIR_MAX_PASSES (flow/mcr/config.mk) bounds the stage's repair; what it
-# leaves goes to the final stage's swaps and to the run's record.
+# MCR_GRT_REPAIR_MAX_PASSES (flow/mcr/config.mk) is a guard on the number of passes that the
+# stage's repair makes over its failing endpoints (OpenROAD's default is 10,000). It was added when
+# top-35e's hold repair had shown the same worst endpoint for 1,180 iterations and was read as
+# cycling; top-36's repair of the same tree showed that an iteration is one endpoint of a single
+# pass (2,920 iterations for 2,922 endpoints, 25 minutes, ending at -2.94 ps by itself), so the
+# guard did not act there.
 proc mcr_sdc_early_cell_derate {} {
   set sdc $::env(RESULTS_DIR)/4_cts.sdc
   set channel [open $sdc r]
