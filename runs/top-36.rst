@@ -76,3 +76,7 @@ Top-36: ``make -k -j2 signoff`` from a clean clone
 --------------------------------------------------
 
 A clean clone of ``7d2aef7`` into an empty build folder started ``make -k -j2 signoff`` at 11:49 on 2026-12-23. The clone was moved to ``7fe45b4`` (the pass limit at global route, which only ``flow/mcr/grt_pre.tcl`` and the routing section of ``flow/mcr/config.mk`` read) while the slice was still routing, before any stage of the top had run.
+
+The slice (slice run 10 in the run table) was built from synthesis to GDS on 4 threads in 79 minutes (detailed routing 51 of them), and its ``6_final.odb`` has the sha256 of slice run 8, ``fdaf705e108e``: the committed flow rebuilt the signed-off slice bit for bit on a new machine. Its views were written one corner a session. ``signoff run signoff/mcr_slice.toml -j 8`` on it, beside the top's placement, took 15 minutes: SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults), setup +55.6 ps at SS, hold +8.3 ps at FF, port skew 36.3 ps, clock slew 20.2 ps, IR drop 0.34%, 31.56 mW, 19,874 placed cells.
+
+The top's synthesis and floorplan took 7 minutes, its placement 29, and its tree 20 on 4 threads. The tree stage repeated top-35d's figures exactly (54,936 cells, 3,997 hold buffers, 7 scan hops latched; balance -1.9 ps at SS by the stage's own count). Global route on 5 threads took 55 minutes: zero overflow, 67 slew misses mended with 93 buffers and 16 resized cells, no setup miss at the 40 ps margin, and the hold repair over 2,922 endpoints (from -40.5 ps, TNS -1,592 ps) ended at -2.94 ps (TNS -4.84 ps) after 25 minutes, with 56,409 cells and an SLVT share of 4.1%.
