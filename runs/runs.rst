@@ -52,6 +52,8 @@ top-35b    mcr          730f3ed   clock tree      +39.9     0        +9.93      
 top-35c    mcr          730f3ed   clock tree      +28.2     0        -17.8      --         --      54,730 logic, tree       top-36.rst
 top-35d    mcr          730f3ed   clock tree      +12.3     0        +9.90      10         --      54,936 logic, tree       top-36.rst
 top-35e    mcr          730f3ed   global route    --        --       -2.94      0          --      stopped in hold repair   top-36.rst
+slice-10   mcr_slice    730f3ed   GDS             +55.6     0        +8.3       0          0       19,874 (2,692 um2)       top-36.rst
+top-36     mcr          730f3ed   detailed route  met       0        -2.94      0          --      56,409 logic, GRT        top-36.rst
 =========  ===========  ========  ==============  ========  =======  =========  =========  ======  =======================  ==========================
 
 "early" marks runs made on the RTL before it was committed, which differs from ``10d2bb0`` in the slice's acknowledgment table and a few small fixes. Slice-1 and top-1 serve only the first cell counts.
@@ -83,3 +85,5 @@ Top-25 to top-30 are top-24's placement with the trees of runs/top-25.rst, on a 
 Top-32 is top-31's placement with the tree of ``c1ff9cc`` (chains of the top's registers with a buffer every 30 um); its slack is the flow's after the tree, its overflow its first global route on 5 threads, stopped there. Top-33 is the same tree with the tree's rule kept through global route; its slack and hold are the flow's at global route after repair, and its detailed routing had started at the time of writing.
 
 Top-35a to top-35e ran on copies of top-34's databases on a machine that was later replaced (runs/top-36.rst). Top-35a is top-34's routed database through the final stage again with the SPEF read at every corner; its hold is at FF after the stage's swaps. Top-35b to top-35d are top-34's placement with new tree stages (slack and hold the flow's after the tree); top-35d's overflow is its global route's with M4 and M6 at 0.15. Top-35e is top-35d's tree through global route with M4 and M6 at 0.10: zero overflow, and its hold column the repair's worst when the machine was replaced.
+
+Slice-10 and top-36 are the release run, ``make -k -j2 signoff`` from a clean clone into an empty build folder (runs/top-36.rst). Slice-10's database is slice-8's bit for bit, and its figures are sign-off's. Top-36's slack and hold are the flow's at global route after repair (setup met at the 40 ps margin), and its detailed routing had not ended when the row was written.

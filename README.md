@@ -6,7 +6,7 @@ Abrasion-MCR is the multicast remote-store replicator of a mesh training process
 
 ![Slice after routing, run slice-7](runs/mcr_slice_route7.png)
 
-**The slice is signed off; the top is not.** The slice's sign-off is slice run 8, built with the slice's fitted layer RC (runs/slice-signoff-4.rst): SIGNOFF PASS with `--record`, setup +55.6 ps and hold +8.3 ps, passed again on this machine on 2026-12-23 from the reproduction of run 8 (`6_final.odb` sha256 `fdaf705e108e`). The top's latest run, top-34 (runs/top-34.rst), was built from synthesis with the slice views of run 8, with the flow of `1760fab` through detailed routing and the final stage of `2bd214c`. Its global route ends at zero overflow and detailed routing at zero violations. Sign-off, run in three parts, passes its DRC check (the kit's deck on 347 of the die's 1,734 windows, 258 rules; 567,630 markers lie in 20 rules that sign-off does not judge because stock blocks break them too), finds the layout clean in its routing and LVS checks and passes 23 checks, among them structure, crossings, IR, the equivalence and RTL proofs, gate-level simulation, power, mutants and coverage; clock slew passes, and setup is met in every mode and corner. It is not signed off: hold misses by 10.9 ps at TT on 2 endpoints and by 16.3 ps at FF on 315, one port register of 1,641 lies 62 to 68 ps from the mean (limit 47.15 ps), and 217 pins break the 320 ps slew limit at SS. RTL freeze is declared at `730f3ed`.
+**The slice is signed off; the top is not.** The slice's sign-off is slice run 8, built with the slice's fitted layer RC (runs/slice-signoff-4.rst): SIGNOFF PASS with `--record`, setup +55.6 ps and hold +8.3 ps, passed again on 2026-12-23 from the reproduction of run 8 (`6_final.odb` sha256 `fdaf705e108e`). On a new machine the same day, the first `make -k -j2 signoff` from a clean clone into an empty build folder (run top-36, runs/top-36.rst) rebuilt that slice bit for bit (slice run 10, the same sha256) and signed it off again, and `signoff run signoff/mcr_slice.toml --release` on it ends in SIGNOFF PASS (29 passed). That run's top was in detailed routing when this was written; its sign-off has not run. The top's latest run, top-34 (runs/top-34.rst), was built from synthesis with the slice views of run 8, with the flow of `1760fab` through detailed routing and the final stage of `2bd214c`. Its global route ends at zero overflow and detailed routing at zero violations. Sign-off, run in three parts, passes its DRC check (the kit's deck on 347 of the die's 1,734 windows, 258 rules; 567,630 markers lie in 20 rules that sign-off does not judge because stock blocks break them too), finds the layout clean in its routing and LVS checks and passes 23 checks, among them structure, crossings, IR, the equivalence and RTL proofs, gate-level simulation, power, mutants and coverage; clock slew passes, and setup is met in every mode and corner. It is not signed off: hold misses by 10.9 ps at TT on 2 endpoints and by 16.3 ps at FF on 315, one port register of 1,641 lies 62 to 68 ps from the mean (limit 47.15 ps), and 217 pins break the 320 ps slew limit at SS. RTL freeze is declared at `730f3ed`.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ Figures come from the runs named in the last column (runs/runs.rst and the recor
 | Layer RC, mean capacitance error | within 3% at each stage | slice -0.14%, -0.09%, -0.52%; top +0.03%, +0.98%, -0.29% with its own values (placement, tree, global route) | slice-8, top-34 |
 | Layer RC, nets over 10 um within 10% at global route | 90% | slice 57.2% (best of three attempts 76.1%), top 40.4% | slice-8, slice-9, top-34 |
 | Endpoints that meet the global-route setup target and fail after routing | none | slice 0, top 0 | slice-8, top-34 |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS (and `--release` PASS); top not signed off, in three sign-off runs: 23 checks pass; slack, clocks and electrical stay open under their rows in signoff/pending; routing and DRC are clean and failed only on their stale pending rows (removed); goals were measured half in each of two parts (die area in one, bench figures in the other), each within its bounds | slice-8, top-34 |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS (and `--release` PASS), again on the release run's bit-identical slice-10; top not signed off, in three sign-off runs: 23 checks pass; slack, clocks and electrical stay open under their rows in signoff/pending; routing and DRC are clean and failed only on their stale pending rows (removed); goals were measured half in each of two parts (die area in one, bench figures in the other), each within its bounds | slice-8, slice-10, top-34 |
 
 ## What is closed and what is open
 
@@ -54,16 +54,16 @@ Closed:
 
 Open:
 
-- The top is not signed off (run top-34). Hold: -10.9 ps at TT on 2 endpoints and -16.3 ps at FF on 315 (TNS -638 ps), scan hops and registers whose clock comes through hang-chain hops that routing made slower than their estimate (runs/top-34.rst). The final stage lists hold cells for its 70 endpoints (by its own estimate 16 would stay below zero, the worst at -2.1 ps), but does not put them in by default: routing them on the whole top took over an hour and 33 GB in a trial, and was stopped by the kernel for memory. Its session, with both corners loaded, also counts 70 misses where sign-off, one corner a session, counts 315. The fix at the cause, hang chains laid along the channels and bands with every buffer on a legal site (a chain hop of 114 um over slice 4 on top-34), is not written.
+- The top is not signed off. Its latest complete run is top-34; the release run top-36, with the flow of `7fe45b4`, had passed global route (zero overflow without `-allow_congestion`, hold at its estimate -2.94 ps on one scan input after repair) and was in detailed routing when this was written (runs/top-36.rst). Top-34's hold: -10.9 ps at TT on 2 endpoints and -16.3 ps at FF on 315 (TNS -638 ps), scan hops and registers whose clock comes through hang-chain hops that routing made slower than their estimate (runs/top-34.rst). The final stage lists hold cells for its 70 endpoints (by its own estimate 16 would stay below zero, the worst at -2.1 ps), but does not put them in by default: routing them on the whole top took over an hour and 33 GB in a trial, and was stopped by the kernel for memory. Its session, with both corners loaded, also counts 70 misses where sign-off, one corner a session, counts 315. The fix at the cause, hang chains laid along the channels and bands with every buffer on a legal site (a chain hop of 114 um over slice 4 on top-34), is not written.
 - Port skew: one port register (`u_completion_merge.g_queue[7].u_queue.count[0]`) lies 62.2 ps from the mean at SS and 68.0 ps at FF after routing, against 47.15 ps (19 on top-33), for the same cause.
 - Slew: 217 pins over 320 ps at SS, 67 at TT and 80 at FF after routing, although repair at global route left none at its estimate; no slew round after routing yet.
 - Flat timing on the routed top fails: setup -32.9 ps on 5 endpoints from steering into slice 3, hold -16.3 ps at FF in both modes (the top's own misses); the blocks' registers are clocked 18.1 ps after the top's at SS after routing, against +5.2 ps at the tree stage.
-- `-allow_congestion` is out of the global route since `1cb8db2` (row C4). Top-34 ran with it, and it did not act there, since no route of the stage ended congested; no run has been made without it. Antenna repair stays skipped: the kit's technology LEF has no antenna rules, and sign-off reports the antenna check as not applicable.
+- `-allow_congestion` is out of the global route since `1cb8db2` (row C4). Top-34 ran with it, and it did not act there, since no route of the stage ended congested. Top-36's global route ran without it and ended at zero overflow, with M4 and M6 at 0.10; its detailed routing had not ended when this was written. Antenna repair stays skipped: the kit's technology LEF has no antenna rules, and sign-off reports the antenna check as not applicable.
 - The layer RC long-net target: 57.2% of the slice's and 40.4% of the top's nets over 10 um lie within 10% at global route, against 90%. Three attempts on the slice missed, the best 76.1%, limited by each net's coupling to its neighbours (signoff/pending).
 - The whole design has 213,175 cells against about 193,000 planned, the excess in the top's repair, hold, clock and port buffers (doc/spec.rst, Sizes).
-- Time: top-34 took 18 minutes to place, 13 for the tree, 21 for global route, 1 h 29 min for detailed routing and 16 for the final stage, on 4, 4, 5, 12 and 12 threads; the slice adds 39 minutes when it has to be rebuilt. A clean `make signoff` (both levels, sign-off with the DRC deck, and the project's checks) therefore takes four to five hours, and has not been run from an empty build folder in one piece.
+- Time: top-34 took 18 minutes to place, 13 for the tree, 21 for global route, 1 h 29 min for detailed routing and 16 for the final stage, on 4, 4, 5, 12 and 12 threads. On the machine of top-36 the same stages ran slower: the slice took 79 minutes to GDS, the top 29 to place, 20 for the tree, 55 for global route (25 of them hold repair) and 64 for the first of the detailed router's iterations. A clean `make -k -j2 signoff` therefore takes more than the six hours of a working session on such a machine, and has not yet run to its end.
 - The top's outline grew from the plan's 495 x 330 um to 503.01 x 335.34 um, because the north band had to go from 15 to 30 um.
-- Release 1.0 is not made and `v1.0` is not tagged: the release run of `make signoff` from a clean clone into an empty build folder has not been made, nor `signoff run signoff/mcr.toml --release`, and the top is not signed off. `signoff run signoff/mcr_slice.toml --release` on slice run 8 ends in SIGNOFF PASS (29 passed).
+- Release 1.0 is not made and `v1.0` is not tagged: the release run of `make -k -j2 signoff` from a clean clone (top-36) had not ended when this was written, `signoff run signoff/mcr.toml --release` has not been run, and the top is not signed off. `signoff run signoff/mcr_slice.toml --release` ends in SIGNOFF PASS (29 passed) on slice run 8 and on the release run's slice (slice run 10).
 
 Every known miss stands in signoff/pending with its figure.
 
