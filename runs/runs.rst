@@ -52,7 +52,7 @@ top-35b    mcr          730f3ed   clock tree      +39.9     0        +9.93      
 top-35c    mcr          730f3ed   clock tree      +28.2     0        -17.8      --         --      54,730 logic, tree       top-36.rst
 top-35d    mcr          730f3ed   clock tree      +12.3     0        +9.90      10         --      54,936 logic, tree       top-36.rst
 top-35e    mcr          730f3ed   global route    --        --       -2.94      0          --      stopped in hold repair   top-36.rst
-slice-10   mcr_slice    730f3ed   GDS             +55.6     0        +8.3       0          0       19,874 (2,692 um2)       top-36.rst
+slice-10   mcr_slice    730f3ed   GDS             +55.6     0        +8.3       0          0       19,874 (6,110 um2)       top-36.rst
 top-36     mcr          730f3ed   detailed route  met       0        -2.94      0          --      56,409 logic, GRT        top-36.rst
 =========  ===========  ========  ==============  ========  =======  =========  =========  ======  =======================  ==========================
 
