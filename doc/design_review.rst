@@ -122,12 +122,12 @@ The architecture plan was reviewed before any design work, from the requirements
      - The clock tree did not balance the slices against the top: on top-20's routed layout the top's registers were clocked at 661.2 ps on average and the slices' at 577.9 ps (SS), which gave flat setup -178.1 ps into slice 3 and hold misses of -65 to -71 ps from the slices into the crossbar queues. The tree builder hangs a hard macro at (rise + fall) / 2 of its largest clock arcs, 258.4 ps at SS, not at the slice's register mean of 234.1 ps, and puts the slices on one macro tree with the clock gates.
      - high
      - The tree is built without the slice pins, and flow/mcr/slice_clocks.tcl hangs each slice so that its registers meet the top's mean, then trims the gate groups. make top-port-clocks fails outside 10 ps.
-     - runs top-25 (-2.0 ps SS, -0.0 ps FF at the tree stage), top-31 (+8.0 ps at SS and FF, rebuilt from the committed flow) and top-34 (+5.2 ps at SS, -3.0 ps at FF); after routing (top-34, sign-off): setup met at every corner, hold -16.3 ps at FF on 315 endpoints, from hang-chain hops whose routed delay exceeds their estimate (runs/top-34.rst): open
+     - runs top-25 (-2.0 ps SS, -0.0 ps FF at the tree stage), top-31 (+8.0 ps at SS and FF, rebuilt from the committed flow) and top-34 (+5.2 ps at SS, -3.0 ps at FF); after routing (top-34, sign-off): setup met at every corner, hold -16.3 ps at FF on 315 endpoints, from hang-chain hops whose routed delay exceeds their estimate (runs/top-34.rst). Since then the tree reads every arrival on the rising edge and lays the chains off the slices (298a950): top-35d and top-36 at the tree stage -2.1 ps (SS) and -7.4 ps (FF), hops over 80 um 58 to 5; the paths that the slices launch repair hold at global route with the slices' early derate at 0.86 (888f463). Top-36 after routing not yet measured: open
    * - C2
      - Port skew: sign-off wants every port register within 47.15 ps of their mean. Top-24's tree had 83 of 1,639 outside before routing, and routing moved a gated branch by 66 ps on top-20 (the net into the queue entries' gates grew from 27.0 to 40.6 fF).
      - high
      - The ungated registers' late leaves are hung earlier and the gate groups trimmed to the mean (flow/mcr/slice_clocks.tcl); 61 outside on top-25, 21 on top-27, none before repair on top-28's probe. The chains that hang the top's own registers have a buffer every 30 um, so that their clock has the tree's share of wire and tracks it at FF (two acknowledgment registers with twice the usual wire were 49 ps late at FF on top-31). The tree's rule stays on its root nets and goes on the 49 gate-feeding nets through global route (MCR_CLOCK_NDR, flow/mcr/grt_pre.tcl).
-     - top-32 and top-34 at the tree stage: none outside at SS or FF (top-34: 29.1 and 16.2 ps to spare); after routing: 1 of 1,641 outside on top-34 (62.2 ps at SS, 68.0 ps at FF), against 19 on top-33: open
+     - top-32 and top-34 at the tree stage: none outside at SS or FF (top-34: 29.1 and 16.2 ps to spare); after routing: 1 of 1,641 outside on top-34 (62.2 ps at SS, 68.0 ps at FF), against 19 on top-33; top-35d and top-36 at the tree stage: none outside, 22.7 ps (SS) and 18.5 ps (FF) to spare; top-36 after routing not yet measured: open
    * - C3
      - Clock slew of 164.9 ps against 60 ps at TT on 78 pins of top-20 (worst the ring node's reply_error register); the tree's root nets lose their non-default rule before global route.
      - high
@@ -137,7 +137,7 @@ The architecture plan was reviewed before any design work, from the requirements
      - The top's first-pass routing settings: -allow_congestion, the tree's rule taken off and antenna repair skipped. Top-25's global route ends at 8 gcell overflows (M6 4, M7 4) with -allow_congestion.
      - medium
      - The hold buffers in the column channels fell from 1,677 at the tree to 12 at global route with C1's fix (top-25). Top-33's 17 overflows are located (runs/top-32.rst): north-band nets of steering detoured down the column channel beside slice 6, and the row channel beside slice 6's south-edge outputs filled by clock chains. A partial blockage in the north band and chains laid along the column channels are the next fixes, not yet run. Antenna repair stays skipped: the kit's technology LEF has no antenna rules and sign-off reports its antenna check as not applicable.
-     - top-34: M4 and M6 at 0.15 (flow/mcr/config.mk, MCR_GRT_LAYER_ADJUSTMENTS) end the global route at zero overflow after 16 iterations, where the same probe with 0.25 ends at 18; detailed routing ends at zero violations and sign-off's routing and LVS checks pass. ``-allow_congestion`` was still set on top-34 and did not act (no route of the stage ended congested); it is out of the configuration since 1cb8db2, and no run has been made without it: closed at top-34's figures
+     - top-34: M4 and M6 at 0.15 (flow/mcr/config.mk, MCR_GRT_LAYER_ADJUSTMENTS) end the global route at zero overflow after 16 iterations, where the same probe with 0.25 ends at 18; detailed routing ends at zero violations and sign-off's routing and LVS checks pass. ``-allow_congestion`` was still set on top-34 and did not act (no route of the stage ended congested); it is out of the configuration since 1cb8db2. Top-36's global route ran without it and ended at zero overflow with M4 and M6 at 0.10 (888f463): closed at top-34's routed figures, top-36's routing pending
    * - C5
      - Shorts between VDD and VSS in top-20's LVS. The detailed router's report of top-20 lists 373 shorts, all between signal wires and VDD or VSS, none between two grid shapes, most on M6 at x 50 to 150 um, y 100 to 200 um (over the west slices) and on M3 and M4 near x 200 to 250 um in the south. LVS merges VDD and VSS through signal nets that touch both, so the shorts come from signal routing left unfinished after two iterations, not from the grid. The layout itself was not inspected.
      - high
@@ -147,7 +147,7 @@ The architecture plan was reviewed before any design work, from the requirements
      - Slew on scan inputs: the worst slew pin at SS is a channel 3 flit register's scan input (547 ps), and flat hold in shift misses by -71.2 ps (top-20).
      - medium
      - Output ports driven from more than 50 um get a buffer at the pin before placement repair (top-33's scan_out[0] had 730 ps at global route), and scan hops whose capturing register is clocked over 40 ps after the launching one get a lock-up latch before the tree's hold repair (flow/mcr/place_repair.tcl, flow/mcr/lockup.tcl). Both were tried in sessions on top-33's databases, not in a full run. The scan enable's own buffer tree is still repair's.
-     - top-34 ran both: 80 output ports buffered, 3 scan hops latched; sign-off still finds 217 slew pins at SS (worst a placement buffer's input, 481.6 ps) and hold misses on scan hops inside completion merge queues: open
+     - top-34 ran both: 80 output ports buffered, 3 scan hops latched; sign-off still finds 217 slew pins at SS (worst a placement buffer's input, 481.6 ps) and hold misses on scan hops inside completion merge queues. Top-36 latches 7 hops. The slew misses after routing are long nets that the global-route estimate puts far faster than routing (one routed 129 um upright on M3 in a column channel: 144.7 ps estimated, 385 ps routed; runs/top-36.rst), so a margin at global route does not reach them and a slew round after routing is not in the flow: open
    * - C7
      - The layer RC values and the top's stage margins: the fitted values are not adopted, 56.6% of the top's nets over 10 um are within 10% at global route against 90%, and the 40 ps setup margin is a guess.
      - medium
