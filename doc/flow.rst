@@ -191,6 +191,13 @@ Times and thread counts from the run records:
 =======  =========================================================  ============  ====================================
 Run      Work                                                       Threads       Time
 =======  =========================================================  ============  ====================================
+slice-10 slice flow to GDS from an empty build folder (release run)  4             79 min, 51 of them detailed routing
+slice-10 ``signoff run`` on the slice, beside the top's placement     ``-j 8``      15 min
+top-36   top's synthesis and floorplan                              4             7 min
+top-36   top's placement                                            4             29 min
+top-36   top's tree with its repair                                 4             20 min
+top-36   top's global route with its repair (no overflow)           5             55 min, 25 min of it hold repair
+top-36   top's detailed routing, iteration 0 (32,610 violations)    12            64 min, peak 30.1 GB
 slice-8  slice flow to GDS, rebuilt from ``c4bed6f``                 4             39 min
 top-34   top's synthesis and floorplan                              4             1 and 1 min
 top-34   top's placement                                            4             18 min
@@ -224,7 +231,7 @@ slice-6  ``make rc-correlation``                                    3           
 slice-7  ``make handoff-check``                                     4 sessions    1.5 min
 =======  =========================================================  ============  ====================================
 
-The slice and top times of slice-7, slice-8 and top-32 were read from the file times of their stage databases on 2026-12-22 and are recorded in *Port registers at the fast corner, the clock trunk rule and the last global-route overflow* and *Slice run 8 signed off with the fitted layer RC*. Routing takes most of the top's time. From an empty build folder, the top's chain alone (views, synthesis, tree, global route, detailed route, final stage and sign-off) takes more than six hours, so ``make signoff`` has to start at the beginning of a session.
+Slice-10 and top-36 ran on a machine with 15 cores of an Intel Xeon at 2.0 GHz, on which every stage took 1.4 to 2.6 times as long as on the machine of slice-8 and top-34; their times were read from the stage databases' file times and the logs. The slice and top times of slice-7, slice-8 and top-32 were read from the file times of their stage databases on 2026-12-22 and are recorded in *Port registers at the fast corner, the clock trunk rule and the last global-route overflow* and *Slice run 8 signed off with the fitted layer RC*. Routing takes most of the top's time. From an empty build folder, the top's chain alone (views, synthesis, tree, global route, detailed route, final stage and sign-off) takes more than six hours, so ``make signoff`` has to start at the beginning of a session; on top-36's machine the slice and the top through global route took 3 h 11 min before detailed routing began, and the first of the detailed router's iterations another 64 minutes.
 
 Workarounds
 -----------
