@@ -86,4 +86,4 @@ Top-32 is top-31's placement with the tree of ``c1ff9cc`` (chains of the top's r
 
 Top-35a to top-35e ran on copies of top-34's databases on a machine that was later replaced (runs/top-36.rst). Top-35a is top-34's routed database through the final stage again with the SPEF read at every corner; its hold is at FF after the stage's swaps. Top-35b to top-35d are top-34's placement with new tree stages (slack and hold the flow's after the tree); top-35d's overflow is its global route's with M4 and M6 at 0.15. Top-35e is top-35d's tree through global route with M4 and M6 at 0.10: zero overflow, and its hold column the repair's worst when the machine was replaced.
 
-Slice-10 and top-36 are the release run, ``make -k -j2 signoff`` from a clean clone into an empty build folder (runs/top-36.rst). Slice-10's database is slice-8's bit for bit, and its figures are sign-off's. Top-36's slack and hold are the flow's at global route after repair (setup met at the 40 ps margin), and its detailed routing had not ended when the row was written.
+Slice-10 and top-36 are the release run, ``make -k -j2 signoff`` from a clean clone into an empty build folder (runs/top-36.rst). Slice-10's database is slice-8's bit for bit, and its figures are sign-off's. Top-36's slack and hold are the flow's at global route after repair (setup met at the 40 ps margin), and its detailed routing had reached 7,497 violations after two of its iterations (top-34: 6,223) when the row was written.
