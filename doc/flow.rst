@@ -188,10 +188,21 @@ Run times
 
 Times and thread counts from the run records:
 
-=======  =========================================================  ============  ====================================
+======== =========================================================  ============  ====================================
 Run      Work                                                       Threads       Time
-=======  =========================================================  ============  ====================================
-slice-10 slice flow to GDS from an empty build folder (release run)  4             79 min, 51 of them detailed routing
+======== =========================================================  ============  ====================================
+slice-11 slice flow to GDS and views, empty build folder (release)   4             46 min, 31 of them detailed routing
+slice-11 ``signoff run`` on the slice, beside the top's placement     ``-j 8``      about 12 min
+top-37   top's synthesis and floorplan                              4             4 min
+top-37   top's placement                                            4             15 min
+top-37   top's tree with its repair                                 4             10 min
+top-37   top's global route with its repair (no overflow)           5             36 min, 18 min of it hold repair
+top-37   top's detailed routing to the router's end, 28 iterations  12            1 h 42 min, peak about 30 GB
+top-37   top's final stage (fill, report, swaps, hold list, GDS)    12            about 18 min
+top-37   ``signoff run`` on the top, with DRC, beside own checks    ``-j 8``      53 min
+top-37   ``make rc-correlation``, both levels, by hand              2             10 min
+top-37   ``make handoff`` and ``make handoff-check``, both levels   4             13 min
+slice-10 slice flow to GDS from an empty build folder (release)      4             79 min, 51 of them detailed routing
 slice-10 ``signoff run`` on the slice, beside the top's placement     ``-j 8``      15 min
 top-36   top's synthesis and floorplan                              4             7 min
 top-36   top's placement                                            4             29 min
@@ -229,9 +240,9 @@ slice-7  ``signoff run`` on the slice                               ``-j 4``    
 slice-8  ``signoff run`` on the slice                               ``-j 4``      14 min
 slice-6  ``make rc-correlation``                                    3             6 to 7 min
 slice-7  ``make handoff-check``                                     4 sessions    1.5 min
-=======  =========================================================  ============  ====================================
+======== =========================================================  ============  ====================================
 
-Slice-10 and top-36 ran on a machine with 15 cores of an Intel Xeon at 2.0 GHz, on which every stage took 1.4 to 2.6 times as long as on the machine of slice-8 and top-34; their times were read from the stage databases' file times and the logs. The slice and top times of slice-7, slice-8 and top-32 were read from the file times of their stage databases on 2026-12-22 and are recorded in *Port registers at the fast corner, the clock trunk rule and the last global-route overflow* and *Slice run 8 signed off with the fitted layer RC*. Routing takes most of the top's time. From an empty build folder, the top's chain alone (views, synthesis, tree, global route, detailed route, final stage and sign-off) takes more than six hours, so ``make signoff`` has to start at the beginning of a session; on top-36's machine the slice and the top through global route took 3 h 11 min before detailed routing began, and the first of the detailed router's iterations another 64 minutes.
+Slice-11 and top-37, the release run, ran on a machine with 15 cores of an AMD EPYC, their times read from the logs' file times: from the clean clone to the end of the top's sign-off, ``make -k -j2 signoff`` took 4 h 42 min. Slice-10 and top-36 ran on a machine with 15 cores of an Intel Xeon at 2.0 GHz, on which every stage took 1.4 to 2.6 times as long as on the machine of slice-8 and top-34; their times were read from the stage databases' file times and the logs. The slice and top times of slice-7, slice-8 and top-32 were read from the file times of their stage databases on 2026-12-22 and are recorded in *Port registers at the fast corner, the clock trunk rule and the last global-route overflow* and *Slice run 8 signed off with the fitted layer RC*. Routing takes most of the top's time. From an empty build folder, the top's chain alone (views, synthesis, tree, global route, detailed route, final stage and sign-off) takes more than six hours, so ``make signoff`` has to start at the beginning of a session; on top-36's machine the slice and the top through global route took 3 h 11 min before detailed routing began, and the first of the detailed router's iterations another 64 minutes.
 
 Workarounds
 -----------

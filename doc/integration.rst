@@ -3,7 +3,7 @@ Integration notes for the multicast remote-store replicator
 
 The block sits in every one of the 128 tiles, between the tile's core on its north edge and the tile's router on its south edge, with the register ring passing through it from west to east. It is delivered as one hard macro ``mcr``, which contains eight placed copies of the hard slice ``mcr_slice``. Ports and formats are given in *Interface of the multicast remote-store replicator*, and the design in *Multicast remote-store replicator*. These notes list what the tile and the chip must do around it.
 
-The slice is signed off (slice run 8). The top's latest run, top-34, is routed clean but not signed off, and the last section lists what still fails.
+The slice is signed off (slice run 8, rebuilt bit for bit by the release run as slice-11). The top's release run, top-37, is routed clean but not signed off, and the last section lists what still fails.
 
 Placement in the tile
 ---------------------
@@ -62,20 +62,20 @@ Clock arrival at the port registers
 
 The port budgets count from the mean clock arrival at the block's registers, not from the ``core_clk`` pin. The chip's clock must therefore reach the block's pin early by the block's insertion delay, so that the port registers of the core and the router are clocked with the block's. Sign-off holds every ``core_clk`` port register of the block within 47.15 ps of their mean.
 
-The figures below are sign-off's on run top-34, with extracted parasitics after routing. Arrivals are counted from each clock's pin and averaged over that clock's port registers, and the largest distance is that of the port register farthest from the mean. For ``core_clk`` the mean arrival is the insertion delay that the chip's clock must make up.
+The figures below are sign-off's on run top-37, with extracted parasitics after routing. Arrivals are counted from each clock's pin and averaged over that clock's port registers, and the largest distance is that of the port register farthest from the mean. For ``core_clk`` the mean arrival is the insertion delay that the chip's clock must make up.
 
 ============  ======  ==============  ============  ================  ====================================================
 Clock         Corner  Port registers  Mean arrival  Largest distance  Outside the window
 ============  ======  ==============  ============  ================  ====================================================
-``core_clk``  SS      1,641           542.7 ps      62.2 ps           1 (``u_completion_merge.g_queue[7].u_queue.count[0]``)
-``core_clk``  TT      1,641           410.2 ps      66.9 ps           1, the same register
-``core_clk``  FF      1,641           336.1 ps      68.0 ps           1, the same register
-``ring_clk``  SS      77              354.8 ps      33.3 ps           none
-``ring_clk``  TT      77              275.5 ps      27.2 ps           none
-``ring_clk``  FF      77              230.7 ps      23.2 ps           none
+``core_clk``  SS      1,641           555.7 ps      43.8 ps           none
+``core_clk``  TT      1,641           419.6 ps      30.8 ps           none
+``core_clk``  FF      1,641           343.6 ps      28.2 ps           none
+``ring_clk``  SS      77              362.5 ps      42.9 ps           none
+``ring_clk``  TT      77              282.5 ps      35.3 ps           none
+``ring_clk``  FF      77              237.2 ps      30.4 ps           none
 ============  ======  ==============  ============  ================  ====================================================
 
-The window is 47.15 ps for ``core_clk`` and 0.5 ns for ``ring_clk``. Every other ``core_clk`` port register lies within 47.15 ps of the mean at all three corners. The one outside is clocked late (604.9 ps at SS against the mean of 542.7 ps), through a hop of its clock chain that routing made slower than its estimate. At the tree stage of the same run every port register lay within the window at the slow and fast corners (runs/top-34.rst), so the routed port skew stays open (review row C2). Clock slew is 34.0 ps at TT against the limit of 60 ps.
+The window is 47.15 ps for ``core_clk`` and 0.5 ns for ``ring_clk``. Every port register lies within it at all three corners; the farthest ``core_clk`` register at SS, ``u_completion_merge.g_queue[2].u_queue.read_pointer[1]``, is clocked at 599.5 ps, 3.3 ps inside it. Clock slew is 130.7 ps at TT on one register's clock pin inside the block (``u_registers.inj_valid[7]``), against the limit of 60 ps; no port register is on that net.
 
 Reset order
 ~~~~~~~~~~~
@@ -189,10 +189,10 @@ Sign-off measures power on the final netlist with extracted parasitics, at the t
 Level      Power         Static IR drop         Limit     Run
 =========  ============  =====================  ========  ============================
 slice      31.6 mW       0.34%                  0.5%      slice-8, signed off
-top        275.7 mW      0.90% VDD, 1.29% VSS   1.5%      top-34, not signed off
+top        278.4 mW      0.87% VDD, 0.82% VSS   1.5%      top-37, not signed off
 =========  ============  =====================  ========  ============================
 
-Of the slice's 31.6 mW, 25.8 mW is its SRAMs'. Of the top's 275.7 mW, 252.5 mW is the eight slice instances at the slice's figure. The top's worst drop is 6.27 mV on VDD and 9.0 mV on VSS. Added, the worst drops of the two levels give at most 1.62% on a rail, within the 2%. Top-34 is not signed off, and its power and drop can move with the repairs that remain (see Known limitations and open items). Taken for all 128 tiles, top-34's figure gives about 35.3 W, an estimate while the top is not signed off.
+Of the slice's 31.6 mW, 25.8 mW is its SRAMs'. Of the top's 278.4 mW, 252.5 mW is the eight slice instances at the slice's figure. The top's worst drop is 6.09 mV on VDD and 5.72 mV on VSS. Added, the worst drops of the two levels give at most 1.21% on a rail, within the 2%. Top-37 is not signed off, and its power and drop can move with the repairs that remain (see Known limitations and open items). Taken for all 128 tiles, top-37's figure gives about 35.6 W, an estimate while the top is not signed off.
 
 Timing at the boundary
 ----------------------
@@ -235,9 +235,9 @@ manifest      ``manifest.txt``                                 every file with i
 
 Each Liberty view is written with one corner loaded, because a session with several corners gives every view the slow delays. The clock ports get no driving cell there, so that the driver's delay is not counted into every arc. The hand-off SDC needs neither the sign-off command's procedures nor an environment variable. Its port budgets count from the register nearest the mean clock arrival, and it names that register's clock pin as the reference. That register differs between corners, so there is one SDC per mode and corner, and each corner must be timed with its own file.
 
-Both targets have been run on slice run 8 and top-34. ``make handoff`` wrote the 14 views of each level, and the manifest names commit ``0a05cfb`` with two tracked files changed in the working tree (these notes and *Implementation flow*). ``make handoff-check`` passed all 20 of its items. At both levels the hand-off SDC gave the slack of the repository's constraints exactly, and the netlist gave the database's, in both modes at all three corners. The top's LEF, written from top-34's routed database, has no obstruction or pin shape in the keep-out. ``make handoff-check-bad`` failed the check on both of its damaged copies of these views.
+Both targets have been run on the release run, slice-11 and top-37: ``make handoff`` wrote the views of each level with a manifest naming commit ``98529b4`` and the run, and ``make handoff-check`` passed all 20 of its items, the top's setup -13.62 ps at slow and hold -0.49 ps at fast equal to sign-off's. They were run before on slice run 8 and top-34, whose manifest names commit ``0a05cfb`` with two tracked files changed in the working tree (these notes and *Implementation flow*), with the same 20 items passed. At both levels the hand-off SDC gave the slack of the repository's constraints exactly, and the netlist gave the database's, in both modes at all three corners. The top's LEF, written from top-34's routed database, has no obstruction or pin shape in the keep-out. ``make handoff-check-bad`` failed the check on both of its damaged copies of these views.
 
-The table gives the worst slack in ps. The column of one SDC per mode is the earlier hand-off of the same databases (manifest commit ``9835f03``), whose SDC was written in one session with the slow and fast corners loaded and named one reference register for both. It gave the same hold figures.
+The table gives the worst slack in ps on slice run 8 and top-34. The column of one SDC per mode is the earlier hand-off of the same databases (manifest commit ``9835f03``), whose SDC was written in one session with the slow and fast corners loaded and named one reference register for both. It gave the same hold figures.
 
 =============  =====  =======  =================  =======================  =====================  ===============
 Level          Mode   Corner   Setup, repository  Setup, one SDC per mode  Setup, SDC per corner  Hold, all three
@@ -261,29 +261,25 @@ With one SDC per mode, three setup figures missed the repository's by more than 
 Known limitations and open items
 --------------------------------
 
-The top is not signed off. Its latest sign-off, on run top-34's layout (runs/top-34.rst), was run in two parts side by side, without the DRC deck. Routing and LVS are clean, setup is met, and IR drop and clock slew pass. These checks remain, each of which stands in signoff/pending with its figure.
+The top is not signed off. Its sign-off on the release run top-37 (runs/top-37.rst), with the DRC deck: SIGNOFF OPEN, 26 checks passed, among them DRC on the deck's 347 of 1,734 windows, routing, LVS, IR drop, power and port skew. These checks remain, each of which stands in signoff/pending with its figure.
 
 ============  ==============================================================================
-Check         Figure, run top-34
+Check         Figure, run top-37
 ============  ==============================================================================
-slack         setup met in every mode and corner (+0.2 ps in ``func`` at SS), hold +4.0 ps at SS, -10.9 ps at TT on 2 endpoints and -16.3 ps at FF on 315
-electrical    217 pins over the 320 ps slew limit at SS, 67 at TT and 80 at FF
-clocks        ``core_clk`` port skew 62.2 ps at SS, 66.9 ps at TT and 68.0 ps at FF against 47.15 ps, on 1 of 1,641 port registers
-drc           not judged on top-34, because the kit's deck was still running on its GDS when these notes were written
+slack         setup -13.6 ps in ``func`` at SS on 1 endpoint inside steering, met at TT and FF; hold +3.3 ps at SS, +0.2 ps at TT, -0.5 ps at FF on 3 scan inputs
+electrical    184 pins over the 320 ps slew limit at SS, 52 at TT and 77 at FF
+clocks        clock slew 130.7 ps at TT on 1 of 12,136 clock pins, against 60 ps
 record        no row for the top in runs/signoff.csv
 ============  ==============================================================================
 
-Two more checks failed with nothing wrong in the design. Routing failed only because its pending row had nothing left under it, and that row has since been removed. The goals check found the die area in the first part and the bench figures (4,000 copy flits per 1,000 cycles, first copy after 10 cycles) in the second, each within its bound, but neither part had both. The last DRC figure is top-20's, 405 markers of 13 rules on the 347 of 1,734 windows that its deck ran, on a first routing pass that top-34 replaces.
-
-The project's own flat timing across the hierarchy, on top-34 with slice run 8, also fails. Setup misses by 32.9 ps at the slow corner on 5 endpoints from steering into slice 3, and hold by 16.3 ps at the fast corner in both modes, the top's own misses. After routing the slices' registers are clocked 18.1 ps after the top's on average at SS, against 5.2 ps at the tree stage.
+The project's own flat timing across the hierarchy, on top-37 with slice-11, also fails. Setup misses by 26.3 ps at the slow corner on 7 endpoints into the slices, and hold by 3.6 ps at the fast corner in both modes on 10 endpoints from the slices' outputs. After routing the slices' registers are clocked 2.8 ps after the top's on average at SS and 6.6 ps before them at FF.
 
 The following are open for integration:
 
-* hold after routing at TT and FF (review rows C1 and C6), on scan hops and on registers whose clock comes through chain hops that routing made slower than their estimate, with the flow's listed hold cells not put in;
-* the one late ``core_clk`` port register after routing (review row C2);
-* slew on 217 pins at SS (review row C6), with no slew repair after routing yet;
-* DRC on top-34's GDS;
-* flat setup into slice 3 and flat hold at the fast corner;
+* setup inside steering at SS and hold at FF on three scan inputs, by 13.6 ps and 0.5 ps (review rows C1 and C7);
+* slew on 184 pins at SS (review row C6), most on the upper slices' flit outputs into the crossbar, with no slew repair after routing yet;
+* the one clock pin over the slew limit (review row C3);
+* flat setup into the slices and flat hold from them at the fast corner;
 * the top's power and IR drop, which are those of a layout that is not signed off.
 
 Antenna repair is skipped and sign-off's antenna check is not applicable, because the kit's technology LEF has no antenna rules.

@@ -53,7 +53,11 @@ top-35c    mcr          730f3ed   clock tree      +28.2     0        -17.8      
 top-35d    mcr          730f3ed   clock tree      +12.3     0        +9.90      10         --      54,936 logic, tree       top-36.rst
 top-35e    mcr          730f3ed   global route    --        --       -2.94      0          --      stopped in hold repair   top-36.rst
 slice-10   mcr_slice    730f3ed   GDS             +55.6     0        +8.3       0          0       19,874 (6,110 um2)       top-36.rst
-top-36     mcr          730f3ed   detailed route  met       0        -2.94      0          --      56,409 logic, GRT        top-36.rst
+top-36     mcr          730f3ed   detailed route  met       0        -2.94      0          --      lost in routing          top-36.rst
+slice-11   mcr_slice    730f3ed   GDS             +55.6     0        +8.3       0          0       19,874 (6,110 um2)       top-37.rst
+top-37     mcr          730f3ed   GDS             -13.6     -13.6    -0.5       0          0       56,409 logic, routed     top-37.rst
+top-37w    mcr          730f3ed   global route    --        --       --         0          --      stopped in repair        top-37.rst
+top-37r    mcr          730f3ed   global route    met       0        +2.30      0          --      56,146 logic, GRT        top-37.rst
 =========  ===========  ========  ==============  ========  =======  =========  =========  ======  =======================  ==========================
 
 "early" marks runs made on the RTL before it was committed, which differs from ``10d2bb0`` in the slice's acknowledgment table and a few small fixes. Slice-1 and top-1 serve only the first cell counts.
@@ -86,4 +90,6 @@ Top-32 is top-31's placement with the tree of ``c1ff9cc`` (chains of the top's r
 
 Top-35a to top-35e ran on copies of top-34's databases on a machine that was later replaced (runs/top-36.rst). Top-35a is top-34's routed database through the final stage again with the SPEF read at every corner; its hold is at FF after the stage's swaps. Top-35b to top-35d are top-34's placement with new tree stages (slack and hold the flow's after the tree); top-35d's overflow is its global route's with M4 and M6 at 0.15. Top-35e is top-35d's tree through global route with M4 and M6 at 0.10: zero overflow, and its hold column the repair's worst when the machine was replaced.
 
-Slice-10 and top-36 are the release run, ``make -k -j2 signoff`` from a clean clone into an empty build folder (runs/top-36.rst). Slice-10's database is slice-8's bit for bit, and its figures are sign-off's. Top-36's slack and hold are the flow's at global route after repair (setup met at the 40 ps margin), and its detailed routing had reached 7,497 violations after two of its iterations (top-34: 6,223) when the row was written.
+Slice-10 and top-36 are the release run, ``make -k -j2 signoff`` from a clean clone into an empty build folder (runs/top-36.rst). Slice-10's database is slice-8's bit for bit, and its figures are sign-off's. Top-36's slack and hold are the flow's at global route after repair (setup met at the 40 ps margin), and its detailed routing had reached 7,497 violations after two of its iterations (top-34: 6,223) when the row was written. The machine was replaced during that routing, and the run's build folder went with it.
+
+Slice-11 and top-37 are the release run again, ``make -k -j2 signoff`` from a clean clone of ``98529b4`` into an empty build folder on a new machine (runs/top-37.rst). Slice-11's database is slice-8's bit for bit. Top-37's row gives sign-off's figures: setup at SS, hold at FF, zero router violations, and sign-off's DRC on its 347 windows. Top-37w and top-37r are its tree database through the global-route stage again, with a wire length limit in the stage's repair (stopped after 35 minutes) and with the resistance-aware global router (hold the repair's worst after it); neither was routed.

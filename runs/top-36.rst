@@ -82,3 +82,5 @@ The slice (slice run 10 in the run table) was built from synthesis to GDS on 4 t
 The top's synthesis and floorplan took 7 minutes, its placement 29, and its tree 20 on 4 threads. The tree stage repeated top-35d's figures exactly (54,936 cells, 3,997 hold buffers, 7 scan hops latched; balance -1.9 ps at SS by the stage's own count). Global route on 5 threads took 55 minutes: zero overflow, 67 slew misses mended with 93 buffers and 16 resized cells, no setup miss at the 40 ps margin, and the hold repair over 2,922 endpoints (from -40.5 ps, TNS -1,592 ps) ended at -2.94 ps (TNS -4.84 ps) after 25 minutes, with 56,409 cells and an SLVT share of 4.1%.
 
 Detailed routing on 12 threads started at 15:00. Its iteration 0 ended after 64 minutes at 32,610 violations (top-34: 31,305), with a peak of 30.1 GB; iteration 1 ended after 69 minutes at 7,497 violations (top-34: 6,223), peak 32.6 GB, so the router converges as it did on top-34, at about half its speed. This machine (15 cores of an Intel Xeon at 2.0 GHz) ran every stage 1.4 to 2.6 times as long as the machine of top-34, so the routing stage, the final stage, the top's sign-off and the project's checks could not end within the session; the detailed router keeps no state between iterations, and a stop of the session ends the run. The top of the release run has therefore no routed figures, and release 1.0 waits for a run that ends. The databases through global route are in the run's build folder.
+
+The machine was replaced during iteration 2 of that detailed routing, and the build folder went with it. The release run was made again on the next machine as top-37 (runs/top-37.rst).
