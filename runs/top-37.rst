@@ -20,7 +20,7 @@ Two trials ran the global-route stage alone on a copy of top-37's tree database 
 
 ``flow/probes/net_layers.tcl`` reads each net's length per layer from the global router's guides. On top-37's global-route database, 6,076 nets have guides over 100 um, and 1,313 of them have more than half of that length on M2 and M3, while M5 carries only 7.4% of the long nets' length (its usage in the congestion report: 7.0%).
 
-Top-37w: a wire length limit in the stage's repair (``MCR_GRT_MAX_WIRE_LENGTH = 100``, a wrapper in ``flow/mcr/grt_pre.tcl`` that adds ``-max_wire_length`` to the stage's ``repair_design``). OpenROAD warned that a limit under 150 um lengthens wire delays (RSZ-0065). After 35 minutes the repair had inserted 1,249 buffers on 1,233 of the first 12,000 of about 58,000 drivers, with a detailed placement after each batch, and was stopped: at that rate it would have taken over two hours and some 6,000 buffers, most of them on nets whose wire lies on M4 and above, where the estimate is not the problem. The wrapper stays in the flow unset; the limit is not adopted.
+Top-37w: a wire length limit in the stage's repair (``MCR_GRT_MAX_WIRE_LENGTH = 100``, a wrapper in ``flow/mcr/grt_pre.tcl`` that adds ``-max_wire_length`` to the stage's ``repair_design``). OpenROAD warned that a limit under 150 um lengthens wire delays (RSZ-0065). After 35 minutes the repair had inserted 1,249 buffers on 1,233 of the first 12,000 of about 58,000 drivers, with a detailed placement after each batch, and was stopped: at that rate it would have taken over two hours and some 6,000 buffers, most of them on nets whose wire lies on M4 and above, where the estimate is not the problem. The wrapper goes into the flow unset in the first commit after release 1.0; the limit is not adopted.
 
 Top-37r: the global router's resistance-aware mode (ORFS's ``ENABLE_RESISTANCE_AWARE = 1``, ``global_route -resistance_aware``). The first global route took 764 s against 255 s, and ended at zero overflow. Of the nets with guides over 100 um (5,983), 1,229 lie mostly on M2 and M3; M4 takes 25.1% of their length (22.9%), M7 27.0% (26.0%), M6 16.8% (19.4%), M5 6.9% (7.4%). The stage's repair found 56 slew misses (67), mended with 89 buffers and 8 resized cells; setup had one endpoint under the 40 ps margin, mended by 4 resized cells; hold repair started from 2,178 endpoints at -29.1 ps (TNS -2,776 ps; top-37: 2,922 at -40.5 ps, TNS -1,592 ps) and ended at +2.30 ps with no endpoint below zero (top-37: -2.94 ps), after 16 minutes. The database has 56,146 cells (top-37: 56,409). It has not been routed: the machine's memory takes one detailed routing of the top at a time, and the release run's came first. Whether the mode lowers the slew after routing is therefore not known.
 
