@@ -65,3 +65,8 @@ The project's checks on this run
 - ``make scan-shift``: 23 chains passed (2 in the slice, 21 in the top), 0 failed. ``make four-state``: 2 passed. ``make ir-feed``: 8 passed. ``make slice-vt-check``: the slice's SLVT share is 13.3% at placement.
 - ``make rc-correlation``, run by hand after the make's own-checks recipe stopped at the flat-timing failure. Slice-11: means -0.14%, -0.09%, -0.52%, long nets 57.2% of 3,640, endpoint check held (0 of the endpoints that met 80 ps fail after routing), 5 passed and 1 failed, as slice run 8. Top-37: means -0.33%, +0.52%, -0.79% (pass), long nets 37.5% of 21,625 (fail), and the endpoint check fails: 1 endpoint that met the 40 ps target at global route fails setup after routing (5 fail there in all, worst -14.9 ps by the check's own extraction); 4 passed and 2 failed.
 - ``make handoff HANDOFF_RUN="slice-11 and top-37"`` and ``make handoff-check``: the manifest names commit ``98529b4``; the read-back passed 20 of 20 items, and the hand-off views give sign-off's slack in every mode and corner (the top's setup -13.62 ps at slow, hold -0.49 ps at fast).
+
+Release sign-off
+----------------
+
+``signoff run signoff/mcr.toml --release -j 4`` on top-37, 22:16 to 23:44: SIGNOFF FAIL, 26 passed; failed: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults. The four failed checks are the four listed in signoff/pending, which ``--release`` counts as failed; every other check passed as in the run without it. ``signoff run signoff/mcr_slice.toml --release -j 8`` on slice-11, 00:50 to 00:57 on 2026-12-24: SIGNOFF PASS, as on slice runs 8 and 10.

@@ -2,37 +2,37 @@
 
 Abrasion-MCR is the multicast remote-store replicator of a mesh training processor's compute tile. A core issues a store of 4 to 8 flits of 32 bytes with a command that names a rectangle of destination tiles. The block sends one copy of the store to every tile in the rectangle through the router's four injection channels, counts the acknowledgments, and returns one completion to the core. It is written in SystemVerilog and implemented on ASAP7 with OpenROAD-flow-scripts at 1.06 GHz (SS, 0.63 V, 100 C), as two levels: the slice `mcr_slice`, hardened once and placed eight times, and the top `mcr`.
 
-![Top after routing, run top-34](runs/mcr_route34.png)
+![Top after routing, run top-37](runs/mcr_route37.png)
 
 ![Slice after routing, run slice-7](runs/mcr_slice_route7.png)
 
-**The slice is signed off; the top is not.** The slice's sign-off is slice run 8, built with the slice's fitted layer RC (runs/slice-signoff-4.rst): SIGNOFF PASS with `--record`, setup +55.6 ps and hold +8.3 ps, passed again on 2026-12-23 from the reproduction of run 8 (`6_final.odb` sha256 `fdaf705e108e`). On a new machine the same day, the first `make -k -j2 signoff` from a clean clone into an empty build folder (run top-36, runs/top-36.rst) rebuilt that slice bit for bit (slice run 10, the same sha256) and signed it off again, and `signoff run signoff/mcr_slice.toml --release` on it ends in SIGNOFF PASS (29 passed). That run's top was in detailed routing when this was written; its sign-off has not run. The top's latest run, top-34 (runs/top-34.rst), was built from synthesis with the slice views of run 8, with the flow of `1760fab` through detailed routing and the final stage of `2bd214c`. Its global route ends at zero overflow and detailed routing at zero violations. Sign-off, run in three parts, passes its DRC check (the kit's deck on 347 of the die's 1,734 windows, 258 rules; 567,630 markers lie in 20 rules that sign-off does not judge because stock blocks break them too), finds the layout clean in its routing and LVS checks and passes 23 checks, among them structure, crossings, IR, the equivalence and RTL proofs, gate-level simulation, power, mutants and coverage; clock slew passes, and setup is met in every mode and corner. It is not signed off: hold misses by 10.9 ps at TT on 2 endpoints and by 16.3 ps at FF on 315, one port register of 1,641 lies 62 to 68 ps from the mean (limit 47.15 ps), and 217 pins break the 320 ps slew limit at SS. RTL freeze is declared at `730f3ed`.
+**The slice is signed off; the top is not.** Release 1.0 is the release run top-37 (runs/top-37.rst): `make -k -j2 signoff` from a clean clone of `98529b4` into an empty build folder, on 2026-12-23. Its slice (slice run 11) is slice run 8 bit for bit (`6_final.odb` sha256 `fdaf705e108e`) and passes sign-off again, with `--release` too: SIGNOFF PASS, setup +55.6 ps, hold +8.3 ps. Its top routes to zero violations and passes 26 of sign-off's checks, among them DRC (on the deck's 347 of 1,734 windows), routing, LVS, IR drop, power, structure, crossings, the equivalence and RTL proofs, gate-level simulation, mutants and coverage; port skew is within its window at every corner. It is not signed off: setup misses by 13.6 ps at SS on 1 endpoint, hold by 0.5 ps at FF on 3, one clock pin has 130.7 ps of slew at TT (limit 60 ps), and 184 pins break the 320 ps slew limit at SS. Each of these stands in signoff/pending with its figure. RTL freeze is declared at `730f3ed`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (runs/runs.rst and the records beside it). The slice's figures are sign-off's, from slice run 8 where a row names it (flow of `c4bed6f`) and otherwise from slice run 7 (RTL unchanged since `10d2bb0`, flow of `0555cdb`, bench of `66b6786`). The top's are from run top-34 (RTL of `730f3ed`, flow of `1760fab` through detailed routing, final stage of `2bd214c`), sign-off's where the row says so, with the sign-off configuration `signoff/mcr.toml` of `8d1c00f` (unchanged since) and the pending list as it stood when each part started.
+Figures come from the runs named in the last column (runs/runs.rst and the records beside it). The slice's figures are sign-off's, from slice run 8 where a row names it (flow of `c4bed6f`; slice runs 10 and 11 rebuilt it bit for bit) and otherwise from slice run 7 (RTL unchanged since `10d2bb0`, flow of `0555cdb`, bench of `66b6786`). The top's are from the release run top-37 (RTL of `730f3ed`, clean clone of `98529b4`, whose flow equals that of `7fe45b4`), sign-off's where the row says so, with the sign-off configuration `signoff/mcr.toml` of `8d1c00f` (unchanged since).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock period, SS | 0.943 ns | slice: setup +55.6 ps, hold +8.3 ps at FF, signed off; top, sign-off: setup +0.2 ps at SS and met at TT and FF, hold +4.0 ps at SS, -10.9 ps at TT, -16.3 ps at FF; flat: setup -32.9 ps (5 endpoints into slice 3), hold -16.3 ps at FF | slice-8, top-34 |
+| Clock period, SS | 0.943 ns | slice: setup +55.6 ps, hold +8.3 ps at FF, signed off; top, sign-off: setup -13.6 ps at SS on 1 endpoint and met at TT and FF, hold +3.3 ps at SS, +0.2 ps at TT, -0.5 ps at FF on 3 endpoints; flat: setup -26.3 ps (7 endpoints into the slices), hold -3.6 ps at FF | slice-8, slice-11, top-37 |
 | Copy flits per 1,000 cycles | at least 3,800 | 4,000 | bench, workload |
 | First copy latency | at most 12 cycles | 10 cycles | bench, latency |
-| Placed cells, whole design | about 193,000 | 213,175 with slice run 8 (8 x 19,874) and 54,183 in the top after routing; the specification's sizes give these counts | slice-8, top-34 |
+| Placed cells, whole design | about 193,000 | 215,401 with slice run 8 (8 x 19,874) and 56,409 in the top after routing; the specification's sizes give the counts of top-34 (213,175) | slice-8, top-37 |
 | SRAMs | 32 | 32 (4 per slice) | slice-7 |
-| SLVT share | at most 35% | slice 11.7%, top 4.2% after global route | slice-7, top-34 |
+| SLVT share | at most 35% | slice 11.7%, top 4.4% after the final stage's swaps | slice-7, top-37 |
 | Slice starting utilization | 53% | 57.7% after routing | slice-7 |
-| Top outline | 3:2, channels at most 12 um, at most 169,000 um2 | 503.01 x 335.34 um (168,679 um2), channels 11.93 to 11.98 um | top-14, top-34 |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.34%, top 0.90% VDD and 1.29% VSS (sign-off) | slice-7, top-34 |
-| Top global route | no overflow, none in the south band (finding R7) | zero overflow after 16 extra iterations (with `-allow_congestion` set and not acting; the flag is out since `1cb8db2`) | top-34 |
-| Port registers within 47.15 ps of their mean | all | tree stage: all 1,641 at SS and FF (29.1 and 16.2 ps to spare); sign-off: 1,640 at every corner, the one left 62.2 ps at SS and 68.0 ps at FF | top-34 |
-| Clock slew at TT | at most 60 ps | 34.0 ps (sign-off) | top-34 |
-| Detailed routing and DRC | clean | slice clean; top: 0 router violations after 8 iterations, sign-off's routing and LVS checks pass, and its DRC check passes on 347 of 1,734 windows | slice-7, top-34 |
-| Mutants | 26 of 30, 14 of 20 | slice 27 of 30, 17 of 20; top's sign-off run passes its mutants check | slice-7, top-34 |
-| Coverage | 90% lines and branches | slice 99.3% lines, 99.2% branches; top's sign-off run passes | slice-7, top-34 |
-| Layer RC, mean capacitance error | within 3% at each stage | slice -0.14%, -0.09%, -0.52%; top +0.03%, +0.98%, -0.29% with its own values (placement, tree, global route) | slice-8, top-34 |
-| Layer RC, nets over 10 um within 10% at global route | 90% | slice 57.2% (best of three attempts 76.1%), top 40.4% | slice-8, slice-9, top-34 |
-| Endpoints that meet the global-route setup target and fail after routing | none | slice 0, top 0 | slice-8, top-34 |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS (and `--release` PASS), again on the release run's bit-identical slice-10; top not signed off, in three sign-off runs: 23 checks pass; slack, clocks and electrical stay open under their rows in signoff/pending; routing and DRC are clean and failed only on their stale pending rows (removed); goals were measured half in each of two parts (die area in one, bench figures in the other), each within its bounds | slice-8, slice-10, top-34 |
+| Top outline | 3:2, channels at most 12 um, at most 169,000 um2 | 503.01 x 335.34 um (168,679 um2), channels 11.93 to 11.98 um | top-14, top-37 |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.34%, top 0.87% VDD and 0.82% VSS (sign-off) | slice-7, top-37 |
+| Top global route | no overflow, none in the south band (finding R7) | zero overflow after 10 extra iterations, without `-allow_congestion` | top-37 |
+| Port registers within 47.15 ps of their mean | all | sign-off: all 1,641 at every corner, the farthest 43.8 ps at SS, 30.8 ps at TT, 28.2 ps at FF | top-37 |
+| Clock slew at TT | at most 60 ps | 130.7 ps on 1 of 12,136 clock pins (sign-off); top-34: 34.0 ps | top-37 |
+| Detailed routing and DRC | clean | slice clean; top: 0 router violations after 28 iterations, sign-off's routing and LVS checks pass, and its DRC check passes on 347 of 1,734 windows | slice-7, top-37 |
+| Mutants | 26 of 30, 14 of 20 | slice 27 of 30, 17 of 20; top's sign-off run passes its mutants check | slice-7, top-37 |
+| Coverage | 90% lines and branches | slice 99.3% lines, 99.2% branches; top's sign-off run passes (98.9% lines, 98.1% branches) | slice-7, top-37 |
+| Layer RC, mean capacitance error | within 3% at each stage | slice -0.14%, -0.09%, -0.52%; top -0.33%, +0.52%, -0.79% with its own values (placement, tree, global route) | slice-11, top-37 |
+| Layer RC, nets over 10 um within 10% at global route | 90% | slice 57.2% (best of three attempts 76.1%), top 37.5% | slice-11, slice-9, top-37 |
+| Endpoints that meet the global-route setup target and fail after routing | none | slice 0, top 1 (5 fail after routing in all, worst -14.9 ps by the check's extraction) | slice-11, top-37 |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS (and `--release` PASS) on slice-8, slice-10 and slice-11; top SIGNOFF OPEN, 26 passed, open: slack, clocks, electrical and record, each under its row in signoff/pending | slice-8, slice-11, top-37 |
 
 ## What is closed and what is open
 
@@ -41,31 +41,39 @@ Closed:
 - The specification (doc/spec.rst), the interface (doc/interface.rst), the integration notes and the review table, with the findings of the architecture review, of the second review, of a review of the top's floorplan change (rows T1 to T4) and of a review of the top's closure (rows C1 to C8, each with its state).
 - Two Murphi models of the acknowledgment protocol and table pipeline (`make model`), run before the table's RTL.
 - The full-size RTL of both levels, with `NUM_SLICES` = 8, and the self-checking bench (eleven runs). RTL freeze is declared at `730f3ed` (doc/spec.rst, RTL freeze).
-- The slice, from synthesis to GDS, signed off in full (slice run 8, runs/slice-signoff-4.rst), with its figures recorded in runs/signoff.csv, and passed again on this machine from the committed flow.
+- The slice, from synthesis to GDS, signed off in full (slice run 8, runs/slice-signoff-4.rst), with its figures recorded in runs/signoff.csv, rebuilt bit for bit by the release run (slice run 11) and signed off again there, with `--release` too.
 - The project's own checks, each seen to fail on a broken input under tests/cases: scan shift (`make scan-shift`), four-state simulation (`make four-state`), IR feed points (`make ir-feed`), flat timing (`make flat-timing`), layer RC correlation (`make rc-correlation`) and the floorplan check (doc/checks.rst).
-- The top routed clean (run top-34): its global route ends at zero overflow with M4 and M6 keeping 85% of their tracks in the bands and channels (review row C4; the same probe with the old 25% reserve ends at 18), detailed routing ends at zero violations after 8 iterations, and sign-off's routing and LVS checks pass with no short (row C5).
-- The slices balanced against the top's registers at the tree stage (+5.2 ps at SS, -3.0 ps at FF on top-34, limit 10 ps; row C1) and every port register in its window at the tree stage at both corners (row C2).
-- Clock slew (row C3): the ring clock's leaves are split into local groups (flow/mcr/ring_clocks.tcl), and sign-off's clock slew is 34.0 ps at TT against 60 ps, where top-33 had 129.8 ps on 78 pins.
-- The top's own layer RC (flow/mcr/layer_rc.tcl, fitted by `make rc-correlation RC_DESIGN=mcr` on top-33, review row C7): on top-34 the mean capacitance errors are +0.03%, +0.98% and -0.29% at placement, tree and global route, and no endpoint that met the 40 ps global-route target fails setup after routing. The slice's fit had taken the top's first placement of the run (top-34a) to -646.7 ps and was stopped.
-- Setup and hold repair after routing in the top's final stage (flow/mcr/route_eco.tcl, flow/mcr/hold_eco.tcl): threshold-voltage swaps that move no cell and change no wire, for setup and then for hold, put on the routed database with the router's patches kept (flow/mcr/route_eco_apply.tcl). On top-34: setup -52.6 to +0.2 ps and hold at FF -27.1 to -18.5 ps by the flow's count, with 34 swaps.
-- Lock-up latches on scan hops between distant clock branches (3 on top-34) and buffers at far output ports (80), both through a full run (row C6); sign-off's structure check passes with the latch entry.
-- The hand-off views of both levels (`make handoff`, `make handoff-check`): GDS, LEF, Liberty at three corners, netlists with and without power pins, SPEF and the SDC of each mode and corner, with a manifest; built from slice run 8 and top-34, whose read-back passes 20 of 20 items, every setup and hold figure equal to the repository's constraints' (`746bfb1`, runs/top-34.rst).
+- The top routed clean (release run top-37): its global route ends at zero overflow without `-allow_congestion`, with M4 and M6 keeping 90% of their tracks in the bands and channels (review row C4), detailed routing ends at zero violations, and sign-off's routing, LVS and DRC checks pass with no short (row C5).
+- The slices balanced against the top's registers (row C1): at the tree stage -1.9 ps at SS (limit 10 ps), and after routing, by flat timing, the slices' registers are clocked 2.8 ps after the top's at SS and 6.6 ps before them at FF (top-34: 18.1 ps after at SS). Hold at FF went from 315 endpoints at -16.3 ps (top-34) to 3 at -0.5 ps.
+- Port skew (row C2): every one of the 1,641 port registers lies within 47.15 ps of the mean at every corner after routing, the farthest at 43.8 ps at SS (top-37). The review's 10 ps to spare is met at TT and FF, not at SS (3.3 ps).
+- The top's own layer RC (flow/mcr/layer_rc.tcl, fitted by `make rc-correlation RC_DESIGN=mcr` on top-33, review row C7): on top-37 the mean capacitance errors are -0.33%, +0.52% and -0.79% at placement, tree and global route.
+- Setup and hold repair after routing in the top's final stage (flow/mcr/route_eco.tcl, flow/mcr/hold_eco.tcl): threshold-voltage swaps that move no cell and change no wire, for setup and then for hold, put on the routed database with the router's patches kept (flow/mcr/route_eco_apply.tcl), with the SPEF read at each corner. On top-37: setup -78.4 to -13.6 ps and hold at FF -11.5 to -0.5 ps by the flow's count, with 166 swaps.
+- Lock-up latches on scan hops between distant clock branches (7 on top-37) and buffers at far output ports, both through a full run (row C6); sign-off's structure check passes with the latch entry.
+- The hand-off views of both levels (`make handoff`, `make handoff-check`): GDS, LEF, Liberty at three corners, netlists with and without power pins, SPEF and the SDC of each mode and corner, with a manifest; built from the release run (slice-11 and top-37, manifest commit `98529b4`), whose read-back passes 20 of 20 items, every setup and hold figure equal to sign-off's.
 - The specification's sizes give the built design's counts and where the top's growth lies (row C8). The flow for a new block is described in doc/flow.rst with a configuration template.
 
 Open:
 
-- The top is not signed off. Its latest complete run is top-34; the release run top-36, with the flow of `7fe45b4`, had passed global route (zero overflow without `-allow_congestion`, hold at its estimate -2.94 ps on one scan input after repair) and was in detailed routing when this was written (runs/top-36.rst). Top-34's hold: -10.9 ps at TT on 2 endpoints and -16.3 ps at FF on 315 (TNS -638 ps), scan hops and registers whose clock comes through hang-chain hops that routing made slower than their estimate (runs/top-34.rst). The final stage lists hold cells for its 70 endpoints (by its own estimate 16 would stay below zero, the worst at -2.1 ps), but does not put them in by default: routing them on the whole top took over an hour and 33 GB in a trial, and was stopped by the kernel for memory. Its session, with both corners loaded, also counts 70 misses where sign-off, one corner a session, counts 315. The fix at the cause, hang chains laid along the channels and bands with every buffer on a legal site (a chain hop of 114 um over slice 4 on top-34), is not written.
-- Port skew: one port register (`u_completion_merge.g_queue[7].u_queue.count[0]`) lies 62.2 ps from the mean at SS and 68.0 ps at FF after routing, against 47.15 ps (19 on top-33), for the same cause.
-- Slew: 217 pins over 320 ps at SS, 67 at TT and 80 at FF after routing, although repair at global route left none at its estimate; no slew round after routing yet.
-- Flat timing on the routed top fails: setup -32.9 ps on 5 endpoints from steering into slice 3, hold -16.3 ps at FF in both modes (the top's own misses); the blocks' registers are clocked 18.1 ps after the top's at SS after routing, against +5.2 ps at the tree stage.
-- `-allow_congestion` is out of the global route since `1cb8db2` (row C4). Top-34 ran with it, and it did not act there, since no route of the stage ended congested. Top-36's global route ran without it and ended at zero overflow, with M4 and M6 at 0.10; its detailed routing had not ended when this was written. Antenna repair stays skipped: the kit's technology LEF has no antenna rules, and sign-off reports the antenna check as not applicable.
-- The layer RC long-net target: 57.2% of the slice's and 40.4% of the top's nets over 10 um lie within 10% at global route, against 90%. Three attempts on the slice missed, the best 76.1%, limited by each net's coupling to its neighbours (signoff/pending).
-- The whole design has 213,175 cells against about 193,000 planned, the excess in the top's repair, hold, clock and port buffers (doc/spec.rst, Sizes).
-- Time: top-34 took 18 minutes to place, 13 for the tree, 21 for global route, 1 h 29 min for detailed routing and 16 for the final stage, on 4, 4, 5, 12 and 12 threads. On the machine of top-36 the same stages ran slower: the slice took 79 minutes to GDS, the top 29 to place, 20 for the tree, 55 for global route (25 of them hold repair) and 64 for the first of the detailed router's iterations. A clean `make -k -j2 signoff` therefore takes more than the six hours of a working session on such a machine, and has not yet run to its end.
+- The top is not signed off (top-37, signoff/pending). Setup misses by 13.6 ps at SS on 1 endpoint, `u_steering.eligible[6]`, a decode path from steering's command register on which the final stage's threshold-voltage swaps have nothing left; sizing after routing is not in the flow. Hold misses by 0.5 ps at FF on 3 scan inputs of the register block (0.9 ps in all); the final stage lists a hold cell and does not put it in, since routing it reruns the detailed router over the whole top (in a trial on top-33 its first pass took about an hour, and the kernel stopped the second for memory beside another routing).
+- Clock slew: 130.7 ps at TT on one register's clock pin (`u_registers.inj_valid[7]`), which hangs on a tree net of the fourth level routed 109 um on M2 and 49 um on M3. The clock layer range starts at M4, but 23.5 mm of the 64.2 mm of clock guides lie on M2 and M3, so the range does not act in this global route; why was not read (runs/top-37.rst).
+- Slew: 184 pins over 320 ps at SS, 52 at TT and 77 at FF after routing, on 81 nets, 37 of them the upper slices' `out_flit` outputs into the crossbar (148 to 195 um). Their routed wire lies on the layers of their guides, so the miss is the estimate's capacitance of long bus wires, not the layer. A wire length limit at global route (top-37w, stopped) and the resistance-aware router (top-37r, not routed) were tried at global route; neither acts on that cause. A buffer at each far slice output, or a slew round after routing, is not written.
+- Flat timing on the routed top fails: setup -26.3 ps on 7 endpoints into the slices, hold -3.6 ps at FF in both modes on 10 endpoints from the slices' outputs.
+- The layer RC check: the long-net target (57.2% of the slice's and 37.5% of the top's nets over 10 um within 10% at global route, against 90%; three attempts on the slice missed, the best 76.1%, limited by each net's coupling to its neighbours), and on top-37 one endpoint that met the 40 ps global-route target fails setup after routing.
+- `make -k -j2 signoff` stops the project's checks at the first that fails: on top-37, `make rc-correlation` at both levels did not run after flat timing failed, and was run by hand on the same databases.
+- The whole design has 215,401 cells against about 193,000 planned, the excess in the top's repair, hold, clock and port buffers (doc/spec.rst, Sizes, which gives top-34's counts).
 - The top's outline grew from the plan's 495 x 330 um to 503.01 x 335.34 um, because the north band had to go from 15 to 30 um.
-- Release 1.0 is not made and `v1.0` is not tagged: the release run of `make -k -j2 signoff` from a clean clone (top-36) had not ended when this was written, `signoff run signoff/mcr.toml --release` has not been run, and the top is not signed off. `signoff run signoff/mcr_slice.toml --release` ends in SIGNOFF PASS (29 passed) on slice run 8 and on the release run's slice (slice run 10).
+- Antenna repair stays skipped: the kit's technology LEF has no antenna rules, and sign-off reports the antenna check as not applicable.
 
 Every known miss stands in signoff/pending with its figure.
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. It delivers the RTL (frozen at `730f3ed`), the bench, the flow of both levels with its configuration template, the project's checks, the sign-off configurations and the records. Its figures are those of the release run (runs/top-37.rst): `make -k -j2 signoff` from a clean clone of `98529b4` into an empty build folder took 4 h 42 min on 15 cores of an AMD EPYC (slice 46 minutes to GDS, top 3 h 5 min to GDS with 1 h 42 min of detailed routing on 12 threads, then 53 minutes of sign-off). The commits from `98529b4` to the tag change records, docs, signoff/pending and two probe scripts under flow/probes, which the flow does not run; the flow is that of the run.
+
+- Signed off: the slice. `signoff run signoff/mcr_slice.toml` on slice-11: SIGNOFF PASS (29 passed), and with `--release`: SIGNOFF PASS.
+- Not signed off: the top. `signoff run signoff/mcr.toml` on top-37: SIGNOFF OPEN, 26 passed, open slack, clocks, electrical and record, every one a listed item of signoff/pending. With `--release`: SIGNOFF FAIL, the same 26 passed, and slack, clocks, electrical and record failed, which are exactly the four listed items (under `--release` a listed item counts as failed).
+- Hand-off: `make handoff` and `make handoff-check` on slice-11 and top-37: 20 of 20 items.
+- Open: the items above, under Open.
 
 ## Using it
 
@@ -82,9 +90,9 @@ The tools are the machine's: yosys, OpenROAD and OpenROAD-flow-scripts (`FLOW_HO
 | `make -k -j2 signoff` | both levels from the checkout to GDS, `signoff run` on each, and the project's own checks; with `-j2` the slice's sign-off runs beside the top's flow, and the checks beside the top's sign-off (each flow stage stays one make job) |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make ir-feed`, `make rc-correlation` | the project's own checks (doc/checks.rst) |
 | `make top-port-clocks` | the clock arrival at the top's port registers before routing (TOP_PORT_CLOCKS_STAGE, 4_cts by default) |
-| `make handoff`, `make handoff-check` | the hand-off views of both levels into build/handoff with a manifest, and their read-back (doc/flow.rst); run on slice run 8 and top-34 |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels into build/handoff with a manifest, and their read-back (doc/flow.rst); run on the release run, slice-11 and top-37 |
 
-CI runs `.ci/run`, which calls `make ci`. A clean clone of `407bbfc`, with an empty HOME and an environment holding only PATH, FLOW_HOME and PDK_ROOT, passed it in about 18 minutes beside the slice's detailed routing on 4 threads (ci: 4 passed, 0 failed). The early sign-off of the top reads no `[[allow]]` entry, so the lock-up latch entry does not reach CI.
+CI runs `.ci/run`, which calls `make ci`. A clean clone of `821ccd4`, with an empty HOME and an environment holding only PATH, FLOW_HOME and PDK_ROOT, passed it in about 13 minutes beside the top's `--release` sign-off (ci: 4 passed, 0 failed). The early sign-off of the top reads no `[[allow]]` entry, so the lock-up latch entry does not reach CI.
 
 ## Layout
 
