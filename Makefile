@@ -82,10 +82,15 @@ top-all: slice-abstract
 top-signoff: top-all
 	signoff run signoff/mcr.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF)
 
+# Every check runs even when one before it fails, and the target fails if any of them failed (on
+# top-37 the correlation checks did not run after flat timing failed).
 own-checks: top-all
-	$(MAKE) --no-print-directory flat-timing scan-shift four-state ir-feed slice-vt-check
-	$(MAKE) --no-print-directory rc-correlation RC_DESIGN=mcr_slice
-	$(MAKE) --no-print-directory rc-correlation RC_DESIGN=mcr
+	@status=0; \
+	$(MAKE) --no-print-directory -k flat-timing scan-shift four-state ir-feed slice-vt-check || status=1; \
+	$(MAKE) --no-print-directory rc-correlation RC_DESIGN=mcr_slice || status=1; \
+	$(MAKE) --no-print-directory rc-correlation RC_DESIGN=mcr || status=1; \
+	if [ $$status -ne 0 ]; then echo "own-checks: at least one check failed"; fi; \
+	exit $$status
 
 signoff: slice-signoff top-signoff own-checks
 

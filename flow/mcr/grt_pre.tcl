@@ -30,6 +30,23 @@ if {[info exists ::env(MCR_GRT_SLEW_MARGIN)]} {
   set ::env(SLEW_MARGIN) $::env(MCR_GRT_SLEW_MARGIN)
 }
 
+# WIRE LENGTH LIMIT OF THE STAGE'S REPAIR
+# With MCR_GRT_MAX_WIRE_LENGTH (um, flow/mcr/config.mk) the stage's repair_design also buffers
+# every signal net longer than that, whatever its estimated slew. The estimate misses the long
+# nets that routing puts in crowded channels: top-34's net23856, 129 um upright on M3 in a column
+# channel, is 17 fF of wire by the layer values (0.1345 fF/um) and was extracted at 34.7 fF, and
+# its load's slew went from 144.7 ps estimated to 385 ps routed.
+if {[info exists ::env(MCR_GRT_MAX_WIRE_LENGTH)] && $::env(MCR_GRT_MAX_WIRE_LENGTH) ne ""
+    && [info commands ::mcr_repair_design] eq ""} {
+  rename ::repair_design ::mcr_repair_design
+  proc ::repair_design {args} {
+    if {"-max_wire_length" ni $args} {
+      lappend args -max_wire_length $::env(MCR_GRT_MAX_WIRE_LENGTH)
+    }
+    uplevel 1 [list ::mcr_repair_design {*}$args]
+  }
+}
+
 # SLICE CLASS DURING GLOBAL ROUTE
 # For a CLASS BLOCK master the global router copies the obstruction of the layer below the top
 # routing layer onto the top layer (GlobalRouter::extendObstructions), so the slice's M6
