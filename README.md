@@ -59,7 +59,7 @@ Open:
 - Slew: 184 pins over 320 ps at SS, 52 at TT and 77 at FF after routing, on 81 nets, 37 of them the upper slices' `out_flit` outputs into the crossbar (148 to 195 um). Their routed wire lies on the layers of their guides, so the miss is the estimate's capacitance of long bus wires, not the layer. A wire length limit at global route (top-37w, stopped) and the resistance-aware router (top-37r, not routed) were tried at global route; neither acts on that cause. A buffer at each far slice output, or a slew round after routing, is not written.
 - Flat timing on the routed top fails: setup -26.3 ps on 7 endpoints into the slices, hold -3.6 ps at FF in both modes on 10 endpoints from the slices' outputs.
 - The layer RC check: the long-net target (57.2% of the slice's and 37.5% of the top's nets over 10 um within 10% at global route, against 90%; three attempts on the slice missed, the best 76.1%, limited by each net's coupling to its neighbours), and on top-37 one endpoint that met the 40 ps global-route target fails setup after routing.
-- `make -k -j2 signoff` stops the project's checks at the first that fails: on top-37, `make rc-correlation` at both levels did not run after flat timing failed, and was run by hand on the same databases.
+- On top-37, `make -k -j2 signoff` skipped `make rc-correlation` at both levels after flat timing failed, and it was run by hand on the same databases. Since release 1.0, `own-checks` runs every check and fails at the end if any failed; no full run has used that yet.
 - The whole design has 215,401 cells against about 193,000 planned, the excess in the top's repair, hold, clock and port buffers (doc/spec.rst, Sizes, which gives top-34's counts).
 - The top's outline grew from the plan's 495 x 330 um to 503.01 x 335.34 um, because the north band had to go from 15 to 30 um.
 - Antenna repair stays skipped: the kit's technology LEF has no antenna rules, and sign-off reports the antenna check as not applicable.
