@@ -140,6 +140,12 @@ export MCR_GRT_LAYER_ADJUSTMENTS = M4 0.10 M6 0.10
 # routed wire of long nets that is slower than the estimate (grt_pre.tcl; 217 pins over 320 ps
 # after routing on top-34).
 export MCR_GRT_SLEW_MARGIN = 25
+# The same repair sees the routing layers' capacitance times 1.5, and runs again after the stage's
+# timing repair (grt_pre.tcl): routed long wires in buses and channels came out with up to twice
+# their estimated capacitance (top-34's net23856: 17 fF estimated, 34.7 fF extracted), and top-37
+# kept 184 slew pins over 320 ps at SS after routing. Timing repair and every later figure keep
+# the fitted values.
+export MCR_GRT_REPAIR_CAP_SCALE = 1.5
 # The paths that a slice launches repair hold at global route with the slices' clock-to-output
 # arcs derated to 0.86 in place of 0.95 at the early corner: about 15 ps on their 170 ps at FF, for
 # the up to 26 ps of hold that such paths lost from the global-route estimate to routing on top-34

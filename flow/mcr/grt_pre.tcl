@@ -47,6 +47,50 @@ if {[info exists ::env(MCR_GRT_MAX_WIRE_LENGTH)] && $::env(MCR_GRT_MAX_WIRE_LENG
   }
 }
 
+# WIRE CAPACITANCE OF THE STAGE'S SLEW REPAIR
+# The layer values fit the mean of every net's routed capacitance, but a long wire that routing
+# lays in a bus or a crowded channel gets up to twice the capacitance of its estimate (top-34's
+# net23856 above; on top-37, 184 pins over 320 ps at SS after routing on 81 nets, worst 458.5 ps,
+# where the stage's repair had left none over 240 ps at its estimate). The routed wire of those
+# nets lay on the layers of their guides (runs/top-37.rst), so the miss is capacitance, not layer.
+# With MCR_GRT_REPAIR_CAP_SCALE (flow/mcr/config.mk) the stage's repair_design sees every routing
+# layer's capacitance times that factor, which weighs long nets and leaves short ones, whose slew
+# is their driver's and pins', almost as they were; the fitted values come back for timing repair
+# and for every later figure. The same repair runs once more after the stage's timing repair,
+# since hold repair puts small buffers in front of far loads and nothing looks at their slew
+# afterwards (22 of top-37's 81 slew nets were driven by a BUFx2).
+proc mcr_layer_caps {scale} {
+  set channel [open $::env(LAYER_PARASITICS_FILE) r]
+  set text [read $channel]
+  close $channel
+  set layers 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)\s*$} $line -> layer r c]} {
+      set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
+      incr layers
+    }
+  }
+  if {$layers < 6} {
+    utl::error FLW 908 "grt_pre: $layers layers read from $::env(LAYER_PARASITICS_FILE)"
+  }
+}
+
+if {[info exists ::env(MCR_GRT_REPAIR_CAP_SCALE)] && $::env(MCR_GRT_REPAIR_CAP_SCALE) ne ""
+    && [info commands ::mcr_repair_design_fitted] eq ""} {
+  rename ::repair_design ::mcr_repair_design_fitted
+  proc ::repair_design {args} {
+    set scale $::env(MCR_GRT_REPAIR_CAP_SCALE)
+    mcr_layer_caps $scale
+    estimate_parasitics -global_routing
+    utl::info FLW 909 "grt_pre: repair_design with the layers' capacitance times $scale: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations before"
+    catch {uplevel 1 [list ::mcr_repair_design_fitted {*}$args]} result options
+    mcr_layer_caps 1.0
+    estimate_parasitics -global_routing
+    utl::info FLW 910 "grt_pre: fitted layer values again: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+    return -options $options $result
+  }
+}
+
 # SLICE CLASS DURING GLOBAL ROUTE
 # For a CLASS BLOCK master the global router copies the obstruction of the layer below the top
 # routing layer onto the top layer (GlobalRouter::extendObstructions), so the slice's M6
@@ -189,6 +233,12 @@ if {[info commands ::repair_timing_helper] ne "" && [info commands ::mcr_repair_
     uplevel 1 [list ::mcr_repair_timing_helper {*}$args]
     if {[llength $slices]} {
       set_timing_derate -early -cell_delay [mcr_sdc_early_cell_derate] $slices
+    }
+    # Slew of the buffers that timing repair put in (see WIRE CAPACITANCE above); the stage's
+    # detailed placement and incremental route follow this helper.
+    if {[info exists ::env(MCR_GRT_REPAIR_CAP_SCALE)] && $::env(MCR_GRT_REPAIR_CAP_SCALE) ne ""} {
+      estimate_parasitics -global_routing
+      repair_design_helper
     }
   }
 }
