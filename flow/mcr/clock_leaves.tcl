@@ -8,12 +8,17 @@
 # u_registers.inj_valid[7] on clknet_4_15_0_core_clk_regs, a fourth-level net that also fed eight
 # leaf buffers; the net was routed 109 um on M2 and 49 um on M3, and its register's clock slew
 # was 130.7 ps at TT against sign-off's 60 ps.
-# Here every clock net that feeds both tree cells (buffers, inverters, clock gates) and register
-# clock pins keeps its tree cells, and its registers move one buffer down: they are cut along x
-# into groups no wider than CLOCK_LEAF_SPAN_UM and no larger than CLOCK_LEAF_FANOUT, and each
-# group gets a clock buffer at its centre on a new clock net. The trunk net then clocks no
+# Here every clock net that feeds more tree cells (buffers, inverters) than register clock pins,
+# a trunk net with strays, keeps its tree cells, and its registers move one buffer down: they are
+# cut along x into groups no wider than CLOCK_LEAF_SPAN_UM and no larger than
+# CLOCK_LEAF_FANOUT, and each group gets a clock buffer at its centre on a new clock net. The trunk net then clocks no
 # register and takes the clock layers. Such a register was clocked one buffer level before the
 # registers of the leaf buffers beside it, so the buffer also brings it towards them.
+# A leaf net with one buffer among its registers is left as it is: slice_clocks.tcl hangs slices
+# and delayed register groups there, and the tree builder's leaves are short. The first form of
+# this script moved the registers of every mixed net, 7,897 registers on 1,118 nets, nearly all of
+# them leaf nets with one such buffer, which would have delayed most of the top's registers by a
+# buffer after slice_clocks.tcl had balanced them; it was stopped at the tree stage of top-38.
 # A net whose loads include a clock gate stays a leaf for the router, since the gate's clock pin
 # counts as a register clock pin; those nets are counted, not changed.
 namespace eval clock_leaves {
@@ -128,7 +133,7 @@ foreach net $clock_leaves_nets {
         }
         continue
     }
-    if {![llength $registers]} {
+    if {![llength $registers] || [llength $registers] >= [llength $tree]} {
         continue
     }
     utl::info FLW 906 "clock_leaves: [$net getName] feeds [llength $tree] tree cells and [llength $registers] registers"
