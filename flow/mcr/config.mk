@@ -101,6 +101,12 @@ export POST_CTS_TCL = flow/mcr/cts_post.tcl
 # The slice's own tree delay at the slow corner, for hanging the slices on the tree
 export SLICE_TREE_SLOW = $(SLICE_VIEWS)/mcr_slice_slow.tree
 export SKIP_CTS_REPAIR_TIMING = 1
+# Before the tree stage's timing repair, a repair_design sees the signal wire capacitance times
+# 1.5 (cts_post.tcl): routed long wires in buses and channels came out with up to twice their
+# estimated capacitance (top-34's net23856: 17 fF estimated, 34.7 fF extracted), and top-37 kept
+# 184 slew pins over 320 ps at SS after routing. Timing repair and every later figure keep the
+# fitted values.
+export MCR_CTS_REPAIR_CAP_SCALE = 1.5
 # MCR_CHAIN_AVOID_SLICES = 1 keeps the hang chains' buffers off the slices (slice_clocks.tcl):
 # legalisation had moved buffers laid over a slice to its edges and left hops of up to 129 um,
 # slower after routing than their estimate. On top-34's placement, with the tree's arrivals read
@@ -140,12 +146,11 @@ export MCR_GRT_LAYER_ADJUSTMENTS = M4 0.10 M6 0.10
 # routed wire of long nets that is slower than the estimate (grt_pre.tcl; 217 pins over 320 ps
 # after routing on top-34).
 export MCR_GRT_SLEW_MARGIN = 25
-# The same repair sees the routing layers' capacitance times 1.5, and runs again after the stage's
-# timing repair (grt_pre.tcl): routed long wires in buses and channels came out with up to twice
-# their estimated capacitance (top-34's net23856: 17 fF estimated, 34.7 fF extracted), and top-37
-# kept 184 slew pins over 320 ps at SS after routing. Timing repair and every later figure keep
-# the fitted values.
-export MCR_GRT_REPAIR_CAP_SCALE = 1.5
+# The stage's repair_design runs again after its timing repair, for the slew of hold buffers in
+# front of far loads (grt_pre.tcl; 22 of top-37's 81 slew nets after routing were driven by a
+# BUFx2). MCR_GRT_REPAIR_CAP_SCALE, the same repair with scaled layer capacitance, stays unset:
+# on top-38 it was on course for an hour and a half.
+export MCR_GRT_REPAIR_AFTER_TIMING = 1
 # The paths that a slice launches repair hold at global route with the slices' clock-to-output
 # arcs derated to 0.86 in place of 0.95 at the early corner: about 15 ps on their 170 ps at FF, for
 # the up to 26 ps of hold that such paths lost from the global-route estimate to routing on top-34

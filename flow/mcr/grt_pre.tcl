@@ -56,9 +56,12 @@ if {[info exists ::env(MCR_GRT_MAX_WIRE_LENGTH)] && $::env(MCR_GRT_MAX_WIRE_LENG
 # With MCR_GRT_REPAIR_CAP_SCALE (flow/mcr/config.mk) the stage's repair_design sees every routing
 # layer's capacitance times that factor, which weighs long nets and leaves short ones, whose slew
 # is their driver's and pins', almost as they were; the fitted values come back for timing repair
-# and for every later figure. The same repair runs once more after the stage's timing repair,
-# since hold repair puts small buffers in front of far loads and nothing looks at their slew
-# afterwards (22 of top-37's 81 slew nets were driven by a BUFx2).
+# and for every later figure. On top-38 this repair had checked 19,000 of some 59,000 drivers after
+# 12 minutes, on course for an hour and a half, and was stopped; the tree stage does it now on the
+# placement estimate (flow/mcr/cts_post.tcl), and the factor is unset here.
+# With MCR_GRT_REPAIR_AFTER_TIMING at 1 the stage's repair_design runs once more after its timing
+# repair, since hold repair puts small buffers in front of far loads and nothing looks at their
+# slew afterwards (22 of top-37's 81 slew nets were driven by a BUFx2).
 proc mcr_layer_caps {scale} {
   set channel [open $::env(LAYER_PARASITICS_FILE) r]
   set text [read $channel]
@@ -236,7 +239,7 @@ if {[info commands ::repair_timing_helper] ne "" && [info commands ::mcr_repair_
     }
     # Slew of the buffers that timing repair put in (see WIRE CAPACITANCE above); the stage's
     # detailed placement and incremental route follow this helper.
-    if {[info exists ::env(MCR_GRT_REPAIR_CAP_SCALE)] && $::env(MCR_GRT_REPAIR_CAP_SCALE) ne ""} {
+    if {[info exists ::env(MCR_GRT_REPAIR_AFTER_TIMING)] && $::env(MCR_GRT_REPAIR_AFTER_TIMING) == 1} {
       estimate_parasitics -global_routing
       repair_design_helper
     }
