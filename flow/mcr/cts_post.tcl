@@ -35,10 +35,44 @@ if {[info exists ::env(MCR_CTS_REPAIR_CAP_SCALE)] && $::env(MCR_CTS_REPAIR_CAP_S
     rename ::repair_timing_helper ::mcr_cts_repair_timing_helper
     proc ::repair_timing_helper {args} {
         set scale $::env(MCR_CTS_REPAIR_CAP_SCALE)
+        # With MCR_CTS_REPAIR_MIN_UM, only signal nets whose pins span at least that many um
+        # (half perimeter) may take buffers in this repair: the shorter ones are held with the
+        # database's do-not-touch flag while it runs.
+        set held {}
+        if {[info exists ::env(MCR_CTS_REPAIR_MIN_UM)] && $::env(MCR_CTS_REPAIR_MIN_UM) ne ""} {
+            set block [ord::get_db_block]
+            set limit [expr {$::env(MCR_CTS_REPAIR_MIN_UM) * [$block getDbUnitsPerMicron]}]
+            foreach net [$block getNets] {
+                if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} {
+                    continue
+                }
+                set x0 inf; set y0 inf; set x1 -inf; set y1 -inf
+                foreach iterm [$net getITerms] {
+                    set box [[$iterm getInst] getBBox]
+                    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                    set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+                    set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+                }
+                foreach bterm [$net getBTerms] {
+                    set box [$bterm getBBox]
+                    set x0 [expr {min($x0, [$box xMin])}]; set x1 [expr {max($x1, [$box xMax])}]
+                    set y0 [expr {min($y0, [$box yMin])}]; set y1 [expr {max($y1, [$box yMax])}]
+                }
+                if {$x1 < $x0 || ($x1 - $x0) + ($y1 - $y0) < $limit} {
+                    $net setDoNotTouch 1
+                    lappend held $net
+                }
+            }
+            utl::info FLW 914 "cts_post: [llength $held] signal nets under $::env(MCR_CTS_REPAIR_MIN_UM) um held during the repair"
+        }
         mcr_wire_caps $scale
         estimate_parasitics -placement
         utl::info FLW 912 "cts_post: signal wire capacitance times $scale: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
         log_cmd repair_design -slew_margin $::env(MCR_GRT_SLEW_MARGIN) -verbose
+        foreach net $held {
+            $net setDoNotTouch 0
+        }
         mcr_wire_caps 1.0
         estimate_parasitics -placement
         utl::info FLW 913 "cts_post: fitted wire values again: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"

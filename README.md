@@ -55,8 +55,8 @@ Closed:
 Open:
 
 - The top is not signed off (top-37, signoff/pending). Setup misses by 13.6 ps at SS on 1 endpoint, `u_steering.eligible[6]`, a decode path from steering's command register on which the final stage's threshold-voltage swaps have nothing left; sizing after routing is not in the flow. Hold misses by 0.5 ps at FF on 3 scan inputs of the register block (0.9 ps in all); the final stage lists a hold cell and does not put it in, since routing it reruns the detailed router over the whole top (in a trial on top-33 its first pass took about an hour, and the kernel stopped the second for memory beside another routing).
-- Clock slew: 130.7 ps at TT on one register's clock pin (`u_registers.inj_valid[7]`), which hangs on a tree net of the fourth level routed 109 um on M2 and 49 um on M3 (top-37). The cause is read: the global router gives the clock layers (M4 up) only to clock nets that clock no register, and that trunk net fed one register besides its eight buffers. Since `e9225e1` the tree stage moves such registers below a clock buffer of their own (flow/mcr/clock_leaves.tcl; 2 registers on 2 nets on top-38's tree, whose figures it leaves as top-37's); not yet routed (runs/top-38.rst).
-- Slew: 184 pins over 320 ps at SS, 52 at TT and 77 at FF after routing, on 81 nets, 37 of them the upper slices' `out_flit` outputs into the crossbar (148 to 195 um). Their routed wire lies on the layers of their guides, so the miss is the estimate's capacitance of long bus wires, not the layer. A wire length limit at global route (top-37w, stopped) and the resistance-aware router (top-37r, not routed) were tried at global route; neither acts on that cause. Since `de1d2b1` the tree stage runs a repair_design on the signal wire capacitance times 1.5 before its timing repair (flow/mcr/cts_post.tcl): on top-38b it put 4,089 buffers into 2,210 nets and cost about 10 ps of setup at the tree stage and one scan input's hold there (-18.0 ps); its global route ends at zero overflow with 10 slew misses at the estimate (top-37: 67). It has not been routed, so its effect on the routed slew is not known (runs/top-38.rst). A slew round after routing is not written.
+- Clock slew: 130.7 ps at TT on one register's clock pin (`u_registers.inj_valid[7]`), which hangs on a tree net of the fourth level routed 109 um on M2 and 49 um on M3 (top-37). The cause is read: the global router gives the clock layers (M4 up) only to clock nets that clock no register, and that trunk net fed one register besides its eight buffers. Since `e9225e1` the tree stage moves such registers below a clock buffer of their own (flow/mcr/clock_leaves.tcl; 2 registers on 2 nets on top-38's tree, whose tree-stage figures stay those of top-37's tree). In a global route of that tree the trunk net's guide lies on M4 and M5 only (111.7 and 44.5 um); not yet detailed-routed (runs/top-38.rst).
+- Slew: 184 pins over 320 ps at SS, 52 at TT and 77 at FF after routing, on 81 nets, 37 of them the upper slices' `out_flit` outputs into the crossbar (148 to 195 um). Their routed wire lies on the layers of their guides, so the miss is the estimate's capacitance of long bus wires, not the layer. A wire length limit at global route (top-37w, stopped) and the resistance-aware router (top-37r, not routed) were tried at global route; neither acts on that cause. Since `de1d2b1` the tree stage runs a repair_design on the signal wire capacitance times 1.5 before its timing repair (flow/mcr/cts_post.tcl): on top-38b it put 4,089 buffers into 2,210 nets and cost about 10 ps of setup at the tree stage and one scan input's hold there (-18.0 ps); after the global-route stage (zero overflow, 10 slew misses at the estimate against top-37's 67) setup is +43.8 ps and hold +0.27 ps at the estimate, with 60,145 cells (top-37: 56,409). It has not been routed, so its effect on the routed slew is not known (runs/top-38.rst). A slew round after routing is not written.
 - Flat timing on the routed top fails: setup -26.3 ps on 7 endpoints into the slices, hold -3.6 ps at FF in both modes on 10 endpoints from the slices' outputs.
 - The layer RC check: the long-net target (57.2% of the slice's and 37.5% of the top's nets over 10 um within 10% at global route, against 90%; three attempts on the slice missed, the best 76.1%, limited by each net's coupling to its neighbours), and on top-37 one endpoint that met the 40 ps global-route target fails setup after routing.
 - On top-37, `make -k -j2 signoff` skipped `make rc-correlation` at both levels after flat timing failed, and it was run by hand on the same databases. Since release 1.0, `own-checks` runs every check and fails at the end if any failed; no full run has used that yet.
@@ -66,7 +66,7 @@ Open:
 
 Every known miss stands in signoff/pending with its figure.
 
-Since release 1.0 (commits after `v1.0`): the two tree-stage changes above and a second repair_design after the global-route stage's timing repair (`MCR_GRT_REPAIR_AFTER_TIMING`) have run to global route only (top-38 and top-38b); every figure in the table above is still top-37's. Slice-12, built from `33ccc27` on 2026-12-24, is slice run 8 bit for bit and passes sign-off again (SIGNOFF PASS, 29 passed). CI on a clean clone of `61fcf37` with an empty HOME: 4 passed, 22 minutes beside the slice's sign-off and the top's placement.
+Since release 1.0 (commits after `v1.0`): the two tree-stage changes above and a second repair_design after the global-route stage's timing repair (`MCR_GRT_REPAIR_AFTER_TIMING`) have run no further than global route (top-38 and top-38b); every figure in the table above is still top-37's. Slice-12, built from `33ccc27` on 2026-12-24, is slice run 8 bit for bit and passes sign-off again (SIGNOFF PASS, 29 passed). CI on a clean clone of `61fcf37` with an empty HOME: 4 passed, 22 minutes beside the slice's sign-off and the top's placement.
 
 ## Release 1.0
 
