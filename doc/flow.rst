@@ -92,7 +92,7 @@ Variable                   File                         What it does and why
 ``POST_GLOBAL_PLACE_TCL``  ``mcr/place_post.tcl``       Frees those registers and stitches the chains with the flops behind one clock gate kept together (``SCAN_ORDER_BY_GATE``).
 ``POST_DETAIL_PLACE_TCL``  ``mcr/place_repair.tcl``     Buffers each output port whose driver lies more than 50 um away at the port's pin and repairs the inner net, then repairs setup after detailed placement. Hold waits for the tree, since before it the slices' clock insertion shows as hold misses.
 ``PRE_CTS_TCL``            ``mcr/cts_pre.tcl``          Runs the common hook, then takes the eight slice clock pins off the net, so that the tree is built for the top's own registers and clock gates.
-``POST_CTS_TCL``           ``mcr/cts_post.tcl``         Hangs the slices on the tree, splits the ring clock's leaves, puts lock-up latches on scan hops and moves the registers of trunk nets (more buffers than registers) below a clock buffer of their own (``mcr/clock_leaves.tcl``), so that the global router, which gives the clock layers only to clock nets that clock no register, routes the trunk from M4; then, with ``MCR_CTS_REPAIR_CAP_SCALE`` set (1.5), a ``repair_design`` on the signal wire capacitance times that factor, 25% under the slew limit, before the common hook's repair (top-38b: 4,089 buffers in 2,210 nets, not yet routed).
+``POST_CTS_TCL``           ``mcr/cts_post.tcl``         Hangs the slices on the tree, splits the ring clock's leaves, puts lock-up latches on scan hops and moves the registers of trunk nets (more buffers than registers) below a clock buffer of their own (``mcr/clock_leaves.tcl``), so that the global router, which gives the clock layers only to clock nets that clock no register, routes the trunk from M4; then, with ``MCR_CTS_REPAIR_CAP_SCALE`` set (1.5), a ``repair_design`` on the signal wire capacitance times that factor, 25% under the slew limit, before the common hook's repair (top-38b: 4,089 buffers in 2,210 nets, not yet routed); ``MCR_CTS_REPAIR_MIN_UM``, unset, holds the signal nets whose pins span less than that many um during that repair (top-38c at 100 um: 3,440 buffers in 1,884 nets, the same slack).
 (sourced)                  ``mcr/slice_clocks.tcl``     Brings the clock gates' groups and the ungated registers to the top registers' mean, then hangs each slice through BUFx12 every 60 um so that its registers meet that mean, and trims with BUFx4. Late top registers are hung on chains with a buffer every 30 um, so that their clock has the tree's share of wire and tracks it at the fast corner.
 (sourced)                  ``mcr/ring_clocks.tcl``      Cuts the registers of every ``ring_clk`` leaf net, in order of x, into groups no wider than 30 um (``RING_LEAF_SPAN_UM``) and no larger than 16, each under a BUFx4 of its own at the group's centre.
 (sourced)                  ``mcr/lockup.tcl``           Puts a lock-up latch on each scan hop whose capturing register is clocked more than 40 ps after its launching register or slice.

@@ -61,6 +61,7 @@ top-37r    mcr          730f3ed   global route    met       0        +2.30      
 slice-12   mcr_slice    730f3ed   GDS             +55.6     0        +8.3       0          0       19,874 (6,110 um2)       top-38.rst
 top-38     mcr          730f3ed   clock tree      +12.3     0        +9.90      --         --      54,939 logic, tree       top-38.rst
 top-38b    mcr          730f3ed   global route    +43.8     0        +0.27      0          --      60,145 logic, GRT        top-38.rst
+top-38c    mcr          730f3ed   clock tree      +2.6      0        -18.0      --         --      58,175 logic, tree       top-38.rst
 =========  ===========  ========  ==============  ========  =======  =========  =========  ======  =======================  ==========================
 
 "early" marks runs made on the RTL before it was committed, which differs from ``10d2bb0`` in the slice's acknowledgment table and a few small fixes. Slice-1 and top-1 serve only the first cell counts.
@@ -97,5 +98,5 @@ Slice-10 and top-36 are the release run, ``make -k -j2 signoff`` from a clean cl
 
 Slice-11 and top-37 are the release run again, ``make -k -j2 signoff`` from a clean clone of ``98529b4`` into an empty build folder on a new machine (runs/top-37.rst). Slice-11's database is slice-8's bit for bit. Top-37's row gives sign-off's figures: setup at SS, hold at FF, zero router violations, and sign-off's DRC on its 347 windows. Top-37w and top-37r are its tree database through the global-route stage again, with a wire length limit in the stage's repair (stopped after 35 minutes) and with the resistance-aware global router (hold the repair's worst after it); neither was routed.
 
-Slice-12, top-38 and top-38b ran on 2026-12-24 on a new machine, the slice from ``33ccc27`` and signed off again (its database is slice-8's bit for bit), the top's tree stages from ``e9225e1`` (top-38, the trunk nets' registers moved) and ``de1d2b1`` (top-38b, also the tree stage's slew repair with the wire capacitance times 1.5) on the same placement. Top-38's slack and hold are the flow's after the tree with placement parasitics, and its global route, with the global-route form of the slew repair, was stopped in that repair. Top-38b's are the flow's at global route after repair (its tree stage: +2.6 ps and -18.0 ps, 58,836 cells), its hold column the repair's worst (runs/top-38.rst).
+Slice-12, top-38 and top-38b ran on 2026-12-24 on a new machine, the slice from ``33ccc27`` and signed off again (its database is slice-8's bit for bit), the top's tree stages from ``e9225e1`` (top-38, the trunk nets' registers moved) and ``de1d2b1`` (top-38b, also the tree stage's slew repair with the wire capacitance times 1.5) on the same placement. Top-38's slack and hold are the flow's after the tree with placement parasitics, and its global route, with the global-route form of the slew repair, was stopped in that repair. Top-38b's are the flow's at global route after repair (its tree stage: +2.6 ps and -18.0 ps, 58,836 cells), its hold column the repair's worst. Top-38c is top-38b's tree stage with the nets under 100 um held during the slew repair (``36cbf4e``), figures after the tree (runs/top-38.rst).
 

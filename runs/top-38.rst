@@ -29,4 +29,6 @@ Top-37's 184 slew pins after routing lie on 81 long nets whose routed wire has m
 - At the tree stage (``de1d2b1``, ``MCR_CTS_REPAIR_CAP_SCALE = 1.5``, the placement estimate, before the stage's timing repair; run top-38b on a copy of top-38's placement in its own build folder): 1,227 slew and 4 capacitance violations at 320 ps with the scaled capacitance; the repair, at 25% under the limit, found 2,303 and inserted 4,089 buffers in 2,210 nets and resized 210 cells in about a minute; with the fitted values again, 0 slew and 0 capacitance violations. The tree stage then ended at 58,836 cells (top-38: 54,939), setup +2.56 ps (top-38: +12.27; the repair starts from -92.1 ps and 671 endpoints under the 40 ps margin) and hold -18.01 ps: hold repair inserted about 1,400 buffers and stopped on ``u_completion_merge.g_queue[1].u_queue.credit/SI`` (RSZ-0064, TNS -85.0 ps), where top-38's tree ended at +9.90 ps. 3.7% SLVT.
 - Top-38b's global-route stage (``make top-grt``, 5 threads, 79 minutes, 05:10 to 06:29): zero overflow after 15 extra iterations (top-37: 10), 1,625,133 um of wire. The stage's repair_design with the fitted values found 10 slew violations and mended them with 18 buffers (top-37: 67 and 93), in 21 minutes, nearly all of it a detailed placement after each buffer. Setup: 4 endpoints under the 40 ps margin, mended by 24 resized cells. Hold repair: from 2,429 endpoints at -32.0 ps (TNS -2,316 ps; top-37: 2,922 at -40.5 ps) to +0.27 ps with none below zero (top-37: -2.94 ps), in 27 minutes, its last endpoint ``u_registers.uncorrect[0]/SI`` short of the 10 ps margin. The second repair_design after timing repair (``MCR_GRT_REPAIR_AFTER_TIMING``) found nothing to mend (41 s). The stage's report: setup +43.8 ps at SS (worst path into ``u_registers.inj_valid[7]``), 0 slew and 0 capacitance violations, 60,145 cells (top-37: 56,409), 3.7% SLVT.
 
+- Top-38c, the tree stage of top-38b again with ``MCR_CTS_REPAIR_MIN_UM = 100`` (``36cbf4e``, set on the command line; the configuration leaves it unset): the 42,682 signal nets whose pins span less than 100 um (half perimeter) are held while the scaled repair runs. It found 1,884 slew violations and inserted 3,440 buffers in 1,884 nets (top-38b: 4,089 in 2,210), and the tree stage ended at 58,175 cells with setup +2.56 ps and hold -18.01 ps on the same two endpoints as top-38b. So five sixths of the repair's nets are long ones, and the cost in setup and in that scan input's hold comes from them; holding the short nets saves 661 cells and nothing else. Top-38c went no further.
+
 So the repair puts in 4,089 buffers, 27 times as many nets as top-37 had slew misses after routing, costs about 10 ps of setup at the tree stage, which the global-route stage wins back, and ends the global route with hold met at its estimate. Whether it removes the slew misses after routing is not known until top-38b is routed: its detailed routing, about two hours here, would have ended after this session's time, and was not started.
