@@ -31,6 +31,6 @@ Top-37's 184 slew pins after routing lie on 81 long nets whose routed wire has m
 
 - Top-38c, the tree stage of top-38b again with ``MCR_CTS_REPAIR_MIN_UM = 100`` (``36cbf4e``, set on the command line; the configuration leaves it unset): the 42,682 signal nets whose pins span less than 100 um (half perimeter) are held while the scaled repair runs. It found 1,884 slew violations and inserted 3,440 buffers in 1,884 nets (top-38b: 4,089 in 2,210), and the tree stage ended at 58,175 cells with setup +2.56 ps and hold -18.01 ps on the same two endpoints as top-38b. So five sixths of the repair's nets are long ones, and the cost in setup and in that scan input's hold comes from them; holding the short nets saves 661 cells and nothing else. Top-38c went no further.
 
-Where the repair acted on the nets of top-37's misses: of the 2,304 slices' ``out_flit`` output pins, 483 have a load more than 100 um away (Manhattan distance between the cells' corners) on top-38's tree database, and 69 on top-38b's global-route database (a short Tcl read of both databases in OpenROAD, not committed). The repair's buffers cut most of those long slice outputs, among them the kind that made 37 of top-37's 81 slew nets.
+Where the repair acted on the nets of top-37's misses: of the 2,304 slices' ``out_flit`` output pins, 483 have a load more than 100 um away (Manhattan distance between the cells' corners) on top-38's tree database, and 69 on top-38b's global-route database (``flow/probes/out_flit_reach.tcl`` on both databases). The repair's buffers cut most of those long slice outputs, among them the kind that made 37 of top-37's 81 slew nets.
 
 So the repair puts in 4,089 buffers, 27 times as many nets as top-37 had slew misses after routing, costs about 10 ps of setup at the tree stage, which the global-route stage wins back, and ends the global route with hold met at its estimate. Whether it removes the slew misses after routing is not known until top-38b is routed: its detailed routing, about two hours here, would have ended after this session's time, and was not started.
