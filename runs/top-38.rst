@@ -33,4 +33,4 @@ Top-37's 184 slew pins after routing lie on 81 long nets whose routed wire has m
 
 Where the repair acted on the nets of top-37's misses: of the 2,304 slices' ``out_flit`` output pins, 483 have a load more than 100 um away (Manhattan distance between the cells' corners) on top-38's tree database, and 69 on top-38b's global-route database (``flow/probes/out_flit_reach.tcl`` on both databases). The repair's buffers cut most of those long slice outputs, among them the kind that made 37 of top-37's 81 slew nets.
 
-So the repair puts in 4,089 buffers, 27 times as many nets as top-37 had slew misses after routing, costs about 10 ps of setup at the tree stage, which the global-route stage wins back, and ends the global route with hold met at its estimate. Whether it removes the slew misses after routing is not known until top-38b is routed: its detailed routing, about two hours here, would have ended after this session's time, and was not started.
+So the repair puts in 4,089 buffers, 27 times as many nets as top-37 had slew misses after routing, costs about 10 ps of setup at the tree stage, which the global-route stage wins back, and ends the global route with hold met at its estimate. Whether it removes the slew misses after routing is not known until top-38b is routed: its detailed routing, about two hours on this machine, would not have ended before these records had to be written, and was not started.
