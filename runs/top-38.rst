@@ -18,7 +18,7 @@ OpenROAD's global router gives a net the clock layer range only if the net is ma
 - Its first form (``61fcf37``) took every clock net that fed both buffers and registers: 7,897 registers on 1,118 nets. Nearly all were leaf nets with one buffer among eight or so registers, the buffers that ``flow/mcr/slice_clocks.tcl`` uses to hang slices and delayed register groups. Moving those registers would have delayed most of the top's registers by a buffer after the balance had been set, so the tree stage was stopped in its repair.
 - Its second form (``e9225e1``) takes only nets with more buffers than registers: 2 registers on 2 nets (``clknet_4_15_0_core_clk_regs`` with 9 buffers and ``u_registers.inj_valid[7]``'s register, and one queue entry's gate net with 8 buffers and 1 register), each behind a BUFx4 of its own. 8 nets that feed clock gates and buffers stay leaves, since a gate's clock pin counts as a register clock pin. The tree stage with it (``make top-cts``, 4 threads, 24 minutes): 54,939 cells (top-37: 54,936), 3,998 hold buffers (3,997), setup +12.27 ps and hold +9.90 ps with placement parasitics, 4.3% SLVT, the same as top-37's tree.
 
-A global route of top-38's tree database alone (ORFS ``run`` with the stage's own hook ``flow/mcr/grt_pre.tcl``, the design's Liberty and constraints loaded, 3 extra iterations, allowed to end congested; 3,052 clock nets found), read with ``flow/probes/net_layers.tcl``: ``clknet_4_15_0_core_clk_regs`` now has 156.2 um of guide, 111.7 um on M4 and 44.5 um on M5, none on M2 or M3 (top-37: 109 um on M2 and 49 um on M3); the new leaf nets under the two buffers have 1.1 and 0.6 um; the queue entry's gate net has 36.5 um on M4 and 27.4 um on M5. The pin's slew after routing is not measured yet.
+A global route of top-38's tree database alone (ORFS ``run`` with the stage's own hook ``flow/mcr/grt_pre.tcl``, the design's Liberty and constraints loaded, 3 extra iterations, allowed to end congested; 3,052 clock nets found), read with ``flow/probes/net_layers.tcl``: ``clknet_4_15_0_core_clk_regs`` now has 156.2 um of guide, 111.7 um on M4 and 44.5 um on M5, none on M2 or M3 (top-37: 109 um on M2 and 49 um on M3); the new leaf nets under the two buffers have 1.1 and 0.6 um; the queue entry's gate net has 36.5 um on M4 and 27.4 um on M5. On top-38b's global-route database the 3,052 clock nets have 23.2 mm of their 64.4 mm of guides on M2 and M3, and 141 of them more than 20 um there (top-37: 23.5 of 64.2 mm, 145 nets; ``flow/probes/clock_guides.tcl``): those are leaf nets, which the router routes from M2 by design, so that figure was never the trunk's. The pin's slew after routing is not measured yet.
 
 Slew repair with wire capacitance to spare
 ------------------------------------------
