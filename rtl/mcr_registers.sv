@@ -47,6 +47,7 @@ module mcr_registers #(
 
   logic                       request_sync;
   logic                       abort;           // the request met a core reset
+  logic                       answer;          // the request is answered in this cycle
   logic                       access;
   logic                       write;
   logic [2:0]                 inj_slice;
@@ -82,32 +83,34 @@ module mcr_registers #(
   logic [31:0]                rejected;
 
   // HANDSHAKE
-  // The ring side holds write, address and data while its request is up. A core
-  // reset samples the request, so a request that was up during the reset is
-  // answered with the error bit and without an access once the reset ends.
+  // The ring side holds write, address and data while its request is up. A request
+  // that a core reset meets before it is answered is answered after the reset with
+  // the error bit and no access. A raised acknowledge and its response are held
+  // through a core reset until the request falls, because the ring node may be
+  // capturing them.
   mcr_sync u_request_sync (
     .clk      (clk),
     .async_in (ring_request),
     .sync_out (request_sync)
   );
 
-  assign access = request_sync && !ring_acknowledge && !abort;
+  assign answer = rst_n && request_sync && !ring_acknowledge;
+  assign access = answer && !abort;
   assign write = access && ring_write;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ring_acknowledge <= 1'b0;
-      abort <= request_sync;
-    end else if (request_sync && !ring_acknowledge) begin
-      ring_acknowledge <= 1'b1;
-    end else if (!request_sync) begin
+    if (!request_sync) begin
       ring_acknowledge <= 1'b0;
       abort <= 1'b0;
+    end else if (!rst_n) begin
+      abort <= abort || !ring_acknowledge;
+    end else if (!ring_acknowledge) begin
+      ring_acknowledge <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_sync && !ring_acknowledge) begin
+    if (answer) begin
       ring_error <= abort;
       ring_response <= abort ? 32'd0 : (ring_write ? written_value : read_value);
     end

@@ -118,9 +118,10 @@ module mcr_ring_node (
   end
 
   // HANDSHAKE
-  // Four-phase request and acknowledge. The node answers with the error bit when
-  // the address is not mapped, when the core domain is in reset as the request
-  // completes, or when a core reset starts before the core domain has answered.
+  // Four-phase request and acknowledge. The node answers at once with the error
+  // bit when the address is not mapped or the core domain is in reset as the
+  // request completes. A raised request always waits for the core domain, which
+  // alone decides whether an access that meets a core reset is made.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       state <= IDLE;
@@ -138,7 +139,7 @@ module mcr_ring_node (
           end
         end
         ACCESS: begin
-          if (acknowledge_sync || !core_running) begin
+          if (acknowledge_sync) begin
             request <= 1'b0;
             state <= REPLY;
           end
@@ -203,6 +204,8 @@ module mcr_ring_node (
   // A request passing through loses one hop; responses and later bytes pass unchanged.
   assign forward_byte = (first_byte && !ring_in_data[7]) ? {1'b0, ring_in_data[6:0] - 7'd1} : ring_in_data;
 
+  // The valid output changes only at ring_clk edges, also when a ring reset
+  // starts, because the next tile samples it without a synchronizer.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       out_valid <= 1'b0;
@@ -215,6 +218,6 @@ module mcr_ring_node (
     ring_out_data <= sending ? reply_byte : forward_byte;
   end
 
-  assign ring_out_valid = out_valid && ring_rst_n;
+  assign ring_out_valid = out_valid;
 
 endmodule
