@@ -108,7 +108,8 @@ module mcr #(
   logic [31:0] ring_response;
 
   // SLICES
-  // The slices leave reset one cycle after the top's own logic.
+  // The slices leave reset two cycles after the top's own logic, through this register
+  // and the slice's own.
   always_ff @(posedge core_clk) begin
     slice_reset_n <= core_reset_n;
   end
@@ -297,5 +298,13 @@ module mcr #(
     .inj_double       (inj_double),
     .inj_bit          (inj_bit)
   );
+
+  // Acknowledge, response and error bit held until the request falls, through a core reset too.
+  // Icarus Verilog, which runs the four-state test, parses no concurrent assertion.
+`ifndef __ICARUS__
+  assert property (@(posedge core_clk) disable iff (!ring_rst_n)
+                   $past(ring_acknowledge) && $past(ring_request)
+                   |-> ring_acknowledge && $stable(ring_response) && $stable(ring_error));
+`endif
 
 endmodule

@@ -48,6 +48,7 @@ module mcr_registers #(
   logic                       request_sync;
   logic                       abort;           // the request met a core reset
   logic                       answer;          // the request is answered in this cycle
+  logic                       running;         // rst_n one edge later, for the handshake
   logic                       access;
   logic                       write;
   logic [2:0]                 inj_slice;
@@ -94,7 +95,14 @@ module mcr_registers #(
     .sync_out (request_sync)
   );
 
-  assign answer = rst_n && request_sync && !ring_acknowledge;
+  // The handshake takes the reset from a register of its own. The synchronized reset
+  // asserts between edges, and a reset at the answering edge must not split the answer
+  // between the acknowledge, the error bit and the response.
+  always_ff @(posedge clk) begin
+    running <= rst_n;
+  end
+
+  assign answer = running && request_sync && !ring_acknowledge;
   assign access = answer && !abort;
   assign write = access && ring_write;
 
@@ -102,7 +110,7 @@ module mcr_registers #(
     if (!request_sync) begin
       ring_acknowledge <= 1'b0;
       abort <= 1'b0;
-    end else if (!rst_n) begin
+    end else if (!running) begin
       abort <= abort || !ring_acknowledge;
     end else if (!ring_acknowledge) begin
       ring_acknowledge <= 1'b1;
