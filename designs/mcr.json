@@ -74,6 +74,7 @@
       "+test=latency",
       "+test=core_reset",
       "+test=ring_reset",
+      "+test=ring_core_reset",
       "+test=ecc",
       "+test=errors",
       "+test=backpressure",

@@ -5,6 +5,14 @@ module mcr_tb;
 
   localparam int RESET_GRACE = 8;        // core cycles for an asserted reset to reach the ports
   localparam int RING_RESET_GRACE = 4;   // ring cycles likewise
+  localparam real RING_PERIOD_NS = 10.0;
+  // Core reset starts around the last byte of a ring access, in ns from the ring edge that samples it
+  localparam real WRITE_SWEEP_FIRST_NS = -32.0;
+  localparam real WRITE_SWEEP_STEP_NS = 0.83;
+  localparam int WRITE_SWEEP_STEPS = 53;
+  localparam real READ_SWEEP_FIRST_NS = 0.3;
+  localparam real READ_SWEEP_STEP_NS = 0.71;
+  localparam int READ_SWEEP_STEPS = 48;
   localparam int ERROR_LIMIT = 20;
   // Cycles from the east credit return to a rejected store's last beat; the RTL returns both at 13
   localparam int COLLISION_FIRST_OFFSET = 10;
@@ -129,8 +137,8 @@ module mcr_tb;
   initial begin
     #(3.3);
     forever begin
-      #(5.0) ring_clk = 1'b1;
-      #(5.0) ring_clk = 1'b0;
+      #(RING_PERIOD_NS / 2.0) ring_clk = 1'b1;
+      #(RING_PERIOD_NS / 2.0) ring_clk = 1'b0;
     end
   end
 
@@ -916,6 +924,7 @@ module mcr_tb;
   endclass
 
   int ring_cycle = 0;
+  realtime ring_edge_time = 0.0;           // time of the latest ring_clk rising edge
   bit ring_in_reset = 1'b1;
   bit ring_reset_active = 1'b1;
   ring_frame_c ring_after_frame;
@@ -937,6 +946,7 @@ module mcr_tb;
     bit next_valid;
     bit [7:0] next_data;
     ring_cycle++;
+    ring_edge_time = $realtime;
 
     // output frames
     if (!ring_rst_n) begin
@@ -1011,6 +1021,13 @@ module mcr_tb;
     end
     ring_in_valid <= next_valid;
     ring_in_data <= next_data;
+  end
+
+  // The next tile samples ring_out_valid on its ring_clk without a synchronizer, so it may change only at an edge
+  always @(ring_out_valid) begin
+    if (ring_cycle > 0 && $realtime != ring_edge_time && !finished)
+      fail($sformatf("ring_out_valid changed to %b at %0.3f ns, %0.3f ns after a ring_clk edge", ring_out_valid,
+                     $realtime, $realtime - ring_edge_time));
   end
 
   function automatic bit same_bytes(ring_frame_c first, ring_frame_c second, int from);
@@ -1645,6 +1662,24 @@ module mcr_tb;
       ring_wait_frame(40, forwarded);
       if (forwarded == null || !same_bytes(forwarded, frame, 0)) fail("response frame not forwarded unchanged");
 
+      // ring reset between two edges while a frame is forwarded: the valid falls at the next edge
+      frame = ring_frame(8'h01, 8'h81, $urandom());
+      ring_rx.delete();
+      ring_tx_queue.push_back(frame);
+      while (ring_partial.size() < 3) @(posedge ring_clk);
+      ring_reset_active = 1'b1;
+      #(RING_PERIOD_NS * 0.37);
+      if (ring_out_valid !== 1'b1) fail("ring_out_valid is not 1 while a frame is forwarded");
+      ring_rst_n <= 1'b0;
+      ring_tx = null;
+      ring_reset_hold = 4;
+      @(posedge ring_clk);
+      #(RING_PERIOD_NS * 0.1);
+      if (ring_out_valid !== 1'b0) fail("ring_out_valid is 1 after the first ring_clk edge of a ring reset");
+      while (ring_reset_active) @(posedge ring_clk);
+      repeat (10) @(posedge ring_clk);
+      if (ring_rx.size() != 0) fail("a frame cut by a ring reset left the node whole");
+
       // a request that arrives while the node holds its own access is dropped
       frame = ring_frame(8'h00, 8'h00 | REG_TILE_POS, 32'h0);
       forwarded = ring_frame(8'h00, 8'h00 | REG_CTRL, 32'h0);
@@ -1714,6 +1749,171 @@ module mcr_tb;
 
       wait_idle(20000, "ring reset traffic");
       check_counters("end of ring reset");
+    endtask
+
+    // RING ACCESS ACROSS A CORE RESET
+
+    // Sends a request for this tile and pulses core_rst_n from offset_ns after the ring edge that samples the
+    // request's last byte. Gives the response (null when none came), the end of the reset and the launch of
+    // the response's first byte.
+    task ring_access_core_reset(bit write, bit [5:0] address, bit [31:0] data, real offset_ns, real hold_ns,
+                                output ring_frame_c response, output realtime release_time,
+                                output realtime response_time);
+      ring_frame_c frame;
+      ring_frame_c received;
+      realtime last_byte_time;
+      realtime released;
+      frame = ring_frame(8'h00, {write, 1'b0, address}, data);
+      ring_rx.delete();
+      ring_tx_queue.push_back(frame);
+      while (ring_tx != frame) @(posedge ring_clk);
+      last_byte_time = ring_edge_time + RING_PERIOD_NS * (frame.start + 6 - ring_cycle);
+      fork
+        begin
+          #(last_byte_time + offset_ns - $realtime);
+          core_rst_n = 1'b0;
+          #(hold_ns);
+          core_rst_n = 1'b1;
+          released = $realtime;
+          if (write && address == REG_CTRL) enable_state = 2;
+        end
+        ring_wait_frame(300, received);
+      join
+      response = received;
+      release_time = released;
+      response_time = 0.0;
+      if (received != null) response_time = ring_edge_time - RING_PERIOD_NS * (ring_cycle - received.start + 1);
+    endtask
+
+    // Checks the fixed bytes of a response; gives its error bit and data
+    task response_fields(ring_frame_c response, bit write, bit [5:0] address, string where, output bit error,
+                         output bit [31:0] value);
+      if (response.bytes[0] != 8'h80) fail($sformatf("%s: response byte 0 is %02h, expected 80", where,
+                                                     response.bytes[0]));
+      if (response.bytes[1][7] != write || response.bytes[1][5:0] != address)
+        fail($sformatf("%s: response byte 1 is %02h", where, response.bytes[1]));
+      error = response.bytes[1][6];
+      for (int i = 0; i < 4; i++) value[8 * i +: 8] = response.bytes[2 + i];
+      if (error && value != '0) fail($sformatf("%s: answered with the error bit and data %08h", where, value));
+    endtask
+
+    // One write with a short core reset from offset_ns after its last byte. A write answered with the error
+    // bit has changed nothing. A good answer to a write that the reset met after its last byte came before
+    // that reset, which then cleared the register; before the last byte, the reset came before the access.
+    task write_across_core_reset(bit [5:0] address, bit [31:0] data, bit [31:0] mask, string name, real offset_ns,
+                                 real hold_ns, output bit answered, output bit error);
+      ring_frame_c response;
+      realtime release_time;
+      realtime response_time;
+      bit [31:0] value;
+      bit [31:0] expected;
+      bit opened;
+      string where;
+      where = $sformatf("%s write with a core reset of %0.2f ns from %0.2f ns after its last byte", name, hold_ns,
+                        offset_ns);
+      if (address == REG_CTRL) enable_state = 2;
+      ring_access_core_reset(1'b1, address, data, offset_ns, hold_ns, response, release_time, response_time);
+      answered = response != null;
+      error = 1'b1;
+      value = '0;
+      expected = '0;
+      if (!answered) fail($sformatf("%s: no response", where));
+      else response_fields(response, 1'b1, address, where, error, value);
+      if (answered && error && offset_ns > 0.0 && response_time < release_time)
+        fail($sformatf("%s: answered with the error bit %0.2f ns before the reset ended", where,
+                       release_time - response_time));
+      if (answered && !error) begin
+        if ((value & mask) != (data & mask)) fail($sformatf("%s: answered %08h", where, value));
+        if (offset_ns < 0.0) expected = data;
+      end
+      // The port monitor stays off until the next reset, so that an open port fails once here
+      if (address == REG_CTRL) begin
+        if (expected[0]) enable_state = 1;
+        ack_open = expected[0];
+        if (!expected[0]) begin
+          opened = 1'b0;
+          repeat (40) begin
+            @(posedge core_clk);
+            opened |= core_st_ready;
+          end
+          if (opened && error) fail($sformatf("%s: core_st_ready rose after an answer with the error bit", where));
+          if (opened && !error) fail($sformatf("%s: core_st_ready rose after the reset cleared CTRL", where));
+        end
+      end
+      check_reg(address, expected, mask, $sformatf("%s after the %s", name, where));
+      if (address == REG_CTRL)
+        check_reg(REG_STATUS, expected[0] ? 32'h100 : 32'h0, 32'h100, $sformatf("STATUS after the %s", where));
+    endtask
+
+    // Short core resets swept around the last byte of a write
+    task write_sweep(bit [5:0] address, bit [31:0] data, bit [31:0] mask, string name);
+      bit answered;
+      bit error;
+      int errored;
+      int good;
+      errored = 0;
+      good = 0;
+      for (int i = 0; i < WRITE_SWEEP_STEPS; i++) begin
+        write_across_core_reset(address, data, mask, name, WRITE_SWEEP_FIRST_NS + WRITE_SWEEP_STEP_NS * i,
+                                period_ns * (4 + (3 * i) % 7), answered, error);
+        if (answered && error) errored++;
+        if (answered && !error) good++;
+      end
+      note($sformatf("%s writes across a core reset: %0d answered with the error bit, %0d good", name, errored,
+                     good));
+      if (errored == 0 || good == 0) fail($sformatf("%s write sweep did not reach both answers", name));
+    endtask
+
+    // A read of TILE_POS, which holds 0x35, with a core reset from offset_ns after its last byte. A good answer
+    // carries the value from before the reset. An answer with the error bit leaves only after the reset, which
+    // the long resets test because they outlast the node's capture of the answer.
+    task read_across_core_reset(real offset_ns, real hold_ns, output bit answered, output bit error);
+      ring_frame_c response;
+      realtime release_time;
+      realtime response_time;
+      bit [31:0] value;
+      string where;
+      where = $sformatf("TILE_POS read with a core reset of %0.2f ns from %0.2f ns after its last byte", hold_ns,
+                        offset_ns);
+      write_tile(5, 3);
+      ring_access_core_reset(1'b0, REG_TILE_POS, '0, offset_ns, hold_ns, response, release_time, response_time);
+      answered = response != null;
+      error = 1'b1;
+      value = '0;
+      if (!answered) fail($sformatf("%s: no response", where));
+      else response_fields(response, 1'b0, REG_TILE_POS, where, error, value);
+      if (answered && error && response_time < release_time)
+        fail($sformatf("%s: answered with the error bit %0.2f ns before the reset ended", where,
+                       release_time - response_time));
+      if (answered && !error && value != 32'h35)
+        fail($sformatf("%s: answered %08h, expected 00000035", where, value));
+    endtask
+
+    // Core resets swept from the last byte of a read past the node's capture of the answer
+    task read_sweep();
+      bit answered;
+      bit error;
+      int errored;
+      int good;
+      errored = 0;
+      good = 0;
+      for (int i = 0; i < READ_SWEEP_STEPS; i++) begin
+        read_across_core_reset(READ_SWEEP_FIRST_NS + READ_SWEEP_STEP_NS * i,
+                               (i % 2 == 0) ? RING_PERIOD_NS * 6.0 : period_ns * (4 + i % 7), answered, error);
+        if (answered && error) errored++;
+        if (answered && !error) good++;
+      end
+      note($sformatf("TILE_POS reads across a core reset: %0d answered with the error bit, %0d good", errored, good));
+      if (errored == 0 || good == 0) fail("TILE_POS read sweep did not reach both answers");
+    endtask
+
+    task test_ring_core_reset();
+      start_run(5, 3);
+      write_sweep(REG_CTRL, 32'h1, 32'h1, "CTRL");
+      write_sweep(REG_TILE_POS, 32'h35, 32'h7f, "TILE_POS");
+      read_sweep();
+      wait_ack_credits("ring accesses across core resets");
+      configure(5, 3);
     endtask
 
     // ECC
@@ -2727,6 +2927,7 @@ module mcr_tb;
       "workload": watchdog_us = 25.0;
       "latency": watchdog_us = 20.0;
       "ring_reset": watchdog_us = 25.0;
+      "ring_core_reset": watchdog_us = 200.0;
       "errors": watchdog_us = 30.0;
       "core_reset", "enable", "arbitration": watchdog_us = 40.0;
       "ecc": watchdog_us = 180.0;
@@ -2738,6 +2939,7 @@ module mcr_tb;
       "latency": program_object.test_latency();
       "core_reset": program_object.test_core_reset();
       "ring_reset": program_object.test_ring_reset();
+      "ring_core_reset": program_object.test_ring_core_reset();
       "ecc": program_object.test_ecc();
       "errors": program_object.test_errors();
       "backpressure": program_object.test_backpressure();
