@@ -44,18 +44,18 @@ The edges hold 342, 1,194, 33 and 30 pins, 1,599 in all. The store data spreads 
 Clocks and resets
 -----------------
 
-==============  =====  ================================================
+==============  =====  =============================================================
 Port            Edge   Requirement
-==============  =====  ================================================
+==============  =====  =============================================================
 ``core_clk``    north  1.06 GHz, shared with the tile's core and router
 ``ring_clk``    west   100 MHz, asynchronous to ``core_clk``
-``core_rst_n``  north  asynchronous, active low, shared with the router
+``core_rst_n``  north  asynchronous, active low, shared with the core and the router
 ``ring_rst_n``  west   asynchronous, active low, for the ring alone
-==============  =====  ================================================
+==============  =====  =============================================================
 
-Both resets are synchronized inside the block, and the logic behind them uses synchronous reset, so the clock must run while a reset is held. Hold ``core_rst_n`` low for at least four ``core_clk`` cycles and ``ring_rst_n`` low for at least four ``ring_clk`` cycles.
+Both resets are synchronized inside the block, and the logic behind them uses synchronous reset, so the clock must run while a reset is held. Hold ``core_rst_n`` low for at least four ``core_clk`` cycles and ``ring_rst_n`` low for at least four ``ring_clk`` cycles. ``ring_clk`` may stop while no frame is on the ring and no ring reset is held. The reset timings of the register ring are given for ``core_clk`` at 1.06 GHz and ``ring_clk`` at 100 MHz.
 
-The router must take the same ``core_rst_n`` as the block, synchronized into ``core_clk`` by a two-flop synchronizer of its own. A core reset then clears the router's buffers along with the block's credits, and the two release at most one cycle apart.
+The core and the router must take the same ``core_rst_n`` as the block and be in reset from the moment it falls (see Reset order). The router synchronizes its release into ``core_clk`` by a two-flop synchronizer of its own. A core reset then clears the router's buffers along with the block's credits, and the two release at most one cycle apart.
 
 Clock arrival at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -80,21 +80,23 @@ The window is 47.15 ps for ``core_clk`` and 0.5 ns for ``ring_clk``. Every port 
 Reset order
 ~~~~~~~~~~~
 
-At power-up both resets are asserted with both clocks running, and they may be released in either order. The router leaves reset with the block, since they share ``core_rst_n``. The ring node takes a frame whose first byte arrives two or more ``ring_clk`` cycles after ``ring_rst_n`` rises. A frame that completes while the core domain is still in reset is answered with its error bit set, and software sends it again. The block is then brought up by software as described below.
+At power-up both resets are asserted with both clocks running, and they may be released in either order. The router leaves reset with the block, since they share ``core_rst_n``. The ring node takes a frame whose first byte is sampled at the third ``ring_clk`` edge after ``ring_rst_n`` rises or later. A frame that meets the core reset is answered with its error bit set, and software sends it again. The block is then brought up by software as described below.
 
-As soon as ``core_rst_n`` falls, the synchronizer's asynchronous clear drops ``core_st_ready``, ``core_cpl_valid``, the four channel valids and ``ack_credit``, without waiting for a clock edge. The registers behind them reset at the next ``core_clk`` edge. Likewise ``ring_out_valid`` drops as soon as ``ring_rst_n`` falls.
+As soon as ``core_rst_n`` falls, the synchronizer's asynchronous clear drops ``core_st_ready``, ``core_cpl_valid``, the four channel valids and ``ack_credit``, without waiting for a clock edge. The registers behind them reset at the next ``core_clk`` edge. Because these outputs fall between ``core_clk`` edges, the core and the router must be in reset from the same moment (see Clocks and resets), so that neither samples them as they fall.
+
+``ring_out_valid`` leaves a register and changes only at ``ring_clk`` edges, because the next tile samples it without a synchronizer. It is 0 from the first ``ring_clk`` edge after ``ring_rst_n`` falls, or from the edge after when the fall is within that edge's setup time. A frame that the node was forwarding ends at that edge, and no tile takes the part already sent. A frame whose last byte the next tile sampled at that edge is whole.
 
 A core reset alone, with the ring running, does the following:
 
 * Every store, transaction and credit in the block is cleared. Stores that were accepted get no completion.
 * Every register of the map returns to 0, so ``TILE_POS`` and ``CTRL`` must be written again. The store port stays not ready until ``CTRL.enable`` is set, and acknowledgments are dropped and counted until the first enable.
 * The channel credit counters are held at zero and credit pulses are ignored. After the reset the block waits one idle cycle and pulses ``ack_credit`` four times.
-* The ring node keeps forwarding frames. An access to this tile that arrives during the reset, or that the reset meets before the core domain has answered, is answered with its error bit set.
+* The ring node keeps forwarding frames. An access to this tile that the reset meets before the core domain has answered it is answered with its error bit set, and an answer given before the reset stands.
 
 A ring reset alone, with ``core_clk`` traffic running, does the following:
 
 * The ring node returns to idle. A request in flight gets no response, and the core-domain side of the handshake returns to idle too. A write that the core domain had already taken is kept.
-* While the reset is held, ``ring_out_valid`` is 0 and incoming bytes are dropped, so frames for tiles further along the chain are lost as well.
+* From the first ``ring_clk`` edge of the reset, as given above, ``ring_out_valid`` is 0 and incoming bytes are dropped, so frames for tiles further along the chain are lost as well.
 * Stores, completions, acknowledgments and every register are untouched.
 
 We checked each statement of this section by reading the RTL (``mcr``, ``mcr_reset_sync``, ``mcr_ring_node``, ``mcr_registers``, ``mcr_steering``, ``mcr_completion_merge``, ``mcr_crossbar_channel`` and ``mcr_ack_demux``). The testbench's ``core_reset`` and ``ring_reset`` runs apply each reset alone in mid-traffic and make an access in the first cycle after each reset ends.
@@ -111,7 +113,7 @@ Both directions across the south edge use credits, and both follow one rule afte
 
 With these rules the two sides may leave the shared reset up to one cycle apart, in either order, without losing a credit. A receiver that granted in the first cycle after its reset could send a pulse to a sender that is still in reset, and that credit would never come back.
 
-The block sends a flit only while it holds a credit for that channel. The router must send an acknowledgment only while it holds a credit, and the block takes one acknowledgment per cycle.
+The block sends a flit only while it holds a credit for that channel. It holds a credit for two cycles, so a channel sends one flit per cycle as long as the router pulses each credit no later than the sixth cycle after the cycle of its flit. The router must send an acknowledgment only while it holds a credit, and the block takes one acknowledgment per cycle.
 
 Bring-up by software
 --------------------
@@ -122,7 +124,7 @@ After a core reset the store port stays closed, and acknowledgments are dropped 
 #. Wait until the mesh has drained, so that no copy sent before the reset can still be acknowledged.
 #. Write ``CTRL`` (address 0x01) with bit 0, the enable, set. The store port opens and ``STATUS`` (address 0x02) bit 8 is set.
 
-``TILE_POS`` must not change while the block is enabled. An acknowledgment from before the reset that arrives after the enable can be counted against a new store, which is why the mesh is drained first.
+``TILE_POS`` must not change while the block is enabled or a store is outstanding. An acknowledgment from before the reset that arrives after the enable can be counted against a new store, which is why the mesh is drained first.
 
 Clearing ``CTRL.enable`` stops new stores at the next store boundary. Stores already taken are copied and complete as usual, so software can clear the bit and then wait for the outstanding completions. When a slice reports a fatal error in ``STATUS`` bits 7 to 0, the store whose head failed and the stores behind it in that slice do not complete, and only a core reset recovers the slice.
 
@@ -140,7 +142,7 @@ The ring is an 8-bit daisy chain with a valid bit through every tile, clocked by
 
 Software keeps one frame on the ring at a time and waits for the response at the end of the chain before it sends the next. A node drops a request that arrives while it still holds an access, so a second frame in flight can be lost without a response. A ring reset also loses a request in flight without a response. Software therefore gives up on a frame after a time-out and sends it again.
 
-The response's error bit is set for an address outside the register map, and for an access that met a core reset. A write that has taken effect before a ring reset is kept.
+The response's error bit is set for an address outside the register map and for an access that met a core reset, and an access answered with it has changed no register. A write that has taken effect before a ring reset is kept.
 
 The register map, with addresses, fields and access, is given in *Interface of the multicast remote-store replicator*, section Registers. Ten registers occupy addresses 0x00 to 0x09. Every one is 32 bits in the core domain and reads 0 after a core reset, and a ring reset leaves them as they are. An access to 0x0A to 0x3F changes nothing and is answered with the error bit. A write to ``STATUS`` changes nothing. The response to a write carries the register's value after the write, which is 0 for a counter, because a write clears it.
 
@@ -214,7 +216,7 @@ scan enable                       --            held at 0   held at 1  ``scan_en
 
 ``core_rst_n`` and ``ring_rst_n`` have no input delay. Each must reach the clear pins of its own reset synchronizer within 943 ps of the port, clock latency not counted, and hold is not checked on them, because the synchronizer's second stage resolves a release near the clock edge.
 
-Inputs are assumed to be driven by ``BUFx4_ASAP7_75t_R`` and outputs to drive 5 fF, and every net of the block is held to a 320 ps transition. Every output leaves a register, gated only by the synchronized reset as described under Reset order, so no path runs from a data or control input to an output.
+Inputs are assumed to be driven by ``BUFx4_ASAP7_75t_R`` and outputs to drive 5 fF, and every net of the block is held to a 320 ps transition. Every output leaves a register, and ``core_st_ready``, ``core_cpl_valid``, the channel valids and ``ack_credit`` are gated only by the synchronized core reset as described under Reset order, so no path runs from a data or control input to an output.
 
 Hand-off views
 --------------

@@ -112,7 +112,7 @@ Bits     Field       Meaning
 31:30    --          reserved
 =======  ==========  ==============================================================
 
-The generation bit of every ID is 0 after a core reset and toggles at each allocation of the ID, so the first store on an ID after a reset carries ``gen`` = 1.
+The generation bit of every ID is 0 after a core reset and toggles at each allocation of the ID, so the first store on an ID after a reset carries ``gen`` = 1. A rejected store also toggles the generation bit of the ID it holds.
 
 The head flit's payload holds the store command in payload bits 63:0 (flit bits 95:32) and zeros above. A data flit's payload is the beat's 256 data bits, corrected if a single-bit error was found in any of its four 64-bit words. When a 64-bit word has an uncorrectable error, the flit is sent with ``poison`` set and the payload as read.
 
@@ -178,35 +178,37 @@ Byte   Contents
 
 A node forwards a request with a hop count above zero with the count less one, and a response unchanged, one ``ring_clk`` cycle later. A request with a hop count of zero is for this node. The node takes the whole frame off the ring, makes the access in the core domain, and then sends a response frame with bit 7 of byte 0 set and a hop count of zero, the write bit and address of the request, the error bit, and the register's value after the access as data.
 
-Software keeps one frame on the ring at a time and waits for its response at the end of the chain. A request that arrives while the node still holds an access of its own is dropped. The error bit is set when the address is not in the map below, and when a core reset meets the access: a request that arrives while the core domain is in reset, or a core reset that starts before the core domain has answered. A core reset does not otherwise disturb the ring.
+Software keeps one frame on the ring at a time and waits for its response at the end of the chain. A request that arrives while the node still holds an access of its own is dropped. The error bit is set when the address is not in the map below, and when a core reset meets the access. A response with the error bit set carries data 0, and an access answered with the error bit has changed no register.
 
-A ring reset alone returns the ring node to idle while core traffic goes on. A request in flight is lost and no response is sent. The core-domain side of the handshake returns to idle too, and a write that the core domain had already taken is kept. During a ring reset ``ring_out_valid`` is 0 and incoming bytes are dropped. The node takes a frame whose first byte arrives two or more ``ring_clk`` cycles after ``ring_rst_n`` rises. A frame that starts earlier is dropped whole.
+The node sees the core domain's reset state through a two-flop synchronizer on ``ring_clk``. A request whose last byte the node samples while it sees the core domain in reset is answered at once with the error bit. Any other request for this node to a mapped address is raised to the core domain, and the node waits for its answer however long a core reset lasts. The core domain sees the request through a two-flop synchronizer on ``core_clk`` and answers at the first ``core_clk`` edge at which it is out of reset. When it has seen the request during a core reset, it answers with the error bit once the reset has ended. This holds for every request that a core reset meets after the node has raised it and before the answer. A core reset after the core domain has answered leaves the answer, data and error bit, as it is. A core reset does not otherwise disturb the ring.
+
+A ring reset alone returns the ring node to idle while core traffic goes on. A request in flight is lost and no response is sent. The core-domain side of the handshake returns to idle too, and a write that the core domain had already taken is kept. ``ring_out_valid`` changes only at ``ring_clk`` edges. It is 0 from the first ``ring_clk`` edge after ``ring_rst_n`` falls (or the edge after, when the fall is within that edge's setup time) until the reset ends, and incoming bytes are dropped. The node takes a frame whose first byte is sampled at the third ``ring_clk`` edge after ``ring_rst_n`` rises or later (up to one edge later when the rise is within an edge's recovery time). A frame whose first byte is sampled at the first or second edge is dropped whole.
 
 Registers
 ---------
 
 All registers are 32 bits in the core domain and are reset by a core reset alone.
 
-=======  ==================  ======  =================================================================
-Address  Name                Access  Fields
-=======  ==================  ======  =================================================================
-0x00     ``TILE_POS``        RW      3:0 x, 6:4 y
-0x01     ``CTRL``            RW      0 enable
-0x02     ``STATUS``          RO      7:0 fatal error of each slice, 8 acknowledgments open
-0x03     ``ERR_INJECT``      RW      1:0 word, 2 all words, 3 double, 10:4 bit, 14:12 slice, 31 arm
-0x04     ``CNT_STORES``      RW      stores accepted, rejected ones included
-0x05     ``CNT_FLITS``       RW      copy flits sent on the four channels
-0x06     ``CNT_CORRECTED``   RW      64-bit words corrected on a payload read
-0x07     ``CNT_UNCORRECT``   RW      64-bit words with an uncorrectable error on a payload read
-0x08     ``CNT_ACK_DROPPED`` RW      acknowledgments dropped
-0x09     ``CNT_REJECTED``    RW      stores rejected
-=======  ==================  ======  =================================================================
+=======  ===================  ======  =================================================================
+Address  Name                 Access  Fields
+=======  ===================  ======  =================================================================
+0x00     ``TILE_POS``         RW      3:0 x, 6:4 y
+0x01     ``CTRL``             RW      0 enable
+0x02     ``STATUS``           RO      7:0 fatal error of each slice, 8 acknowledgments open
+0x03     ``ERR_INJECT``       RW      1:0 word, 2 all words, 3 double, 10:4 bit, 14:12 slice, 31 arm
+0x04     ``CNT_STORES``       RW      stores accepted, rejected ones included
+0x05     ``CNT_FLITS``        RW      copy flits sent on the four channels
+0x06     ``CNT_CORRECTED``    RW      64-bit words corrected on a payload read
+0x07     ``CNT_UNCORRECT``    RW      64-bit words with an uncorrectable error on a payload read
+0x08     ``CNT_ACK_DROPPED``  RW      acknowledgments dropped
+0x09     ``CNT_REJECTED``     RW      stores rejected
+=======  ===================  ======  =================================================================
 
-``TILE_POS`` and ``CTRL`` must be written before ``CTRL.enable`` is first set. ``STATUS`` bit 8 is set by the first write of ``CTRL.enable`` to 1 and cleared only by a core reset.
+``TILE_POS`` and ``CTRL`` must be written before ``CTRL.enable`` is first set. ``TILE_POS`` must not change while the block is enabled or a store is outstanding. ``STATUS`` bit 8 is set by the first write of ``CTRL.enable`` to 1 and cleared only by a core reset.
 
 A counter counts up by one for each event and wraps. A write to a counter clears it whatever the data. Events in the same cycle as the write are lost.
 
-A write of ``ERR_INJECT`` with bit 31 set arms injection in the slice named by bits 14:12. That slice flips bits of the next entry it writes into its payload buffer, head entry or data entry alike. The flipped bit is bit ``bit`` (0 to 71) of the 72-bit code word ``word`` (bits 63:0 data, bits 71:64 check), and with ``double`` set also the bit above it (modulo 72). With ``all words`` set the same bits are flipped in all four code words. Bit 31 reads 0 once the slice has taken the request.
+A write of ``ERR_INJECT`` with bit 31 set arms injection in the slice named by bits 14:12. That slice flips bits of the next entry it writes into its payload buffer, head entry or data entry alike. The flipped bit is bit ``bit`` (0 to 71) of the 72-bit code word ``word`` (bits 63:0 data, bits 71:64 check), and with ``double`` set also the bit above it (modulo 72). With ``all words`` set the same bits are flipped in all four code words. Bit 31 reads 0 once the slice has taken the request. A rejected store writes nothing into the payload buffer, so an armed injection waits for the slice's next store that is not rejected. An arm for a slice number at or above ``NUM_SLICES`` arms nothing, and bit 31 reads 0.
 
 Slice boundary
 --------------
@@ -255,6 +257,6 @@ Port                     Dir    Width  Description
 ``scan_out``             out    2      scan chain outputs
 =======================  =====  =====  ==============================================================
 
-Credits inside the block reset to full, because the top and the slices leave the same synchronized reset one register apart and the store port stays closed until software enables it. Steering starts with 256 payload entries, 64 IDs and one allocation register for each slice. A slice starts with four credits for its crossbar queue and four for its completion queue in the top.
+Credits inside the block reset to full, because the top and the slices leave the same synchronized reset two registers apart (the top's slice reset register and the slice's own) and the store port stays closed until software enables it. Steering starts with 256 payload entries, 64 IDs and one allocation register for each slice. A slice starts with four credits for its crossbar queue and four for its completion queue in the top.
 
 Steering sends a slice at most one beat every other cycle, and leaves at least three idle cycles after a store's first beat. A slice returns the entries of a store when its last copy has issued, returns an ID when the completion leaves for the top, and frees its allocation register when the allocation is written into the table or is cancelled by an acknowledgment write of the same entry. Steering takes ``len + 2`` entries (the head entry and the data entries) and one ID from its counts for each store it sends. A rejected store returns its ``len + 2`` entries as soon as its last beat has arrived, and still holds its ID until its completion leaves.

@@ -28,7 +28,7 @@ The buffer has 256 entries of 290 bits in three single-port macros. Two ``fakera
 
 The head entry holds four copies of the command, one in each 64-bit word with its check bits. The slice uses the first copy that decodes, after correcting a single-bit error. A double-bit error in one word therefore cannot change the store length, which would otherwise shift the buffer layout under all later stores.
 
-Each 64-bit word is checked on each read. A single-bit error is corrected and counted. A double-bit error in a data entry is counted, sets the ``poison`` bit of the copy flit and sets the data-error flag of the transaction. The poisoned flit carries the payload as read.
+The head entry and every data entry of a store are read once for each copy, and every read is checked and counted. A single-bit error is corrected and counted. A double-bit error in a data entry is counted, sets the ``poison`` bit of the copy flit and sets the data-error flag of the transaction. The poisoned flit carries the payload as read.
 
 For test, the slice can be armed to flip one or two bits of one or all four code words on its next buffer write, head entry or data entry alike.
 
@@ -97,7 +97,7 @@ The top holds ingress steering, the crossbar, the acknowledgment demux, the comp
 Ingress steering
 ~~~~~~~~~~~~~~~~
 
-The store port is captured in the north ingress register. Steering picks the slice for the next store in advance, round-robin from the last slice chosen, among the slices that can take a whole store. It keeps three credits per slice.
+The store port is captured in the north ingress register. Steering picks the slice for the next store in advance, round-robin from the last slice chosen, among the slices that can take a whole store. After a core reset steering starts at slice 0. It keeps three credits per slice.
 
 ====================  ===========  ==============================  ===============================================
 Credit                After reset  Taken                           Returned
@@ -118,7 +118,7 @@ Each slice feeds a four-entry queue at the crossbar input, in the south band, by
 
 The queue depth comes from the credit loop. A credit is spent when the slice reads a flit (edge 5 of the latency table). The flit reaches the queue at edge 8 and leaves at edge 9, and the returned credit passes the slice input register at edge 10, in time for the read slot at edge 11. The loop is therefore six cycles, and eight when the flit waits one turn behind the other slice that shares its channel, since the credit then misses a read slot. A slice reads every other cycle, so it needs 8 / 2 = 4 credits to keep reading while its channel is free. With two entries, a slice would issue two flits per six cycles, and eight slices 8 x 1/3 = 2.67 flits per cycle against the peak of 4.
 
-The counter for the router starts at zero and counts up to ``ROUTER_CREDITS`` = 8, the depth of the router's input buffer. Our side holds a credit for one cycle, from the credit pulse to the next flit, so a channel sends one flit per cycle as long as the router returns each credit within seven cycles of the flit.
+The counter for the router starts at zero and counts up to ``ROUTER_CREDITS`` = 8, the depth of the router's input buffer. Our side holds a credit for two cycles, because the credit pulse is registered into the counter and the flit it pays for then passes the channel output register. A credit pulse in cycle p lets its flit out in cycle p + 2, so a channel sends one flit per cycle as long as each credit pulse comes no later than the sixth cycle after the cycle of its flit.
 
 The sensor keep-out splits the south edge, with the west and north channels and the acknowledgment port to its west and the south and east channels to its east. A flit from a western slice for the south or east channel, or from an eastern slice for the west or north channel, must cross. On each side and for each far channel, one flit is selected among that side's four queues before it crosses, so two lanes of 288 bits cross in each direction, 1,152 wires in all.
 
@@ -255,30 +255,30 @@ The slice ports are budgeted at 600 ps of input and output delay against ``core_
 Resets
 ~~~~~~
 
-``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is synchronized into its domain with asynchronous assertion and synchronous release, and the logic behind the synchronizer uses a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. The slices take the top's synchronized core reset through one more register. The clock must run during a reset.
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is synchronized into its domain with asynchronous assertion and synchronous release, and the logic behind the synchronizer uses a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. The slices take the top's synchronized core reset through two more registers, the top's slice reset register and the slice's own. The clock must run during a reset.
 
-A core reset alone clears all stores, transactions, credits and core-domain registers. The store port stays not ready after the reset until software sets ``CTRL.enable``. The router shares this reset. Copies already in the mesh beyond the router survive it, and their acknowledgments are dropped until the first enable. Software drains the mesh before it sets the enable bit. The ring keeps forwarding frames during a core reset. A ring access that meets a core reset, because it arrives while the core domain is in reset or because the reset starts before the core domain has answered, is answered with its error bit set. A two-flop synchronizer carries the core domain's reset state to the ring node for this.
+A core reset alone clears all stores, transactions, credits and core-domain registers. The store port stays not ready after the reset until software sets ``CTRL.enable``. The core and the router share this reset. Copies already in the mesh beyond the router survive it, and their acknowledgments are dropped until the first enable. Software drains the mesh before it sets the enable bit. The ring keeps forwarding frames during a core reset. The ring node sees the core domain's reset state through a two-flop synchronizer, and it answers a request at once with its error bit set when it sees the core domain in reset at the frame's last byte. Otherwise it raises the request and waits for the core domain, however long the reset lasts. The core domain alone decides whether the access is made, so that the error bit and the access come from one decision. When it sees the request during a core reset, it answers with the error bit and without an access once the reset has ended. A raised acknowledge and its response are held through a core reset until the request falls, because the ring node may be capturing them.
 
-A ring reset alone returns the ring node to idle while core traffic goes on. A request in flight is lost and no response is sent. The node drops its request, the core-domain side of the handshake sees that and returns to idle, and a write that the core domain had already taken is kept.
+A ring reset alone returns the ring node to idle while core traffic goes on. A request in flight is lost and no response is sent. The node drops its request, the core-domain side of the handshake sees that and returns to idle, and a write that the core domain had already taken is kept. The reset clears ``ring_out_valid`` at a ``ring_clk`` edge, from a register, because the next tile samples it without a synchronizer.
 
 No port accepts a transfer while the logic behind it is in reset.
 
-===================  ===========================================================  ===================================
-Port                 During a core reset                                          During a ring reset
-===================  ===========================================================  ===================================
-store port           ``core_st_ready`` 0                                          unchanged
-completion port      ``core_cpl_valid`` 0                                         unchanged
-router channels      valid 0, credit pulses ignored (counters at 0)               unchanged
-acknowledgment port  nothing taken, no ``ack_credit`` pulse                       unchanged
-register ring        frames forwarded, accesses to this tile answered with error  ``ring_out_valid`` 0, input dropped
-===================  ===========================================================  ===================================
+===================  ============================================================  =======================================================
+Port                 During a core reset                                           During a ring reset
+===================  ============================================================  =======================================================
+store port           ``core_st_ready`` 0                                           unchanged
+completion port      ``core_cpl_valid`` 0                                          unchanged
+router channels      valid 0, credit pulses ignored (counters at 0)                unchanged
+acknowledgment port  nothing taken, no ``ack_credit`` pulse                        unchanged
+register ring        frames forwarded, an access that meets it gets the error bit  ``ring_out_valid`` 0 from the first edge, input dropped
+===================  ============================================================  =======================================================
 
-The first access after each reset is served normally. After a core reset the store port opens only once the enable has been written. The ring node judges a frame at its last byte, and its view of the core reset lags by at most the two synchronizer stages, so a frame whose first byte comes in the first ring cycle after a core reset ends is already served. After a ring reset the node takes a frame whose first byte arrives two or more ``ring_clk`` cycles after ``ring_rst_n`` rises, because the release passes the two stages of the ring reset synchronizer. A byte in the first two cycles is dropped with the rest of its frame.
+The first access after each reset is served normally. After a core reset the store port opens only once the enable has been written. The ring node judges a frame at its last byte, and its view of the core reset lags by at most the two synchronizer stages, so a frame whose first byte is sampled at the first ``ring_clk`` edge after ``core_rst_n`` rises is already served. After a ring reset the node takes a frame whose first byte is sampled at the third ``ring_clk`` edge after ``ring_rst_n`` rises or later (up to one edge later when the rise is within an edge's recovery time), because the release passes the two stages of the ring reset synchronizer. A frame whose first byte is sampled at the first or second edge is dropped whole.
 
 Credits after reset
 ~~~~~~~~~~~~~~~~~~~
 
-Inside the block, credits reset to full. The top and the slices leave the same synchronized reset one register apart, and the store port stays closed until software enables it, so nothing can be lost between them.
+Inside the block, credits reset to full. The top and the slices leave the same synchronized reset two registers apart, and the store port stays closed until software enables it, so nothing can be lost between them.
 
 Across the south edge, the credit counters of a sender reset to zero, and each receiver grants its credits after its reset ends. The block pulses ``ack_credit`` four times, one per cycle, and the router grants eight credits on each channel. Each receiver leaves one idle cycle between the end of its reset and its first grant. The block and the router may then leave the shared reset up to one cycle apart, in either order, without losing a credit.
 
@@ -376,7 +376,7 @@ slice   M2 to M6                 rails on M1 and M2, straps on M5 and M6, M6 str
 top     M2 to M7                 as the slice in the bands, M7 straps, M8 and M9 power only
 ======  =======================  ==========================================
 
-Over the slices the top has M7 alone. The global router gives a layer no tracks over a macro when the layer below is obstructed there and the layer is the top of the router's range, so the top's global route takes M8 into its range with no capacity. Signals then use M7 over the slices, and none is routed on M8, since detailed routing stops at M7.
+Over the slices the top has M7 alone. For a CLASS BLOCK master the global router copies the obstruction of the layer below the top of its range onto the top layer, which would take every M7 track over the slices. The top's global route therefore keeps the range M2 to M7 and makes the slice master CLASS RING while ``global_route`` runs, so that each obstruction of the slice blocks its own layer only. Detailed routing also stops at M7, and no signal is routed on M8.
 
 Power grid and IR drop
 ----------------------

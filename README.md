@@ -15,7 +15,7 @@ Figures come from the runs named in the last column (runs/runs.rst and the recor
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock period, SS | 0.943 ns | slice: setup +55.6 ps, hold +8.3 ps at FF, signed off; top, sign-off: setup -13.6 ps at SS on 1 endpoint and met at TT and FF, hold +3.3 ps at SS, +0.2 ps at TT, -0.5 ps at FF on 3 endpoints; flat: setup -26.3 ps (7 endpoints into the slices), hold -3.6 ps at FF | slice-8, slice-11, top-37 |
-| Copy flits per 1,000 cycles | at least 3,800 | 4,000 | bench, workload |
+| Copy flits per 1,000 cycles | at least 3,800 | 4,000, with stores dealt round-robin over the eight slices so that slices k and k + 4 send on one channel each, and the router pulsing each credit in the second cycle after its flit | bench, workload |
 | First copy latency | at most 12 cycles | 10 cycles | bench, latency |
 | Placed cells, whole design | about 193,000 | 215,401 with slice run 8 (8 x 19,874) and 56,409 in the top after routing; the specification's sizes give the counts of top-34 (213,175) | slice-8, top-37 |
 | SRAMs | 32 | 32 (4 per slice) | slice-7 |
