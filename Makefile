@@ -56,8 +56,8 @@ ci-top: $(TECH_MK) $(CI_SLICE_STUB)
 		DONT_USE_CELLS='$(TECH_DONT_USE)' do-yosys-canonicalize do-yosys
 	signoff run signoff/mcr.toml --early $(CI_TOP_NETLIST) --out build/signoff/top_early
 
-ci: function ci-slice ci-top
-	@echo "ci: 4 passed, 0 failed"
+ci: function ci-slice ci-top keepout-settings
+	@echo "ci: 5 passed, 0 failed"
 
 # SIGN-OFF
 # `make -k -j2 signoff` rebuilds both levels to GDS from the checkout, runs the sign-off command on
@@ -86,7 +86,7 @@ top-signoff: top-all
 # top-37 the correlation checks did not run after flat timing failed).
 own-checks: top-all
 	@status=0; \
-	$(MAKE) --no-print-directory -k flat-timing scan-shift four-state ir-feed slice-vt-check || status=1; \
+	$(MAKE) --no-print-directory -k flat-timing scan-shift four-state ir-feed slice-vt-check top-check || status=1; \
 	$(MAKE) --no-print-directory rc-correlation RC_DESIGN=mcr_slice || status=1; \
 	$(MAKE) --no-print-directory rc-correlation RC_DESIGN=mcr || status=1; \
 	if [ $$status -ne 0 ]; then echo "own-checks: at least one check failed"; fi; \

@@ -55,3 +55,24 @@ Port clocks
 -----------
 
 ``make top-port-clocks`` reads the top's tree database at one corner (``TOP_PORT_CLOCKS_CORNER``, slow or fast) with placement parasitics. It fails when a port register's clock lies more than 47.15 ps from the port registers' mean, or when the slices' register mean (clock pin plus the slice's own tree delay from ``flow/mcr_slice/tree_mean.tcl``) lies more than 10 ps from the mean of the top's registers. ``tests/cases/port_clocks/run.sh`` gives it a tree file of the wrong corner and one 100 ps too long, and passes only when the check fails on both with the expected messages (run on top-31's tree).
+
+Floorplan and keep-out
+----------------------
+
+``make top-check`` holds a top database (``TOP_CHECK_DB``, the final one by default) to the floorplan and scan targets with ``flow/checks/floorplan.tcl``, and ``make signoff`` runs it among the project's own checks. CI runs the same check on the slice's placed database. Channels between slices are compared with 12 um in database units, without tolerance. The sensor keep-out, 25 x 25 um at the middle of the south edge, must lie under a hard placement blockage and an obstruction on every routing layer. No instance, port, routed wire, special wire, via or fill of any net, power and ground included, may overlap it. A shape that only touches its edge is allowed, and a via counts by its bounding box.
+
+``make keepout-settings`` holds the top's flow settings to the keep-out without a top layout, and CI runs it. Yosys reads the top's ports from the RTL, and one OpenROAD session runs the floorplan hooks of ``flow/mcr/config.mk`` on them (die, footprint, taps and power grid), with an empty stand-in slice of the built outline and no slice placed. The keep-out items of the floorplan check then run on the result, which is kept in ``build/keepout/keepout.odb``. The target takes about 15 seconds.
+
+``make floorplan-check-bad`` runs the cases of ``tests/cases/floorplan_check``, each judged by its expected lines:
+
+=============  ====================================================================================
+Case           Input
+=============  ====================================================================================
+``good``       stand-in top with a row channel of exactly 12 um, must pass the keep-out and channel items
+``channel``    stand-in top with one column channel of 12.05 um
+``keepout``    stand-in top with a VDD strap on M9, a VSS via, a decap cell and a routed VSS wire in the keep-out
+``settings``   copy of the top's hooks with a 20 um keep-out (``small_keepout.patch``)
+``placed``     copy of the placed top with a north port on the south edge and a cell in the keep-out (``break.tcl``)
+=============  ====================================================================================
+
+``stand_in.tcl`` builds each stand-in on the keep-out settings database, with eight empty slices and only the grid and taps within 50 um of the keep-out, because the supply check takes minutes on the whole grid. A stand-in has no scan chains, so the check fails on it as a whole and only the listed items are judged. ``FLOORPLAN_CASES`` selects the cases. Case ``placed`` needs ``make top-place`` first.

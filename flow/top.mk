@@ -9,7 +9,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/mcr/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/mcr/base
 TOP_SLICE_VIEWS ?= build/views/mcr_slice
 TOP_STUB = $(TOP_WORK)/mcr_slice_stub.v
-TOP_CHECK_DB ?= $(TOP_RESULTS)/3_place.odb
+TOP_CHECK_DB ?= $(TOP_RESULTS)/6_final.odb
 TOP_IR_DB ?= $(TOP_RESULTS)/3_place.odb
 TOP_TIMING_DB ?= $(TOP_RESULTS)/3_place.odb
 
@@ -77,9 +77,9 @@ top-final:
 	$(TOP_ORFS) do-gds
 
 # CHECKS
-# top-check holds a placed database (TOP_CHECK_DB) and the flow's settings to the floorplan and
-# scan targets. top-ir runs the flow's own static IR analysis with the slices loaded; without the
-# slice's power figure it fails unless SLICE_POWER_ESTIMATE_MW is given.
+# top-check holds a database (TOP_CHECK_DB, the final one unless named) and the flow's settings to
+# the floorplan and scan targets. top-ir runs the flow's own static IR analysis with the slices
+# loaded; without the slice's power figure it fails unless SLICE_POWER_ESTIMATE_MW is given.
 top-check:
 	$(call top_needs,$(TOP_CHECK_DB))
 	CHECK_DB=$(TOP_CHECK_DB) $(TOP_ORFS) run RUN_SCRIPT=flow/checks/floorplan.tcl RUN_LOG_NAME_STEM=check

@@ -1,7 +1,7 @@
 # Project checks outside signoff, included by the project's Makefile and run from the project's root.
 # Each *-bad target runs its check on a broken input and passes only when the check fails there.
 
-.PHONY: scan-shift scan-shift-bad four-state four-state-bad
+.PHONY: scan-shift scan-shift-bad four-state four-state-bad keepout-settings floorplan-check-bad
 
 # SCAN SHIFT
 # The slice's database gives the slice's own chains and the netlist of all eight instances in the top.
@@ -24,3 +24,28 @@ four-state:
 
 four-state-bad:
 	FOUR_STATE_WORK=$(FOUR_STATE_WORK) tests/cases/four_state/run.sh
+
+# KEEP-OUT SETTINGS
+# The top's floorplan hooks from its flow configuration, run on the ports of the top's RTL with no
+# slice placed, must keep the sensor keep-out clear. This needs no top layout, so CI runs it.
+KEEPOUT_WORK ?= build/keepout
+KEEPOUT_FLOW_ARGS ?=
+
+keepout-settings: $(TECH_MK)
+	@mkdir -p $(KEEPOUT_WORK)
+	TMPDIR=/tmp yosys -q -p "read_liberty -lib $(CI_MACRO_LIBS); \
+		read_slang -D SYNTHESIS --ignore-assertions $$(tclsh flow/mcr/top_rtl.tcl rtl) $$(tclsh flow/common/rtl_files.tcl rtl mcr_slice) --top mcr; \
+		hierarchy -top mcr; blackbox =mcr; write_verilog -noattr -blackboxes $(KEEPOUT_WORK)/rtl_modules.v"
+	awk '/^module mcr\(/,/^endmodule/' $(KEEPOUT_WORK)/rtl_modules.v > $(KEEPOUT_WORK)/mcr_ports.v
+	KEEPOUT_PORTS=$(KEEPOUT_WORK)/mcr_ports.v KEEPOUT_DB=$(KEEPOUT_WORK)/keepout.odb env TMPDIR=/tmp \
+		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+		WORK_HOME=$(KEEPOUT_WORK) NUM_CORES=2 $(KEEPOUT_FLOW_ARGS) \
+		run RUN_SCRIPT=flow/checks/keepout_settings.tcl RUN_LOG_NAME_STEM=keepout
+
+# FLOORPLAN CHECK CASES
+# Stand-in tops built on the keep-out settings database, a broken copy of the placed top and broken
+# keep-out settings. FLOORPLAN_CASES selects the cases.
+FLOORPLAN_CASE_WORK ?= build/floorplan_cases
+
+floorplan-check-bad:
+	FLOORPLAN_CASE_WORK=$(FLOORPLAN_CASE_WORK) FLOORPLAN_CASES='$(FLOORPLAN_CASES)' tests/cases/floorplan_check/run.sh

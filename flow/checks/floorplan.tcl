@@ -102,26 +102,7 @@ proc routing_level {layer_name} {
   return [$layer getRoutingLevel]
 }
 
-# Every routed shape of a signal wire: {layer x1 y1 x2 y2 is_via}.
-proc wire_shapes {wire} {
-  set shapes {}
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      set layer [$shape getTechLayer]
-      lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$shape isVia]]
-    }
-  }
-  return $shapes
-}
-
-proc overlaps {box x1 y1 x2 y2} {
-  return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
-}
+source [file join [file dirname [info script]] keepout.tcl]
 
 # PLACEMENT
 set unplaced {}
@@ -228,88 +209,9 @@ if {[llength $floating]} {
 }
 
 # KEEP-OUT
-# The sensor square is 25 um on a side, centred on the south edge of the die.
-set keepout_x1 [expr {([$die xMin] + [$die xMax]) / 2 - round(12.5 * $dbu)}]
-set keepout_x2 [expr {$keepout_x1 + round(25.0 * $dbu)}]
-set keepout_y1 [$die yMin]
-set keepout_y2 [expr {$keepout_y1 + round(25.0 * $dbu)}]
-set keepout [list $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2]
+lassign [keepout_square $block] keepout_x1 keepout_y1 keepout_x2 keepout_y2
 if {$level eq "mcr"} {
-  set covered 0
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {![$blockage isSoft] && [$box xMin] <= $keepout_x1 && [$box yMin] <= $keepout_y1 \
-        && [$box xMax] >= $keepout_x2 && [$box yMax] >= $keepout_y2} {
-      set covered 1
-    }
-  }
-  if {$covered} {
-    pass keepout_blockage "a hard placement blockage covers the keep-out"
-  } else {
-    fail keepout_blockage "no hard placement blockage covers the keep-out"
-  }
-
-  set open_layers {}
-  foreach layer [$tech getLayers] {
-    if {[$layer getType] ne "ROUTING"} {
-      continue
-    }
-    set layer_covered 0
-    foreach obstruction [$block getObstructions] {
-      set box [$obstruction getBBox]
-      if {[$box getTechLayer] eq $layer && [$box xMin] <= $keepout_x1 && [$box yMin] <= $keepout_y1 \
-          && [$box xMax] >= $keepout_x2 && [$box yMax] >= $keepout_y2} {
-        set layer_covered 1
-      }
-    }
-    if {!$layer_covered} {
-      lappend open_layers [$layer getName]
-    }
-  }
-  if {[llength $open_layers]} {
-    fail keepout_obstruction "no routing obstruction covers the keep-out on [join $open_layers {, }]"
-  } else {
-    pass keepout_obstruction "routing obstructions cover the keep-out on every routing layer"
-  }
-
-  set intruders {}
-  foreach inst [$block getInsts] {
-    if {[overlaps [$inst getBBox] {*}$keepout]} {
-      lappend intruders [$inst getName]
-    }
-  }
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[overlaps $box {*}$keepout]} {
-          lappend intruders "port [$bterm getName]"
-        }
-      }
-    }
-  }
-  set wire_count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    incr wire_count
-    foreach shape [wire_shapes $wire] {
-      lassign $shape layer x1 y1 x2 y2
-      if {$x1 < $keepout_x2 && $x2 > $keepout_x1 && $y1 < $keepout_y2 && $y2 > $keepout_y1} {
-        lappend intruders "net [$net getName]"
-        break
-      }
-    }
-  }
-  if {[llength $intruders]} {
-    fail keepout_clear "[llength $intruders] objects overlap the keep-out, first [lindex $intruders 0]"
-  } else {
-    pass keepout_clear "no instance, pin or signal wire overlaps the keep-out ($wire_count routed nets)"
-  }
+  check_keepout $block
 }
 
 # PIN SIDES
@@ -418,16 +320,17 @@ if {$level eq "mcr"} {
   set height [[[lindex $slices 0] getBBox] getDY]
   set channels {}
   for {set i 1} {$i < [llength $xs]} {incr i} {
-    lappend channels [um [expr {[lindex $xs $i] - [lindex $xs [expr {$i - 1}]] - $width}]]
+    lappend channels [expr {[lindex $xs $i] - [lindex $xs [expr {$i - 1}]] - $width}]
   }
   if {[llength $ys] == 2} {
-    lappend channels [um [expr {[lindex $ys 1] - [lindex $ys 0] - $height}]]
+    lappend channels [expr {[lindex $ys 1] - [lindex $ys 0] - $height}]
   }
   set widest [tcl::mathfunc::max {*}$channels 0]
-  if {[llength $xs] != 4 || [llength $ys] != 2 || $widest > 12.05 || [tcl::mathfunc::min {*}$channels] < 0} {
-    fail slice_rows "columns [llength $xs], rows [llength $ys], channels [join $channels {, }] um"
+  set widths [join [lmap channel $channels { format %.3f [um $channel] }] {, }]
+  if {[llength $xs] != 4 || [llength $ys] != 2 || $widest > round(12.0 * $dbu) || [tcl::mathfunc::min {*}$channels] < 0} {
+    fail slice_rows "columns [llength $xs], rows [llength $ys], channels $widths um, at most 12 um allowed"
   } else {
-    pass slice_rows [format "two rows of four, channels %.3f to %.3f um" [tcl::mathfunc::min {*}$channels] $widest]
+    pass slice_rows "two rows of four, channels $widths um"
   }
 
   set ratio [expr {double([$die dx]) / [$die dy]}]
