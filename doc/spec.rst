@@ -428,4 +428,4 @@ SLVT cells are at most 35% of the cells, and LVT is unrestricted. We hold each l
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit ``730f3ed``. From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message gives that reason.
+The RTL of both levels is frozen at commit ``730f3ed``. The top's register ring and register handshake changed after it, in ``74741ca`` and ``661bb91``. From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message gives that reason.

@@ -40,7 +40,7 @@ Closed:
 
 - The specification (doc/spec.rst), the interface (doc/interface.rst), the integration notes and the review table, with the findings of the architecture review, of the second review, of a review of the top's floorplan change (rows T1 to T4) and of a review of the top's closure (rows C1 to C8, each with its state).
 - Two Murphi models of the acknowledgment protocol and table pipeline (`make model`), run before the table's RTL.
-- The full-size RTL of both levels, with `NUM_SLICES` = 8, and the self-checking bench (eleven runs). RTL freeze is declared at `730f3ed` (doc/spec.rst, RTL freeze).
+- The full-size RTL of both levels, with `NUM_SLICES` = 8, and the self-checking bench (twelve runs). RTL freeze is declared at `730f3ed`; the top's register ring changed after it in `74741ca` and `661bb91` (doc/spec.rst, RTL freeze).
 - The slice, from synthesis to GDS, signed off in full (slice run 8, runs/slice-signoff-4.rst), with its figures recorded in runs/signoff.csv, rebuilt bit for bit by the release run (slice run 11) and signed off again there, with `--release` too.
 - The project's own checks, each seen to fail on a broken input under tests/cases: scan shift (`make scan-shift`), four-state simulation (`make four-state`), IR feed points (`make ir-feed`), flat timing (`make flat-timing`), layer RC correlation (`make rc-correlation`) and the floorplan check (doc/checks.rst).
 - The top routed clean (release run top-37): its global route ends at zero overflow without `-allow_congestion`, with M4 and M6 keeping 90% of their tracks in the bands and channels (review row C4), detailed routing ends at zero violations, and sign-off's routing, LVS and DRC checks pass with no short (row C5).
@@ -66,7 +66,7 @@ Open:
 
 Every known miss stands in signoff/pending with its figure.
 
-Since release 1.0 (commits after `v1.0`): the two tree-stage changes above and a second repair_design after the global-route stage's timing repair (`MCR_GRT_REPAIR_AFTER_TIMING`) have run no further than global route (top-38 and top-38b); every figure in the table above is still top-37's. Slice-12, built from `33ccc27` on 2026-12-24, is slice run 8 bit for bit and passes sign-off again (SIGNOFF PASS, 29 passed). CI on a clean clone of `61fcf37` with an empty HOME: 4 passed, 22 minutes beside the slice's sign-off and the top's placement.
+Since release 1.0 (commits after `v1.0`): the top's RTL changed for the register ring across resets (`74741ca`, `661bb91`: a ring write answered with the error bit could take effect, a core reset could rewrite an answer that the ring node was capturing, and `ring_out_valid` fell between `ring_clk` edges), with a bench run `ring_core_reset` and an assertion that fail on the old RTL (`efb4a35`). The floorplan check now holds channels to 12 um and the sensor keep-out clear of every shape, power included; CI holds the top's keep-out settings (`make keepout-settings`) and `make signoff` checks the final top (`da5e330`). Top-40, the new RTL with the flow of `5b00fe6` (the tree stage's registers moved off trunk nets and its slew repair with the wire capacitance times 1.5), reached global route at zero overflow, setup +27.3 ps, hold +5.1 ps and no slew miss at the estimate (runs/top-40.rst); every figure in the table above is still top-37's, whose RTL is that of `730f3ed`. Slice-13, built from `5b00fe6` on 2026-12-24, is slice run 8 bit for bit and passes sign-off again (SIGNOFF PASS, 29 passed). CI on a clean clone of `da5e330` with an empty HOME: 5 passed, 14 minutes 20 seconds.
 
 ## Release 1.0
 
@@ -83,7 +83,7 @@ The tools are the machine's: yosys, OpenROAD and OpenROAD-flow-scripts (`FLOW_HO
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants, the slice through global placement with the floorplan check and early sign-off, and the top's early sign-off on its netlist |
+| `make ci` | the test command: lock, design, bench, coverage and mutants, the slice through global placement with the floorplan check and early sign-off, the top's early sign-off on its netlist, and the top's keep-out settings |
 | `make bench` | the bench through `signoff` |
 | `make model` | the Murphi models, outside CI |
 | `make slice-place`, `make slice-final`, `make slice-abstract` | the slice flow by stage |
@@ -94,7 +94,7 @@ The tools are the machine's: yosys, OpenROAD and OpenROAD-flow-scripts (`FLOW_HO
 | `make top-port-clocks` | the clock arrival at the top's port registers before routing (TOP_PORT_CLOCKS_STAGE, 4_cts by default) |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels into build/handoff with a manifest, and their read-back (doc/flow.rst); run on the release run, slice-11 and top-37 |
 
-CI runs `.ci/run`, which calls `make ci`. A clean clone of `821ccd4`, with an empty HOME and an environment holding only PATH, FLOW_HOME and PDK_ROOT, passed it in about 13 minutes beside the top's `--release` sign-off (ci: 4 passed, 0 failed). The early sign-off of the top reads no `[[allow]]` entry, so the lock-up latch entry does not reach CI.
+CI runs `.ci/run`, which calls `make ci`. A clean clone of `da5e330`, with an empty HOME and an environment holding only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE, passed it in 14 minutes 20 seconds beside the top's global route (ci: 5 passed, 0 failed). The early sign-off of the top reads no `[[allow]]` entry, so the lock-up latch entry does not reach CI.
 
 ## Layout
 
