@@ -28,4 +28,11 @@ hold                          -2.94 ps        +0.27 ps        +5.1 ps
 cells                         56,409          60,145          59,460
 ============================  ==============  ==============  ==============
 
-Detailed routing on 12 threads started at 21:52: 33,761 violations after iteration 0 (top-37: 32,610), then 7,875, 6,540, 694, 148, 61 and 47.
+Detailed routing and the final stage
+------------------------------------
+
+Detailed routing on 12 threads took 2 h 8 min (21:52 to 00:01), with a peak of 34.0 GB: 33,761 violations after iteration 0 (top-37: 32,610), then 7,875, 6,540, 694, 243, 148 and 61, 2 from iteration 26 on, and 2 at the end of the router's iterations. Both are metal spacing at slice 1's east edge (x = 245.54 um): ``net27478`` on M4 and ``net27480`` on M2, each against the slice's obstruction. They were not mended.
+
+The final stage's session (``flow/mcr/route_eco.tcl``, the SPEF read at both corners) found, before its swaps: setup -116.3 ps on 422 endpoints at SS (TNS -9,758 ps), hold -18.5 ps at SS and -22.2 ps at FF (274 endpoints in all, TNS -2,209 ps at FF), 4 slew violations and no capacitance violation (top-37: setup -78.4 ps on 119, hold -11.5 ps at FF on 12, 218 slew violations). After 461 threshold-voltage swaps (R to SLVT 135, LVT to SLVT 54, LVT to RVT 269 and SLVT to RVT 3, of them 275 for hold): setup -23.8 ps on 1 endpoint at SS, hold -2.9 ps at SS and -12.9 ps at FF on 250 endpoints (TNS -1,659 ps), 4.8% SLVT. It listed 250 hold cells, which would bring hold to +0.0 ps at FF with setup unchanged, and did not put them in (``ECO_HOLD_ROUTE`` is not 1, so routing them is not in the flow). The stage took 18 minutes to the GDS.
+
+The tree stage's slew repair shows after routing: 4 slew violations by the flow's count, against top-37's 218. Hold at FF is the new problem: 274 endpoints before the swaps against top-37's 12.
