@@ -36,3 +36,32 @@ Detailed routing on 12 threads took 2 h 8 min (21:52 to 00:01), with a peak of 3
 The final stage's session (``flow/mcr/route_eco.tcl``, the SPEF read at both corners) found, before its swaps: setup -116.3 ps on 422 endpoints at SS (TNS -9,758 ps), hold -18.5 ps at SS and -22.2 ps at FF (274 endpoints in all, TNS -2,209 ps at FF), 4 slew violations and no capacitance violation (top-37: setup -78.4 ps on 119, hold -11.5 ps at FF on 12, 218 slew violations). After 461 threshold-voltage swaps (R to SLVT 135, LVT to SLVT 54, LVT to RVT 269 and SLVT to RVT 3, of them 275 for hold): setup -23.8 ps on 1 endpoint at SS, hold -2.9 ps at SS and -12.9 ps at FF on 250 endpoints (TNS -1,659 ps), 4.8% SLVT. It listed 250 hold cells, which would bring hold to +0.0 ps at FF with setup unchanged, and did not put them in (``ECO_HOLD_ROUTE`` is not 1, so routing them is not in the flow). The stage took 18 minutes to the GDS.
 
 The tree stage's slew repair shows after routing: 4 slew violations by the flow's count, against top-37's 218. Hold at FF is the new problem: 274 endpoints before the swaps against top-37's 12.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/mcr.toml -j 8`` from 00:19 on 2026-12-25, with the pending list of ``5719515`` (rows from top-37), and the project's checks beside it by hand (``make -k flat-timing scan-shift four-state ir-feed slice-vt-check top-check``, then ``make rc-correlation`` at both levels), as ``make signoff`` runs them. SIGNOFF FAIL: crossings and routing failed with no row, and the clock-slew row failed because nothing failed under it. Passed: lock, size, placement, design, structure, grid, equiv, coverage, macros, bench, parasitics, corners, gatesim (24 of 24), power, rtl, lvs, exceptions, constrained, sdc, ir, clocks apart from its stale row. The pending list now gives each failed item a row of its own from this report, and drops the clock-slew row.
+
+=================  ==================================================  ==============================
+Check              Top-40                                              Top-37
+=================  ==================================================  ==============================
+setup              -23.8 ps at SS on 1 endpoint                        -13.6 ps at SS on 1
+hold               -2.2 ps at SS (1), -8.0 ps at TT (2), -12.9 ps at   -0.5 ps at FF on 3
+                   FF (155 endpoints, 359 ps in all), both modes
+clock slew (TT)    passes                                              130.7 ps on 1 pin
+slew               4 pins at SS, 1 at TT, 1 at FF (worst 355.3 ps)     184, 52, 77
+routing            2 spacing violations at slice 1's edge (M2, M4)     0
+crossings          fails: a lock-up latch on the request               passes
+                   synchronizer's first stage
+=================  ==================================================  ==============================
+
+The setup endpoint is ``u_steering.g_credit[0].entries[7]/D`` from slice 0's ``free_entries_valid``. The hold misses are scan hops, mostly inside the crossbar queues; the final stage's 250 listed hold cells were not put in. The crossing: the scan stitch put ``u_registers.u_request_sync.stage1`` ahead of ``u_registers.flit_event[3]`` (clocked 112.6 ps later), and ``flow/mcr/lockup.tcl`` latched that hop, so the first stage feeds the latch besides its second stage. Top-37's chain order did not put a first stage before a distant register. The stitch keeps a first stage only from ending a chain; a first stage followed in the chain by its own second stage, or a hop left unlatched there, would mend it in the next run.
+
+The project's checks on this run:
+
+- ``make flat-timing`` (top-40 with slice-13): fails, setup -37.4 ps (func, slow), hold -2.2 ps at slow and -12.9 ps at fast in both modes.
+- ``make scan-shift``: 23 chains passed. ``make four-state``: 2 passed, 0 unknown values. ``make ir-feed``: 8 passed.
+- ``make top-check`` on ``6_final.odb``: 15 of 17 pass, among them the channels (11.928 to 11.982 um) and the keep-out clear of 321,505 instances, 259,539 special shapes and 61,054 routed nets, power included. ``scan_flops`` (5 flops without scan, the lock-up latches) and ``scan_chains`` fail: both were written for the placed database and do not follow the latches.
+- ``make rc-correlation``: slice means -0.14%, -0.09%, -0.52%, long nets 57.2%, no held target failing; top means -0.50%, +0.11%, -1.72%, long nets 36.8% of 24,497, no endpoint that met the 40 ps target fails after routing (1 fails in all, -23.8 ps). Each fails on the long nets only.
+
+Not run on this run: the hand-off views and their read-back, and ``signoff run --release``.

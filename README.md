@@ -6,7 +6,7 @@ Abrasion-MCR is the multicast remote-store replicator of a mesh training process
 
 ![Slice after routing, run slice-7](runs/mcr_slice_route7.png)
 
-**The slice is signed off; the top is not.** Release 1.0 is the release run top-37 (runs/top-37.rst): `make -k -j2 signoff` from a clean clone of `98529b4` into an empty build folder, on 2026-12-23. Its slice (slice run 11) is slice run 8 bit for bit (`6_final.odb` sha256 `fdaf705e108e`) and passes sign-off again, with `--release` too: SIGNOFF PASS, setup +55.6 ps, hold +8.3 ps. Its top routes to zero violations and passes 26 of sign-off's checks, among them DRC (on the deck's 347 of 1,734 windows), routing, LVS, IR drop, power, structure, crossings, the equivalence and RTL proofs, gate-level simulation, mutants and coverage; port skew is within its window at every corner. It is not signed off: setup misses by 13.6 ps at SS on 1 endpoint, hold by 0.5 ps at FF on 3, one clock pin has 130.7 ps of slew at TT (limit 60 ps), and 184 pins break the 320 ps slew limit at SS. Each of these stands in signoff/pending with its figure. RTL freeze is declared at `730f3ed`.
+**The slice is signed off; the top is not.** The newest top is run top-40 (runs/top-40.rst), built on 2026-12-24 from `661bb91`, the RTL with the register ring's reset mend, with the flow of `5b00fe6`, and its slice slice-13 (slice run 8 bit for bit, `6_final.odb` sha256 `fdaf705e108e`), which passes sign-off: SIGNOFF PASS, setup +55.6 ps, hold +8.3 ps. Top-40 is not signed off: setup misses by 23.8 ps at SS on 1 endpoint, hold by 12.9 ps at FF on 155 endpoints (scan hops in the crossbar queues; 2.2 ps at SS and 8.0 ps at TT), 4 pins break the 320 ps slew limit at SS, the detailed router left 2 spacing violations at slice 1's edge, and a lock-up latch hangs on a synchronizer's first stage (crossings). Its clock slew passes. Each miss stands in signoff/pending with its figure. Release 1.0 is the earlier release run top-37 (runs/top-37.rst), on the RTL of `730f3ed`; the table below gives its figures except where a row names top-40. RTL freeze is declared at `730f3ed`.
 
 ## Targets and results
 
@@ -25,14 +25,14 @@ Figures come from the runs named in the last column (runs/runs.rst and the recor
 | Static IR drop | 0.5% slice, 1.5% top | slice 0.34%, top 0.87% VDD and 0.82% VSS (sign-off) | slice-7, top-37 |
 | Top global route | no overflow, none in the south band (finding R7) | zero overflow after 10 extra iterations, without `-allow_congestion` | top-37 |
 | Port registers within 47.15 ps of their mean | all | sign-off: all 1,641 at every corner, the farthest 43.8 ps at SS, 30.8 ps at TT, 28.2 ps at FF | top-37 |
-| Clock slew at TT | at most 60 ps | 130.7 ps on 1 of 12,136 clock pins (sign-off); top-34: 34.0 ps | top-37 |
+| Clock slew at TT | at most 60 ps | sign-off passes on top-40; top-37: 130.7 ps on 1 of 12,136 clock pins | top-40, top-37 |
 | Detailed routing and DRC | clean | slice clean; top: 0 router violations after 28 iterations, sign-off's routing and LVS checks pass, and its DRC check passes on 347 of 1,734 windows | slice-7, top-37 |
 | Mutants | 26 of 30, 14 of 20 | slice 27 of 30, 17 of 20; top's sign-off run passes its mutants check | slice-7, top-37 |
 | Coverage | 90% lines and branches | slice 99.3% lines, 99.2% branches; top's sign-off run passes (98.9% lines, 98.1% branches) | slice-7, top-37 |
 | Layer RC, mean capacitance error | within 3% at each stage | slice -0.14%, -0.09%, -0.52%; top -0.33%, +0.52%, -0.79% with its own values (placement, tree, global route) | slice-11, top-37 |
 | Layer RC, nets over 10 um within 10% at global route | 90% | slice 57.2% (best of three attempts 76.1%), top 37.5% | slice-11, slice-9, top-37 |
 | Endpoints that meet the global-route setup target and fail after routing | none | slice 0, top 1 (5 fail after routing in all, worst -14.9 ps by the check's extraction) | slice-11, top-37 |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS (and `--release` PASS) on slice-8, slice-10 and slice-11; top SIGNOFF OPEN, 26 passed, open: slack, clocks, electrical and record, each under its row in signoff/pending | slice-8, slice-11, top-37 |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS on slice-8, slice-11 and slice-13; top SIGNOFF FAIL on top-40, every failed item listed under its row in signoff/pending (slack, electrical, crossings, routing, record); top-37: SIGNOFF OPEN | slice-13, top-40, top-37 |
 
 ## What is closed and what is open
 
@@ -54,19 +54,21 @@ Closed:
 
 Open:
 
-- The top is not signed off (top-37, signoff/pending). Setup misses by 13.6 ps at SS on 1 endpoint, `u_steering.eligible[6]`, a decode path from steering's command register on which the final stage's threshold-voltage swaps have nothing left; sizing after routing is not in the flow. Hold misses by 0.5 ps at FF on 3 scan inputs of the register block (0.9 ps in all); the final stage lists a hold cell and does not put it in, since routing it reruns the detailed router over the whole top (in a trial on top-33 its first pass took about an hour, and the kernel stopped the second for memory beside another routing).
-- Clock slew: 130.7 ps at TT on one register's clock pin (`u_registers.inj_valid[7]`), which hangs on a tree net of the fourth level routed 109 um on M2 and 49 um on M3 (top-37). The cause is read: the global router gives the clock layers (M4 up) only to clock nets that clock no register, and that trunk net fed one register besides its eight buffers. Since `e9225e1` the tree stage moves such registers below a clock buffer of their own (flow/mcr/clock_leaves.tcl; 2 registers on 2 nets on top-38's tree, whose tree-stage figures stay those of top-37's tree). In a global route of that tree the trunk net's guide lies on M4 and M5 only (111.7 and 44.5 um); not yet detailed-routed (runs/top-38.rst).
-- Slew: 184 pins over 320 ps at SS, 52 at TT and 77 at FF after routing, on 81 nets, 37 of them the upper slices' `out_flit` outputs into the crossbar (148 to 195 um). Their routed wire lies on the layers of their guides, so the miss is the estimate's capacitance of long bus wires, not the layer. A wire length limit at global route (top-37w, stopped) and the resistance-aware router (top-37r, not routed) were tried at global route; neither acts on that cause. Since `de1d2b1` the tree stage runs a repair_design on the signal wire capacitance times 1.5 before its timing repair (flow/mcr/cts_post.tcl): on top-38b it put 4,089 buffers into 2,210 nets and cost about 10 ps of setup at the tree stage and one scan input's hold there (-18.0 ps); after the global-route stage (zero overflow, 10 slew misses at the estimate against top-37's 67) setup is +43.8 ps and hold +0.27 ps at the estimate, with 60,145 cells (top-37: 56,409). It has not been routed, so its effect on the routed slew is not known (runs/top-38.rst). A slew round after routing is not written.
-- Flat timing on the routed top fails: setup -26.3 ps on 7 endpoints into the slices, hold -3.6 ps at FF in both modes on 10 endpoints from the slices' outputs.
-- The layer RC check: the long-net target (57.2% of the slice's and 37.5% of the top's nets over 10 um within 10% at global route, against 90%; three attempts on the slice missed, the best 76.1%, limited by each net's coupling to its neighbours), and on top-37 one endpoint that met the 40 ps global-route target fails setup after routing.
-- On top-37, `make -k -j2 signoff` skipped `make rc-correlation` at both levels after flat timing failed, and it was run by hand on the same databases. Since release 1.0, `own-checks` runs every check and fails at the end if any failed; no full run has used that yet.
+- The top is not signed off (top-40, signoff/pending). Setup misses by 23.8 ps at SS on 1 endpoint (`g_slice[0].u_slice/free_entries_valid` into steering's credit count) after the final stage's 461 threshold-voltage swaps; sizing after routing is not in the flow. Hold misses at FF on 155 endpoints, at worst 12.9 ps, scan hops in the crossbar queues; the final stage lists 250 hold cells that mend them at its own count and does not put them in, since routing them reruns the detailed router over the whole top (`ECO_HOLD_ROUTE`). Top-37 missed hold at FF on 3 endpoints by 0.5 ps.
+- Slew: 4 pins over 320 ps at SS and 1 at TT and FF on top-40 (worst 355.3 ps), against top-37's 184, 52 and 77. The tree stage's repair_design on the signal wire capacitance times 1.5 (`de1d2b1`) made the difference. A slew round after routing is not written.
+- Clock slew passes on top-40 (top-37: 130.7 ps on one pin): the tree stage moves registers off trunk nets, so the global router gives those nets the clock layers (flow/mcr/clock_leaves.tcl).
+- Routing: the detailed router ended top-40 with 2 metal spacing violations (M2 and M4) between two nets and slice 1's obstruction; no ECO route mends them yet.
+- Crossings: on top-40 the scan chain runs from the first stage of the register block's request synchronizer to a register clocked 112.6 ps later, and the tree stage's lock-up latch on that hop makes the first stage feed two cells. The stitch keeps a first stage only from ending a chain.
+- The floorplan check on the final top (`make top-check`, in `make signoff` since `da5e330`): 15 of 17 pass on top-40, the channels and the keep-out among them; its two scan items do not follow the lock-up latches and fail on a database after the tree stage.
+- Flat timing on the routed top fails: setup -37.4 ps, hold -2.2 ps at SS and -12.9 ps at FF in both modes (top-40).
+- The layer RC check: the long-net target (57.2% of the slice's and 36.8% of the top's nets over 10 um within 10% at global route on top-40, against 90%; three attempts on the slice missed, the best 76.1%, limited by each net's coupling to its neighbours). On top-40 no endpoint that met the global-route target fails after routing.
 - The whole design has 215,401 cells against about 193,000 planned, the excess in the top's repair, hold, clock and port buffers (doc/spec.rst, Sizes, which gives top-34's counts).
 - The top's outline grew from the plan's 495 x 330 um to 503.01 x 335.34 um, because the north band had to go from 15 to 30 um.
 - Antenna repair stays skipped: the kit's technology LEF has no antenna rules, and sign-off reports the antenna check as not applicable.
 
 Every known miss stands in signoff/pending with its figure.
 
-Since release 1.0 (commits after `v1.0`): the top's RTL changed for the register ring across resets (`74741ca`, `661bb91`: a ring write answered with the error bit could take effect, a core reset could rewrite an answer that the ring node was capturing, and `ring_out_valid` fell between `ring_clk` edges), with a bench run `ring_core_reset` and an assertion that fail on the old RTL (`efb4a35`). The floorplan check now holds channels to 12 um and the sensor keep-out clear of every shape, power included; CI holds the top's keep-out settings (`make keepout-settings`) and `make signoff` checks the final top (`da5e330`). Top-40, the new RTL with the flow of `5b00fe6` (the tree stage's registers moved off trunk nets and its slew repair with the wire capacitance times 1.5), reached global route at zero overflow, setup +27.3 ps, hold +5.1 ps and no slew miss at the estimate (runs/top-40.rst); every figure in the table above is still top-37's, whose RTL is that of `730f3ed`. Slice-13, built from `5b00fe6` on 2026-12-24, is slice run 8 bit for bit and passes sign-off again (SIGNOFF PASS, 29 passed). CI on a clean clone of `da5e330` with an empty HOME: 5 passed, 14 minutes 20 seconds.
+Since release 1.0 (commits after `v1.0`): the top's RTL changed for the register ring across resets (`74741ca`, `661bb91`: a ring write answered with the error bit could take effect, a core reset could rewrite an answer that the ring node was capturing, and `ring_out_valid` fell between `ring_clk` edges), with a bench run `ring_core_reset` and an assertion that fail on the old RTL (`efb4a35`). The floorplan check now holds channels to 12 um and the sensor keep-out clear of every shape, power included; CI holds the top's keep-out settings (`make keepout-settings`) and `make signoff` checks the final top (`da5e330`). Top-40, the new RTL with the flow of `5b00fe6` (the tree stage's registers moved off trunk nets and its slew repair with the wire capacitance times 1.5), reached global route at zero overflow, setup +27.3 ps, hold +5.1 ps and no slew miss at the estimate (runs/top-40.rst); routed it, took it through the final stage and signed it off (SIGNOFF FAIL, the misses above); its stages and checks were run as `make signoff` runs them, by stage makes and by hand, not by one `make signoff`. Slice-13, built from `5b00fe6` on 2026-12-24, is slice run 8 bit for bit and passes sign-off again (SIGNOFF PASS, 29 passed). CI on a clean clone of `da5e330` with an empty HOME: 5 passed, 14 minutes 20 seconds.
 
 ## Release 1.0
 
