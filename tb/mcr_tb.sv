@@ -1166,6 +1166,23 @@ module mcr_tb;
       ring_reset_pulse(hold);
     endtask
 
+    // Ring reset released halfway between two edges, with a frame whose byte 0 the node samples at the given
+    // edge after the rise; release_cycle is the edge before the rise
+    task ring_reset_mid_cycle(int hold, ring_frame_c frame, int sample_edge, output int release_cycle);
+      @(posedge ring_clk);
+      #(RING_PERIOD_NS * 0.5);
+      ring_reset_active = 1'b1;
+      ring_rst_n <= 1'b0;
+      ring_tx = null;
+      repeat (hold) @(posedge ring_clk);
+      #(RING_PERIOD_NS * 0.5);
+      release_cycle = ring_cycle;
+      ring_after_frame = frame;
+      ring_after_start = ring_cycle + sample_edge - 1;
+      ring_rst_n <= 1'b1;
+      ring_reset_active = 1'b0;
+    endtask
+
     task ring_wait_frame(int limit, output ring_frame_c frame);
       int waited;
       frame = null;
@@ -1634,6 +1651,7 @@ module mcr_tb;
       bit [31:0] value;
       bit [31:0] previous;
       int first_edge;
+      int release_cycle;
       start_run(12, 6);
       gap_percent = 30;
       ack_delay_min = 2;
@@ -1746,6 +1764,35 @@ module mcr_tb;
           fail($sformatf("read in the first cycle after a ring reset answered %02h %02h %02h", forwarded.bytes[0],
                          forwarded.bytes[1], forwarded.bytes[2]));
       end
+
+      // release halfway between edges: a write whose byte 0 is sampled at the second edge is dropped whole
+      reg_write(REG_ERR_INJECT, 32'h0, value);
+      frame = ring_frame(8'h00, 8'h80 | REG_ERR_INJECT, 32'h0000_6143);
+      ring_rx.delete();
+      ring_reset_mid_cycle(4, frame, 2, release_cycle);
+      repeat (100) @(posedge ring_clk);
+      if (frame.start != release_cycle + 1)
+        fail($sformatf("bench sent byte 0 at ring edge %0d, expected %0d", frame.start, release_cycle + 1));
+      if (ring_rx.size() != 0)
+        fail($sformatf("ring answered %02h %02h to a write sampled from the second edge after a ring reset",
+                       ring_rx[0].bytes[0], ring_rx[0].bytes[1]));
+      reg_read(REG_ERR_INJECT, value);
+      if ((value & 32'h77ff) != 32'h0)
+        fail($sformatf("ERR_INJECT reads %08h after a write at the second edge after a ring reset, expected 0", value));
+
+      // and one at the third edge is taken and answered
+      frame = ring_frame(8'h00, 8'h80 | REG_ERR_INJECT, 32'h0000_2517);
+      ring_rx.delete();
+      ring_reset_mid_cycle(4, frame, 3, release_cycle);
+      ring_wait_frame(200, forwarded);
+      if (frame.start != release_cycle + 2)
+        fail($sformatf("bench sent byte 0 at ring edge %0d, expected %0d", frame.start, release_cycle + 2));
+      if (forwarded == null) fail("no response to a write sampled from the third edge after a ring reset");
+      else if (forwarded.bytes[0] != 8'h80 || forwarded.bytes[1] != (8'h80 | REG_ERR_INJECT) ||
+               ({forwarded.bytes[3], forwarded.bytes[2]} & 16'h77ff) != 16'h2517)
+        fail($sformatf("write at the third edge after a ring reset answered %02h %02h %02h %02h", forwarded.bytes[0],
+                       forwarded.bytes[1], forwarded.bytes[2], forwarded.bytes[3]));
+      check_reg(REG_ERR_INJECT, 32'h2517, 32'h77ff, "ERR_INJECT after a write at the third edge after a ring reset");
 
       wait_idle(20000, "ring reset traffic");
       check_counters("end of ring reset");
