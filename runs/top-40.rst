@@ -40,7 +40,7 @@ The tree stage's slew repair shows after routing: 4 slew violations by the flow'
 Sign-off of the top
 -------------------
 
-``signoff run signoff/mcr.toml -j 8`` from 00:19 on 2026-12-25, with the pending list of ``5719515`` (rows from top-37), and the project's checks beside it by hand (``make -k flat-timing scan-shift four-state ir-feed slice-vt-check top-check``, then ``make rc-correlation`` at both levels), as ``make signoff`` runs them. SIGNOFF FAIL: crossings and routing failed with no row, and the clock-slew row failed because nothing failed under it. Passed: lock, size, placement, design, structure, grid, equiv, coverage, macros, bench, parasitics, corners, gatesim (24 of 24), power, rtl, lvs, exceptions, constrained, sdc, ir, clocks apart from its stale row, and mutants (2 of 2 items, with 3 survivors: ``u_ring_reset.stage1`` stuck at 1, which the bench catches since ``d10697f``, and two in the slice's acknowledgment logic that no test catches yet). DRC had not ended when this record was written. The pending list now gives each failed item a row of its own from this report, and drops the clock-slew row.
+``signoff run signoff/mcr.toml -j 8`` from 00:19 on 2026-12-25, with the pending list of ``5719515`` (rows from top-37), and the project's checks beside it by hand (``make -k flat-timing scan-shift four-state ir-feed slice-vt-check top-check``, then ``make rc-correlation`` at both levels), as ``make signoff`` runs them. SIGNOFF FAIL: crossings and routing failed with no row, and the clock-slew row failed because nothing failed under it. Passed: lock, size, placement, design, structure, grid, equiv, coverage, macros, bench, parasitics, corners, gatesim (24 of 24), power, rtl, lvs, exceptions, constrained, sdc, ir, clocks apart from its stale row, and mutants (2 of 2 items, with 3 survivors: ``u_ring_reset.stage1`` stuck at 1, which the bench catches since ``d10697f``, and two in the slice's acknowledgment logic that no test catches yet). DRC passes on the deck's 347 of 1,734 windows (571,137 markers in 20 rules that stock blocks break too, not judged). The run took 55 minutes and ended: SIGNOFF FAIL mcr, 24 passed; failed: crossings, routing, slack, clocks; open: electrical, record. Slack failed rather than stood open because the rows of ``5719515`` named only setup at SS and hold at FF; clocks failed on its stale row alone. Power 278.4 mW at TT, IR drop 0.82%, clock slew 45.5 ps at TT. The pending list now gives each failed item a row of its own from this report, and drops the clock-slew row.
 
 =================  ==================================================  ==============================
 Check              Top-40                                              Top-37

@@ -32,7 +32,7 @@ Figures come from the runs named in the last column (runs/runs.rst and the recor
 | Layer RC, mean capacitance error | within 3% at each stage | slice -0.14%, -0.09%, -0.52%; top -0.33%, +0.52%, -0.79% with its own values (placement, tree, global route) | slice-11, top-37 |
 | Layer RC, nets over 10 um within 10% at global route | 90% | slice 57.2% (best of three attempts 76.1%), top 37.5% | slice-11, slice-9, top-37 |
 | Endpoints that meet the global-route setup target and fail after routing | none | slice 0, top 1 (5 fail after routing in all, worst -14.9 ps by the check's extraction) | slice-11, top-37 |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS on slice-8, slice-11 and slice-13; top SIGNOFF FAIL on top-40, every failed item listed under its row in signoff/pending (slack, electrical, crossings, routing, record); top-37: SIGNOFF OPEN | slice-13, top-40, top-37 |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS on slice-8, slice-11 and slice-13; top-40: SIGNOFF FAIL, 24 passed (DRC on 347 windows, LVS, IR drop 0.82%, power 278.4 mW, gate-level simulation, mutants and coverage among them); every item that failed now has its own row in signoff/pending (slack, electrical, crossings, routing, record); top-37: SIGNOFF OPEN | slice-13, top-40, top-37 |
 
 ## What is closed and what is open
 
