@@ -63,7 +63,7 @@ Variable                   File                         What it does and why
 (sourced)                  ``common/scan_swap.tcl``     Replaces each ``DFFHQNx*`` by the ``SDFHx*`` of the same drive and flavour under the same name, with ``SE`` on ``scan_en``, because ``scan_replace`` fails on ASAP7.
 ``PDN_TCL``                ``mcr_slice/pdn.tcl``        Lays M1 and M2 rails, M5 and M6 straps at 2.7 um and M5 straps over each SRAM. The M6 straps are the slice's power pins, on which the top's M7 lands.
 ``PRE_IO_PLACEMENT_TCL``   ``mcr_slice/pins.tcl``       Puts the inputs in the west half of the north edge and the outputs in the east half of the south edge, so the top reaches the two rows in separate x ranges of M7, and scan from west to east.
-``POST_GLOBAL_PLACE_TCL``  ``common/scan_stitch.tcl``   Chains the scan flops of each clock by location, in horizontal bands walked column by column, with a buffer at each scan port, and writes the chain order to ``scan_chains.txt``.
+``POST_GLOBAL_PLACE_TCL``  ``common/scan_stitch.tcl``   Chains the scan flops of each clock by location, in horizontal bands walked column by column, with a buffer at each scan port, and writes the chain order to ``scan_chains.txt``. A synchronizer's first stage is followed by its own second stage and never ends a chain.
 ``PRE_CTS_TCL``            ``common/cts_pre.tcl``       Takes the SRAM clock pins off the clock net, because the tree builder would put them on a macro tree clocked well before the registers.
 ``POST_CTS_TCL``           ``common/cts_post.tcl``      Puts each SRAM clock pin back one level above its nearest leaf, reads the constraints again with the tree built, repairs setup and hold, and holds SLVT to the cap.
 ``POST_GLOBAL_ROUTE_TCL``  ``common/grt_post.tcl``      Swaps SLVT cells back to LVT after repair at global route, keeping each footprint so that the detailed router sees legal cells.
@@ -155,7 +155,7 @@ Global route              80 ps  40 ps  ORFS's repair at global route
 After routing             none   0 ps   ``mcr/route_eco.tcl`` (``ECO_SETUP_MARGIN``)
 ========================  =====  =====  ========================================
 
-Hold is repaired to 10 ps at the tree and at global route at both levels. At the top, the final stage also chooses hold cells for 10 ps after routing, which reach the written layout only with ``ECO_HOLD_ROUTE=1`` (see Top stages). The slice's inputs are also repaired against an arrival 20 ps before the budget's zero, because the mean clock arrival that the budgets count from moved that much between the tree and the extracted layout.
+Hold is repaired to 10 ps at the tree at both levels and at the slice's global route. The top's global route repairs hold to 25 ps (``MCR_GRT_HOLD_SLACK_MARGIN``), because top-40's routed extraction lost up to 27 ps of hold at FF from that stage's estimate, mostly on scan hops in the crossbar queues. At the top, the final stage also chooses hold cells for 10 ps after routing, which reach the written layout only with ``ECO_HOLD_ROUTE=1`` (see Top stages). The slice's inputs are also repaired against an arrival 20 ps before the budget's zero, because the mean clock arrival that the budgets count from moved that much between the tree and the extracted layout.
 
 The slice's 80 ps comes from slice-2, whose worst path lost about 79 ps between the tree and the extracted routed layout and ended at -43.5 ps. Slice-6 then measured every endpoint's loss from each stage to the first extraction, before any repair after routing (placement with ideal clocks):
 

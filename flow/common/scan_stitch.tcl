@@ -153,6 +153,25 @@ proc scan_stitch {chains report_file} {
         }
     }
 
+    # SECOND STAGES
+    # A first stage's own second stage follows it in the chain, and the two take one place in
+    # the bands' order, so that the first stage's scan hop is a short one into the register that
+    # its data already reaches. Otherwise the hop can go to a register on a later branch of the
+    # tree, and the lock-up latch put on such a hop (flow/mcr/lockup.tcl) is a second capture of
+    # the crossing (top-40's request synchronizer).
+    set second_stages {}
+    set follows_first {}
+    dict for {clock insts} $flops {
+        foreach inst $insts {
+            set source [scan_data_source [$inst findITerm D]]
+            if {$source ne "NULL" && [dict exists $first_stage [$source getName]]
+                && [scan_clock_root [$source findITerm CLK]] eq $clock} {
+                dict lappend second_stages [$source getName] $inst
+                dict set follows_first [$inst getName] 1
+            }
+        }
+    }
+
     set report [open $report_file w]
     dict for {clock ports} $chains_of {
         if {![dict exists $flops $clock]} {
@@ -162,6 +181,9 @@ proc scan_stitch {chains report_file} {
         # BANDS
         set by_height {}
         foreach inst [dict get $flops $clock] {
+            if {[dict exists $follows_first [$inst getName]]} {
+                continue
+            }
             lassign [scan_center $inst] x y
             lappend by_height [list $y [$inst getName] $inst]
         }
@@ -184,6 +206,16 @@ proc scan_stitch {chains report_file} {
                     dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
                 }
                 set order [concat {*}[dict values $groups]]
+            }
+            if {[dict size $second_stages]} {
+                set paired {}
+                foreach inst $order {
+                    lappend paired $inst
+                    if {[dict exists $second_stages [$inst getName]]} {
+                        lappend paired {*}[dict get $second_stages [$inst getName]]
+                    }
+                }
+                set order $paired
             }
 
             set last [expr {[llength $order] - 1}]

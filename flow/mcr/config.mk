@@ -119,6 +119,10 @@ export MCR_CHAIN_AVOID_SLICES ?= 1
 # gives a measured figure.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 40
+# The global-route stage repairs hold to 25 ps (grt_pre.tcl): top-40's routed extraction lost up
+# to 27 ps of hold at FF from that stage's estimate (+5.1 ps there, -22.2 ps after routing, 274
+# endpoints, most of them scan hops in the crossbar queues).
+export MCR_GRT_HOLD_SLACK_MARGIN = 25
 
 # Setup repair works on the worst 20% of violating endpoints. With all of them, the first run's
 # repair after the tree took over 30 minutes on 1,180 endpoints of the crossbar.

@@ -194,6 +194,12 @@ if {[info exists ::env(GLOBAL_ROUTE_ARGS)] && "-allow_congestion" in $::env(GLOB
 # their scan inputs, and the repair then ran for over 40 minutes with one scan input as its
 # worst endpoint, and was stopped (top-35d's global route).
 #
+# HOLD MARGIN AT GLOBAL ROUTE
+# MCR_GRT_HOLD_SLACK_MARGIN (flow/mcr/config.mk) replaces HOLD_SLACK_MARGIN while the stage
+# repairs timing; the tree stage keeps HOLD_SLACK_MARGIN. Top-40 ended the stage at hold +5.1 ps
+# with 10 ps of margin, and its routed extraction missed hold at FF on 274 endpoints by up to
+# 22.2 ps, most of them scan hops in the crossbar queues.
+#
 # PASS LIMIT
 # MCR_GRT_REPAIR_MAX_PASSES (flow/mcr/config.mk) is a guard on the number of passes that the
 # stage's repair makes over its failing endpoints (OpenROAD's default is 10,000). It was added when
@@ -233,7 +239,25 @@ if {[info commands ::repair_timing_helper] ne "" && [info commands ::mcr_repair_
     if {[info exists ::env(MCR_GRT_REPAIR_MAX_PASSES)] && $::env(MCR_GRT_REPAIR_MAX_PASSES) ne ""} {
       lappend args -max_passes $::env(MCR_GRT_REPAIR_MAX_PASSES)
     }
-    uplevel 1 [list ::mcr_repair_timing_helper {*}$args]
+    set hold_margin_flow {}
+    if {[info exists ::env(MCR_GRT_HOLD_SLACK_MARGIN)] && $::env(MCR_GRT_HOLD_SLACK_MARGIN) ne ""} {
+      if {[info exists ::env(HOLD_SLACK_MARGIN)]} {
+        set hold_margin_flow $::env(HOLD_SLACK_MARGIN)
+      }
+      set ::env(HOLD_SLACK_MARGIN) $::env(MCR_GRT_HOLD_SLACK_MARGIN)
+      utl::info FLW 911 "grt_pre: hold repaired to $::env(MCR_GRT_HOLD_SLACK_MARGIN) ps while the stage repairs"
+    }
+    catch {uplevel 1 [list ::mcr_repair_timing_helper {*}$args]} result options
+    if {[info exists ::env(MCR_GRT_HOLD_SLACK_MARGIN)] && $::env(MCR_GRT_HOLD_SLACK_MARGIN) ne ""} {
+      if {$hold_margin_flow ne ""} {
+        set ::env(HOLD_SLACK_MARGIN) $hold_margin_flow
+      } else {
+        unset ::env(HOLD_SLACK_MARGIN)
+      }
+    }
+    if {[dict get $options -code] != 0} {
+      return -options $options $result
+    }
     if {[llength $slices]} {
       set_timing_derate -early -cell_delay [mcr_sdc_early_cell_derate] $slices
     }
