@@ -21,16 +21,16 @@ Four-state run
 
 We treat an output as a control when it qualifies or paces a transfer, so that an unknown value could be taken as a transfer or a credit by the next block. These must be 0 or 1 at every falling edge of their clock once their reset is released:
 
-=================================  =====================================================
-Output                             Kind
-=================================  =====================================================
-``core_st_ready``                  store port ready
-``core_cpl_valid``                 completion valid
-``rtr_n_valid`` to ``rtr_w_valid`` channel flit valid
-``ack_credit``                     acknowledgment credit
-``ring_out_valid``                 ring byte valid
-``scan_out``                       0 in the RTL, judged so that the outputs have no gap
-=================================  =====================================================
+===================================  =====================================================
+Output                               Kind
+===================================  =====================================================
+``core_st_ready``                    store port ready
+``core_cpl_valid``                   completion valid
+``rtr_n_valid`` to ``rtr_w_valid``   channel flit valid
+``ack_credit``                       acknowledgment credit
+``ring_out_valid``                   ring byte valid
+``scan_out``                         0 in the RTL, judged so that the outputs have no gap
+===================================  =====================================================
 
 Data buses (``core_cpl_data``, the channel flits and ``ring_out_data``) are judged only in cycles where their valid is 1. The top has no status or interrupt port, so the same rules are applied inside to each slice's own outputs: ``out_valid``, ``cpl_valid``, ``free_entries_valid``, ``free_id``, ``free_alloc`` and every ``stat_*`` output always, ``out_flit``, ``out_channel``, ``cpl_data`` and ``free_entries`` where their valid is 1.
 
@@ -61,18 +61,25 @@ Floorplan and keep-out
 
 ``make top-check`` holds a top database (``TOP_CHECK_DB``, the final one by default) to the floorplan and scan targets with ``flow/checks/floorplan.tcl``, and ``make signoff`` runs it among the project's own checks. CI runs the same check on the slice's placed database. Channels between slices are compared with 12 um in database units, without tolerance. The sensor keep-out, 25 x 25 um at the middle of the south edge, must lie under a hard placement blockage and an obstruction on every routing layer. No instance, port, routed wire, special wire, via or fill of any net, power and ground included, may overlap it. A shape that only touches its edge is allowed, and a via counts by its bounding box.
 
+The scan items take the lock-up latches of the tree stage (``flow/mcr/lockup.tcl``) as part of the chains. A latch is accepted only when it opens while its clock is low (a DLL cell), its D comes through buffers from a scan flop, a slice's ``scan_out`` pin or a ``scan_in`` port, and its Q reaches exactly one input, the SI of a scan flop. Any other latch fails ``scan_flops``. The chain walk goes through an accepted latch, counts it apart from the flops, and takes its clock as one of the chain's clocks.
+
 ``make keepout-settings`` holds the top's flow settings to the keep-out without a top layout, and CI runs it. Yosys reads the top's ports from the RTL, and one OpenROAD session runs the floorplan hooks of ``flow/mcr/config.mk`` on them (die, footprint, taps and power grid), with an empty stand-in slice of the built outline and no slice placed. The keep-out items of the floorplan check then run on the result, which is kept in ``build/keepout/keepout.odb``. The target takes about 15 seconds.
 
 ``make floorplan-check-bad`` runs the cases of ``tests/cases/floorplan_check``, each judged by its expected lines:
 
-=============  ====================================================================================
-Case           Input
-=============  ====================================================================================
-``good``       stand-in top with a row channel of exactly 12 um, must pass the keep-out and channel items
-``channel``    stand-in top with one column channel of 12.05 um
-``keepout``    stand-in top with a VDD strap on M9, a VSS via, a decap cell and a routed VSS wire in the keep-out
-``settings``   copy of the top's hooks with a 20 um keep-out (``small_keepout.patch``)
-``placed``     copy of the placed top with a north port on the south edge and a cell in the keep-out (``break.tcl``)
-=============  ====================================================================================
+=====================  ====================================================================================
+Case                   Input
+=====================  ====================================================================================
+``good``               stand-in top with a row channel of exactly 12 um, must pass the keep-out and channel items
+``channel``            stand-in top with one column channel of 12.05 um
+``keepout``            stand-in top with a VDD strap on M9, a VSS via, a decap cell and a routed VSS wire in the keep-out
+``settings``           copy of the top's hooks with a 20 um keep-out (``small_keepout.patch``)
+``placed``             copy of the placed top with a north port on the south edge and a cell in the keep-out (``break.tcl``)
+``lockup``             scan stand-in with lock-up latches on two hops, one buffered on both sides, must pass the scan items
+``lockup_shared``      scan stand-in whose lock-up latch also drives functional logic
+``lockup_functional``  scan stand-in with a latch between functional logic and a flop's D
+``lockup_polarity``    scan stand-in with a latch open while its clock is high, and a flop without scan
+``lockup_chain``       scan stand-in with a chain broken after its latch, and two chains that reach the ring clock across a latch
+=====================  ====================================================================================
 
-``stand_in.tcl`` builds each stand-in on the keep-out settings database, with eight empty slices and only the grid and taps within 50 um of the keep-out, because the supply check takes minutes on the whole grid. A stand-in has no scan chains, so the check fails on it as a whole and only the listed items are judged. ``FLOORPLAN_CASES`` selects the cases. Case ``placed`` needs ``make top-place`` first.
+``stand_in.tcl`` builds each stand-in on the keep-out settings database, with eight empty slices and only the grid and taps within 50 um of the keep-out, because the supply check takes minutes on the whole grid. A stand-in has no scan chains, so the check fails on it as a whole and only the listed items are judged. ``scan_stand_in.tcl`` builds the scan stand-ins from the kit's cells alone, with eight bare slices on chains 0 to 15 and a few flops on chains 16 to 20, so they need no build. They have no pins or grid, and only their scan items are judged. ``FLOORPLAN_CASES`` selects the cases. Case ``placed`` needs ``make top-place`` first.

@@ -43,8 +43,8 @@ keepout-settings: $(TECH_MK)
 		run RUN_SCRIPT=flow/checks/keepout_settings.tcl RUN_LOG_NAME_STEM=keepout
 
 # FLOORPLAN CHECK CASES
-# Stand-in tops built on the keep-out settings database, a broken copy of the placed top and broken
-# keep-out settings. FLOORPLAN_CASES selects the cases.
+# Stand-in tops built on the keep-out settings database, a broken copy of the placed top, broken
+# keep-out settings and scan stand-ins with lock-up latches. FLOORPLAN_CASES selects the cases.
 FLOORPLAN_CASE_WORK ?= build/floorplan_cases
 
 floorplan-check-bad:

@@ -457,6 +457,77 @@ proc loads_of {net} {
   return $found
 }
 
+# The port or output pin that drives a net, through buffers: {kind object}, or nothing.
+proc source_of {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list bterm $bterm]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {![is_buffer [$inst getMaster]]} {
+      return [list iterm $driver]
+    }
+    set net NULL
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
+}
+
+# A lock-up latch opens while its clock is low (DLL cells on ASAP7) and sits on a scan hop alone.
+# Its D comes through buffers from a scan flop, a slice's scan_out pin or a scan_in port, and its Q
+# reaches exactly one input, the SI of a scan flop. Returns why a latch is not one, or nothing.
+proc lockup_fault {inst} {
+  if {![string match DLL* [[$inst getMaster] getName]]} {
+    return "not open while its clock is low"
+  }
+  set data [[$inst findITerm D] getNet]
+  set output [[$inst findITerm Q] getNet]
+  if {$data eq "NULL" || $output eq "NULL"} {
+    return "D or Q not connected"
+  }
+  set from ""
+  lassign [source_of $data] kind object
+  if {$kind eq "bterm" && [string match scan_in* [$object getName]]} {
+    set from [$object getName]
+  } elseif {$kind eq "iterm"} {
+    set master [[$object getInst] getMaster]
+    set pin [[$object getMTerm] getName]
+    if {([is_scan_flop $master] && $pin in {Q QN}) || ([$master isBlock] && [string match scan_out* $pin])} {
+      set from [$object getInst]
+    }
+  }
+  if {$from eq ""} {
+    return "D not driven by a scan flop, slice or scan_in port"
+  }
+  set loads [loads_of $output]
+  if {[llength $loads] != 1} {
+    return "Q reaches [llength $loads] inputs"
+  }
+  lassign [lindex $loads 0] kind object
+  if {$kind ne "iterm" || [[$object getMTerm] getName] ne "SI" || ![is_scan_flop [[$object getInst] getMaster]]} {
+    return "Q reaches no scan flop's SI"
+  }
+  return ""
+}
+
 # The port or clock gate output at the root of a clock or enable net, through buffers.
 proc root_of {net} {
   if {[info exists ::root_cache([$net getId])]} {
@@ -540,17 +611,38 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Every flop is a scan flop but the reset synchronizers, which keep their asynchronous clear.
+# Every flop is a scan flop but the reset synchronizers, which keep their asynchronous clear. The
+# only latches (DHL and DLL cells) are the lock-up latches that the tree stage puts on scan hops.
 set unscanned {}
+set latches {}
+set lockup_latches {}
+set left_out 0
 foreach inst $other_flops {
-  if {[[$inst getMaster] findMTerm RESETN] eq "NULL" && [[$inst getMaster] findMTerm SETN] eq "NULL"} {
+  set master [$inst getMaster]
+  if {[regexp {^D[HL]L} [$master getName]]} {
+    set fault [lockup_fault $inst]
+    if {$fault eq ""} {
+      dict set lockup_latches [$inst getName] $inst
+    } else {
+      lappend latches "[$inst getName] ($fault)"
+    }
+  } elseif {[$master findMTerm RESETN] eq "NULL" && [$master findMTerm SETN] eq "NULL"} {
     lappend unscanned [$inst getName]
+  } else {
+    incr left_out
   }
 }
+set faults {}
 if {[llength $unscanned]} {
-  fail scan_flops "[llength $unscanned] flops without scan, first [lindex $unscanned 0]"
+  lappend faults "[llength $unscanned] flops without scan, first [lindex $unscanned 0]"
+}
+if {[llength $latches]} {
+  lappend faults "[llength $latches] latches off the scan hops, first [lindex $latches 0]"
+}
+if {[llength $faults]} {
+  fail scan_flops [join $faults "; "]
 } else {
-  pass scan_flops "[llength $scan_flops] scan flops, [llength $other_flops] flops with an asynchronous clear left out"
+  pass scan_flops "[llength $scan_flops] scan flops, [dict size $lockup_latches] lock-up latches, $left_out flops with an asynchronous clear left out"
 }
 
 set loose {}
@@ -588,6 +680,7 @@ if {[dict size $chain_ports] != $expected_chains} {
 set on_chain {}
 set broken {}
 set summary {}
+set latched 0
 foreach index [lsort -integer [dict keys $chain_ports]] {
   set net [[dict get $chain_ports $index] getNet]
   set length 0
@@ -607,6 +700,8 @@ foreach index [lsort -integer [dict keys $chain_ports]] {
       } elseif {[[$object getMTerm] getName] eq "SI"} {
         lappend next $load
       } elseif {[[[$object getInst] getMaster] isBlock] && [string match {scan_in*} [[$object getMTerm] getName]]} {
+        lappend next $load
+      } elseif {[dict exists $lockup_latches [[$object getInst] getName]] && [[$object getMTerm] getName] eq "D"} {
         lappend next $load
       }
     }
@@ -635,7 +730,11 @@ foreach index [lsort -integer [dict keys $chain_ports]] {
       break
     }
     dict set on_chain [$inst getName] $index
-    incr length
+    if {[dict exists $lockup_latches [$inst getName]]} {
+      incr latched
+    } else {
+      incr length
+    }
     lappend domains [clock_of $inst]
     set net "NULL"
     foreach output {QN Q} {
@@ -667,18 +766,18 @@ foreach index [lsort -integer [dict keys $chain_ports]] {
   lappend summary "$index:$length"
 }
 set orphans {}
-foreach inst $scan_flops {
+foreach inst [concat $scan_flops [dict values $lockup_latches]] {
   if {![dict exists $on_chain [$inst getName]]} {
     lappend orphans [$inst getName]
   }
 }
 if {[llength $orphans]} {
-  lappend broken "[llength $orphans] scan flops on no chain, first [lindex $orphans 0]"
+  lappend broken "[llength $orphans] scan flops and latches on no chain, first [lindex $orphans 0]"
 }
 if {[llength $broken]} {
   fail scan_chains [join $broken "; "]
 } else {
-  pass scan_chains "flops per chain [join $summary { }], one clock each"
+  pass scan_chains "flops per chain [join $summary { }], one clock each, through $latched lock-up latches"
 }
 
 } message]} {

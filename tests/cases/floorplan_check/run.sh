@@ -34,12 +34,18 @@ judge() {
 
 mkdir -p $work_home
 
-# STAND-IN BASE
-# The keep-out settings database, on which the stand-in tops are built
-rm -rf $work_home/base
-make --no-print-directory keepout-settings KEEPOUT_WORK=$work_home/base > $work_home/base.log 2>&1
+cases=${FLOORPLAN_CASES:-good channel keepout settings placed lockup lockup_shared lockup_functional lockup_polarity lockup_chain}
 
-for case_name in ${FLOORPLAN_CASES:-good channel keepout settings placed}; do
+# STAND-IN BASE
+# The keep-out settings database, on which the floorplan stand-in tops are built
+case " $cases " in
+  *" good "*|*" channel "*|*" keepout "*)
+    rm -rf $work_home/base
+    make --no-print-directory keepout-settings KEEPOUT_WORK=$work_home/base > $work_home/base.log 2>&1
+    ;;
+esac
+
+for case_name in $cases; do
   work=$work_home/$case_name
   log=$work/check.log
   rm -rf "$work"
@@ -66,6 +72,28 @@ for case_name in ${FLOORPLAN_CASES:-good channel keepout settings placed}; do
       fi
       # A stand-in has no scan chains, so the check fails as a whole and its items are judged.
       make --no-print-directory top-check TOP_WORK="$work" TOP_CHECK_DB=$work/stand_in.odb > "$log" 2>&1
+      ;;
+    lockup|lockup_shared|lockup_functional|lockup_polarity|lockup_chain)
+      # Scan stand-ins from the kit's cells. Case lockup_shared feeds a lock-up latch's Q into
+      # functional logic as well, case lockup_functional puts a latch on a functional path, case
+      # lockup_polarity has a latch open while its clock is high and a flop without scan, and case
+      # lockup_chain breaks a chain after its latch and mixes the two clocks across latches.
+      case $case_name in
+        lockup) faults= ;;
+        lockup_shared) faults=shared ;;
+        lockup_functional) faults=functional ;;
+        lockup_polarity) faults=polarity ;;
+        lockup_chain) faults="broken clocks" ;;
+      esac
+      if ! SCAN_STAND_IN_FAULTS="$faults" SCAN_STAND_IN_DB=$work/scan_stand_in.odb \
+          openroad -no_init -no_splash -exit $case_dir/scan_stand_in.tcl > $work/stand_in.log 2>&1; then
+        echo "floorplan_check $case_name: the stand-in was not built, see $work/stand_in.log"
+        failed=$((failed + 1))
+        continue
+      fi
+      # The stand-in has no pins, grid or keep-out, so the check fails as a whole and its scan
+      # items are judged.
+      make --no-print-directory top-check TOP_WORK="$work" TOP_CHECK_DB=$work/scan_stand_in.odb > "$log" 2>&1
       ;;
     settings)
       # The keep-out settings check on a copy of the top's hooks with a 20 um keep-out
