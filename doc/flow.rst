@@ -95,7 +95,7 @@ Variable                   File                         What it does and why
 ``POST_CTS_TCL``           ``mcr/cts_post.tcl``         Hangs the slices on the tree, splits the ring clock's leaves, puts lock-up latches on scan hops and moves the registers of trunk nets (more buffers than registers) below a clock buffer of their own (``mcr/clock_leaves.tcl``), so that the global router, which gives the clock layers only to clock nets that clock no register, routes the trunk from M4; then, with ``MCR_CTS_REPAIR_CAP_SCALE`` set (1.5), a ``repair_design`` on the signal wire capacitance times that factor, 25% under the slew limit, before the common hook's repair (top-38b: 4,089 buffers in 2,210 nets, not yet routed); ``MCR_CTS_REPAIR_MIN_UM``, unset, holds the signal nets whose pins span less than that many um during that repair (top-38c at 100 um: 3,440 buffers in 1,884 nets, the same slack).
 (sourced)                  ``mcr/slice_clocks.tcl``     Brings the clock gates' groups and the ungated registers to the top registers' mean, then hangs each slice through BUFx12 every 60 um so that its registers meet that mean, and trims with BUFx4. Late top registers are hung on chains with a buffer every 30 um, so that their clock has the tree's share of wire and tracks it at the fast corner.
 (sourced)                  ``mcr/ring_clocks.tcl``      Cuts the registers of every ``ring_clk`` leaf net, in order of x, into groups no wider than 30 um (``RING_LEAF_SPAN_UM``) and no larger than 16, each under a BUFx4 of its own at the group's centre.
-(sourced)                  ``mcr/lockup.tcl``           Puts a lock-up latch on each scan hop whose capturing register is clocked more than 40 ps after its launching register or slice.
+(sourced)                  ``mcr/lockup.tcl``           Puts a lock-up latch on each scan hop whose capturing register is clocked more than 40 ps after its launching register or slice, unless the capturing register's data also comes from the launching register (a synchronizer's two stages), which is left to hold repair.
 ``PRE_GLOBAL_ROUTE_TCL``   ``mcr/grt_pre.tcl``          Sets M2 to M7 (clock from M4 for the clock nets that clock no register, as the router applies it; the leaves take M2 up, and top-37's trunk net with one register among its buffers went on M2 and M3) at 25% adjustment, 10% on M7 and 10% on M4 and M6 (``MCR_GRT_LAYER_ADJUSTMENTS``), makes the slice CLASS RING during ``global_route``, keeps the tree's non-default rule and adds it to the clock gates' feeding nets (``MCR_CLOCK_NDR``, 1 in the configuration; 0 drops it), keeps ``-allow_congestion`` on every route of the stage only where ``GLOBAL_ROUTE_ARGS`` has it (it no longer does), gives ``repair_design`` a 25% slew margin (``MCR_GRT_SLEW_MARGIN``) and, where ``MCR_GRT_MAX_WIRE_LENGTH`` is set, a wire length limit (unset in the configuration: at 100 um, top-37w buffered 1,233 of the first 12,000 drivers in 35 minutes and was stopped), where ``MCR_GRT_REPAIR_CAP_SCALE`` is set, the layers' capacitance times that factor during that repair (unset: on top-38 it was on course for an hour and a half), runs ``repair_design`` again after the stage's timing repair with ``MCR_GRT_REPAIR_AFTER_TIMING`` at 1, and wraps the stage's ``repair_timing``: the HB delay cells come back, the slices' arcs take an early derate of 0.86 in place of 0.95 while it runs (``MCR_GRT_SLICE_EARLY_DERATE``), and it is given at most 1,000 passes (``MCR_GRT_REPAIR_MAX_PASSES``, a guard that has not acted).
 ``POST_GLOBAL_ROUTE_TCL``  ``common/grt_post.tcl``      As at the slice.
 ``PRE_DETAIL_ROUTE_TCL``   ``mcr/drt_pre.tcl``          Sets the layer range again and fails when the database's top layer or any guide lies above M7.

@@ -59,6 +59,32 @@ proc lockup::launcher {net} {
     return {}
 }
 
+# The register behind a data pin, through buffers and inverters
+proc lockup::data_source {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+        set driver NULL
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+            return $inst
+        }
+        if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
 proc lockup::run {} {
     variable block
     variable latch_cell
@@ -79,6 +105,14 @@ proc lockup::run {} {
         }
         lassign [launcher $net] source output
         if {$source eq "" || $source eq $inst} {
+            continue
+        }
+
+        # A hop beside the register's own data path, such as a synchronizer's first stage into its
+        # second, gets no latch: the latch would be a second load on the first stage, and the
+        # data path between the two needs the same hold repair anyway.
+        if {[data_source [$inst findITerm D]] eq $source} {
+            utl::info FLW 897 "lockup: [$inst getName]/SI left to hold repair, its data comes from [$source getName] too"
             continue
         }
         set source_clock [clock_iterm $source]
