@@ -208,6 +208,7 @@ module mcr_tb;
   int last_accept_any = -1000;
   int outstanding_judged = 0;
   int rejected_taken = 0;
+  int rejected_at_reset = 0;               // rejected_taken when the last core reset began
   bit txn_seen [512] = '{default: 0};
   bit txn_last_gen [512] = '{default: 0};
   int txn_last_rejects [512] = '{default: 0};
@@ -349,6 +350,7 @@ module mcr_tb;
       slice_last_id[i] = -1;
     end
     for (int i = 0; i < 512; i++) txn_seen[i] = 1'b0;
+    rejected_at_reset = rejected_taken;
     outstanding_judged = 0;
     accept_count = 0;
     tile_x = 0;
@@ -576,6 +578,10 @@ module mcr_tb;
     by_txn[txn] = store;
     if (txn_seen[txn] && txn_last_rejects[txn] == rejected_taken && txn_last_gen[txn] == store.gen)
       fail($sformatf("transaction %0d reused with the same generation bit %0d", txn, store.gen));
+    // The first store on an ID after a core reset carries generation 1. A rejected store toggles the bit of
+    // an ID that no flit shows, so this is judged only until the first rejected store.
+    if (!txn_seen[txn] && rejected_taken == rejected_at_reset && !store.gen)
+      fail($sformatf("first use of transaction %0d since the core reset carries generation bit 0", txn));
     txn_seen[txn] = 1'b1;
     txn_last_gen[txn] = store.gen;
     txn_last_rejects[txn] = rejected_taken;
