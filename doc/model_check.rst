@@ -138,7 +138,7 @@ A core reset sets every generation bit to 0, and the first store on each ID afte
 
 In the first duplicate run, the model's copy generator read the generation and rectangle from the table for each copy, and the run stopped on a store that a duplicate had completed while its copies were still being sent. Read from the table, its remaining copies would carry the next store's generation and rectangle. The model now keeps the ID, generation and rectangle with each walk, as the RTL does by taking them from the command.
 
-The models need no order from the mesh. The protocol model delivers copies and acknowledgments in any order and its checks hold, so the in-order delivery between two tiles is not relied on. Completions of one slice leave in the order their counts complete, which need not be the order of the stores.
+The models need no order from the mesh. The protocol model delivers copies and acknowledgments in any order and its checks hold, so the in-order delivery between two tiles is not relied on. In the model, completions of one slice leave in the order their counts complete. The RTL's done queue takes completed entries round-robin by ID, so its order can differ from the model's, and neither need be the order of the stores.
 
 At two entries, the allocation register credit never limits a store, because the ID credits already do. The overwrite of the allocation register needs a third ID (``bug_no_alloc_credit``), so the pipeline also runs with three entries.
 
