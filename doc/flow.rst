@@ -155,7 +155,7 @@ Global route              80 ps  40 ps  ORFS's repair at global route
 After routing             none   0 ps   ``mcr/route_eco.tcl`` (``ECO_SETUP_MARGIN``)
 ========================  =====  =====  ========================================
 
-Hold is repaired to 10 ps at the tree at both levels and at the slice's global route. The top's global route repairs hold to 25 ps (``MCR_GRT_HOLD_SLACK_MARGIN``), because top-40's routed extraction lost up to 27 ps of hold at FF from that stage's estimate, mostly on scan hops in the crossbar queues. At the top, the final stage also chooses hold cells for 10 ps after routing, which reach the written layout only with ``ECO_HOLD_ROUTE=1`` (see Top stages). The slice's inputs are also repaired against an arrival 20 ps before the budget's zero, because the mean clock arrival that the budgets count from moved that much between the tree and the extracted layout.
+Hold is repaired to 10 ps at the tree and at global route at both levels. Top-40's routed extraction lost up to 27 ps of hold at FF from the global-route estimate, mostly on scan hops in the crossbar queues. A margin of 25 ps at the top's global route (``MCR_GRT_HOLD_SLACK_MARGIN``) took 15,921 endpoints into that stage's repair on top-41's tree, against 1,929 at 10 ps, and was stopped. At the top, the final stage also chooses hold cells for 10 ps after routing, which reach the written layout only with ``ECO_HOLD_ROUTE=1`` (see Top stages). The slice's inputs are also repaired against an arrival 20 ps before the budget's zero, because the mean clock arrival that the budgets count from moved that much between the tree and the extracted layout.
 
 The slice's 80 ps comes from slice-2, whose worst path lost about 79 ps between the tree and the extracted routed layout and ended at -43.5 ps. Slice-6 then measured every endpoint's loss from each stage to the first extraction, before any repair after routing (placement with ideal clocks):
 

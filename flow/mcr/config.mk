@@ -119,10 +119,10 @@ export MCR_CHAIN_AVOID_SLICES ?= 1
 # gives a measured figure.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 40
-# The global-route stage repairs hold to 25 ps (grt_pre.tcl): top-40's routed extraction lost up
-# to 27 ps of hold at FF from that stage's estimate (+5.1 ps there, -22.2 ps after routing, 274
-# endpoints, most of them scan hops in the crossbar queues).
-export MCR_GRT_HOLD_SLACK_MARGIN = 25
+# MCR_GRT_HOLD_SLACK_MARGIN, unset, replaces HOLD_SLACK_MARGIN while the global-route stage
+# repairs (grt_pre.tcl). At 25 ps, on top-41's tree, that repair found 15,921 endpoints against
+# 1,929 at 10 ps on top-40, most of them crossbar queue entries fed by the slices, and was on course
+# for about two hours when it was stopped at iteration 2,650 (slack +10.0 ps, TNS 0).
 
 # Setup repair works on the worst 20% of violating endpoints. With all of them, the first run's
 # repair after the tree took over 30 minutes on 1,180 endpoints of the crossbar.
