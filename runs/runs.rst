@@ -65,6 +65,8 @@ top-38c    mcr          730f3ed   clock tree      +2.6      0        -18.0      
 slice-13   mcr_slice    10d2bb0   GDS             +55.6     0        +8.3       0          0       19,874 (6,110 um2)       top-40.rst
 top-39     mcr          74741ca   global route    +40.5     0        -0.2       0          --      58,814 after repair      top-40.rst
 top-40     mcr          661bb91   global route    +27.3     0        +5.1       0          --      59,460 after repair      top-40.rst
+slice-14   mcr_slice    10d2bb0   GDS             +55.6     0        +8.3       0          0       19,874 (6,110 um2)       top-41.rst
+top-41     mcr          661bb91   global route    +48.6     0        +5.3       0          --      59,018 after repair      top-41.rst
 =========  ===========  ========  ==============  ========  =======  =========  =========  ======  =======================  ==========================
 
 "early" marks runs made on the RTL before it was committed, which differs from ``10d2bb0`` in the slice's acknowledgment table and a few small fixes. Slice-1 and top-1 serve only the first cell counts.
@@ -104,3 +106,5 @@ Slice-11 and top-37 are the release run again, ``make -k -j2 signoff`` from a cl
 Slice-12, top-38 and top-38b ran on 2026-12-24 on a new machine, the slice from ``33ccc27`` and signed off again (its database is slice-8's bit for bit), the top's tree stages from ``e9225e1`` (top-38, the trunk nets' registers moved) and ``de1d2b1`` (top-38b, also the tree stage's slew repair with the wire capacitance times 1.5) on the same placement. Top-38's slack and hold are the flow's after the tree with placement parasitics, and its global route, with the global-route form of the slew repair, was stopped in that repair. Top-38b's are the flow's at global route after repair (its tree stage: +2.6 ps and -18.0 ps, 58,836 cells), its hold column the repair's worst. Top-38c is top-38b's tree stage with the nets under 100 um held during the slew repair (``36cbf4e``), figures after the tree (runs/top-38.rst).
 
 Slice-13, top-39 and top-40 ran on 2026-12-24 on a new machine with an empty build folder (runs/top-40.rst). Slice-13's database is slice-8's bit for bit and its figures are sign-off's. Top-39 (the first form of the register ring's reset mend) and top-40 (the second) give the flow's figures at global route after repair, with the flow of ``5b00fe6``.
+
+Slice-14 and top-41 ran on 2026-12-25 on a new machine with an empty build folder (runs/top-41.rst). Slice-14's database is slice-8's bit for bit and its figures are sign-off's. Top-41 is the RTL of top-40 with the flow of ``551d4c0`` (a synchronizer's two stages kept together in the scan chain, no lock-up latch beside a register's own data path); its row gives the flow's figures at global route after repair.

@@ -1,0 +1,53 @@
+Top-41: the synchronizer's scan hop and the lock-up latch check
+==============================================================
+
+Run on 2026-12-25 on a new machine (15 cores, 47 GB) with an empty build folder. The RTL is top-40's (``661bb91``). The flow changed in three places: the scan stitch keeps a synchronizer's first stage directly ahead of its own second stage (``47ad660``), the tree stage puts no lock-up latch on a scan hop whose capturing register also takes its data from the launching register (``3edd34b``), and the floorplan check follows lock-up latches through the chains (``185a43d``). The bench gained a check on the generation bit of a transaction ID's first store after a core reset (``043a2cb``).
+
+The slice (slice-14)
+--------------------
+
+``make slice-abstract`` from ``47ad660`` built the slice to GDS and its views on 4 threads in 51 minutes (04:31 to 05:22). Its ``6_final.odb`` has the sha256 ``fdaf705e108e`` of slice runs 8 and 10 to 13, so the stitch change left the slice's single-clock chains as they were. ``signoff run signoff/mcr_slice.toml -j 8``: SIGNOFF PASS, 29 passed, setup +55.6 ps, hold +8.3 ps, 31.56 mW, first with the bench of ``a51d557`` and again with that of ``043a2cb``, where the mutants' control set is caught at 18 of 20 (17 before).
+
+The stitch and the latches
+--------------------------
+
+With the new stitch each of the three synchronizers at the top (``u_registers.u_request_sync``, ``u_ring_node.u_acknowledge_sync``, ``u_ring_node.u_core_reset_sync``) has its ``sync_out`` right after its ``stage1`` in the chain order. The first tree stage on that placement then found ``u_request_sync.sync_out`` clocked 107.7 ps after its first stage and put a lock-up latch on that hop, which would have made the first stage feed a latch again. The global route was stopped after 8 minutes, ``lockup.tcl`` was changed, and the tree stage ran again:
+
+.. code-block:: text
+
+   [INFO FLW-0897] lockup: u_registers.u_request_sync.sync_out$_DFF_P_/SI left to hold repair, its data comes from u_registers.u_request_sync.stage1$_DFF_P_ too
+   [INFO FLW-0897] lockup: u_ring_node.u_acknowledge_sync.sync_out$_DFF_P_/SI left to hold repair, ...
+   [INFO FLW-0897] lockup: u_ring_node.u_core_reset_sync.sync_out$_DFF_P_/SI left to hold repair, ...
+   [INFO FLW-0896] lockup: 4 scan hops latched, of 4 over 40.0 ps
+
+The tree stage (05:40 to 05:52, then 06:00 to 06:10) ended at setup -21.5 ps and hold +8.4 ps with 57,499 cells (4.5% SLVT); its slew repair put 3,943 buffers into 2,167 nets, and ``clock_leaves.tcl`` moved 2 registers off one trunk net.
+
+A hold margin of 25 ps at global route
+--------------------------------------
+
+Top-40 lost up to 27 ps of hold at FF from the global-route estimate to the routed extraction, mostly on scan hops in the crossbar queues. The first global route of top-41's second tree repaired hold to 25 ps (``MCR_GRT_HOLD_SLACK_MARGIN``). That repair found 15,921 endpoints, against 1,929 at 10 ps on top-40, most of them queue entries' data pins fed by the slices, and it worked through them one at a time:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 15921 endpoints with hold violations.
+        2650 |       0 |     234 |            0 |    +0.2% |   9.958 |   0.000 | u_crossbar.g_queue[2]...
+
+After 40 minutes it stood at iteration 2,650 with the worst slack +10.0 ps and was on course for about two hours, so it was stopped and the stage ran again at 10 ps (``551d4c0``). Of the 12,120 scan hops between two top registers, 5,017 (4,430 in the crossbar) join registers on different leaf nets of the tree, by a probe on the tree database, so a margin for those hops alone would also have covered thousands of endpoints.
+
+Global route
+------------
+
+The stage at 10 ps (06:51 to 07:26, 2,081 s) ended at zero overflow after 17 extra iterations. Its repair mended 13 slew misses with 16 buffers, started from 4 setup and 2,667 hold endpoints, and ended at setup +48.6 ps and hold +5.3 ps with 59,018 cells (4.4% SLVT).
+
+============================  ==============  ==============
+At global route               Top-40          Top-41
+============================  ==============  ==============
+overflow                      0 (16 iter.)    0 (17 iter.)
+slew misses mended            15              13
+hold endpoints repaired       1,929           2,667
+setup                         +27.3 ps        +48.6 ps
+hold                          +5.1 ps         +5.3 ps
+cells                         59,460          59,018
+============================  ==============  ==============
+
+Detailed routing on 12 threads started at 07:26.
