@@ -51,3 +51,15 @@ cells                         59,460          59,018
 ============================  ==============  ==============
 
 Detailed routing on 12 threads started at 07:26.
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutants leave five survivors in the slice's run and two in the top's, all inside the slice. The bench's new check on the generation bit catches a sixth, mutant 104 of the slice's control set (``rtl/mcr_id_pool.sv:38``, the generation register loaded on every cycle), which fails in the ``enable`` run at core cycle 7,261 with "first use of transaction 216 since the core reset carries generation bit 0". For the others no test was written, for the reasons below. Each was also run in lockstep beside the real RTL in a simulation outside the repository (every port of the top and of each slice compared at every falling edge of both clocks, all registers starting at 0, the twelve bench runs and eight random seeds). These are arguments from reading and simulation, not proofs.
+
+- Slice 13 (``rtl/mcr_clock_gate.sv:9``, the check stage's clock gate with ``SE`` at 1): the registers behind the gate are read only while ``check_valid`` is 1, which holds exactly when the gate was open. Only power changes. No port differed.
+- Slice 93 (``rtl/mcr_ingress.sv:281``, ``waiting_count`` not updated in the waiting branch): it acts only when a rejected store's last beat arrives in two consecutive cycles, and steering sends a slice at most one beat every other cycle (the interface, Slice boundary). No port differed.
+- Slice 27 and 109 (``rtl/mcr_copy_generator.sv:130`` and ``:159``): the mutated netlist inverts the bit in every cycle, not only on a halt or reset. Both registers are read only in read slots, where the mutant's value is the real one; a store that starts in a write slot takes the head entry by the fetch path and sends the same head flit in the same cycle. No port differed. The reading of mutant 27 in runs/slice-signoff-3.rst (a halt into WAIT instead of HALT) reaches the same result for a different reason.
+- Slice 4 (``rtl/mcr_done_queue.sv:87``, one bit of the done queue's round-robin mask lost): observable. With slice 0's completion credits held at 0 and IDs 12 and 13 completed together, the real RTL sent tags 96 then 104 and the mutant 104 then 96. The interface lets the completions of different stores come in any order, so a test from the specification cannot require either. It stays a listed survivor.
+- Top 24 (``rtl/mcr_regfile_64x64.sv:12``, the acknowledgment table's read enable at 1 in slice 4): the read data is used only in the cycle after an acknowledgment, when the real enable was 1 as well. Only power changes. No port differed in the twelve bench runs.
+- Top 101 (``rtl/mcr_ack_table.sv:175``, the pending allocation loaded on every cycle in slice 0): the ingress changes its allocation fields only in the cycle before ``allocation_valid``, so the register holds the same value whenever ``pending_valid`` is 1. No port differed in the twelve bench runs.
