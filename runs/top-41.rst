@@ -55,7 +55,7 @@ Detailed routing on 12 threads started at 07:26.
 Surviving mutants
 -----------------
 
-The sign-off command's mutants leave five survivors in the slice's run and two in the top's, all inside the slice. The bench's new check on the generation bit catches a sixth, mutant 104 of the slice's control set (``rtl/mcr_id_pool.sv:38``, the generation register loaded on every cycle), which fails in the ``enable`` run at core cycle 7,261 with "first use of transaction 216 since the core reset carries generation bit 0". For the others no test was written, for the reasons below. Each was also run in lockstep beside the real RTL in a simulation outside the repository (every port of the top and of each slice compared at every falling edge of both clocks, all registers starting at 0, the twelve bench runs and eight random seeds). These are arguments from reading and simulation, not proofs.
+The sign-off command's mutants leave five survivors in the slice's run and two in the top's, all inside the slice. The bench's new check on the generation bit catches a sixth, mutant 104 of the slice's control set (``rtl/mcr_id_pool.sv:38``, the generation register loaded on every cycle), which fails in the ``enable`` run at core cycle 7,261 with "first use of transaction 216 since the core reset carries generation bit 0". For the others no test was written, for the reasons below. Each was also run in lockstep beside the real RTL in a simulation outside the repository: for the slice's survivors every port of the top and of each slice was compared at every falling edge of both clocks, with all registers starting at 0, in the twelve bench runs and eight random seeds; for the top's two, every port of the top at every core cycle, in the twelve bench runs and six more. These are arguments from reading and simulation, not proofs.
 
 - Slice 13 (``rtl/mcr_clock_gate.sv:9``, the check stage's clock gate with ``SE`` at 1): the registers behind the gate are read only while ``check_valid`` is 1, which holds exactly when the gate was open. Only power changes. No port differed.
 - Slice 93 (``rtl/mcr_ingress.sv:281``, ``waiting_count`` not updated in the waiting branch): it acts only when a rejected store's last beat arrives in two consecutive cycles, and steering sends a slice at most one beat every other cycle (the interface, Slice boundary). No port differed.
