@@ -147,7 +147,7 @@ The architecture plan was reviewed before any design work, from the requirements
      - Slew on scan inputs: the worst slew pin at SS is a channel 3 flit register's scan input (547 ps), and flat hold in shift misses by -71.2 ps (top-20).
      - medium
      - Output ports driven from more than 50 um get a buffer at the pin before placement repair (top-33's scan_out[0] had 730 ps at global route), and scan hops whose capturing register is clocked over 40 ps after the launching one get a lock-up latch before the tree's hold repair (flow/mcr/place_repair.tcl, flow/mcr/lockup.tcl). Both were tried in sessions on top-33's databases, not in a full run. The scan enable's own buffer tree is still repair's.
-     - top-34 ran both: 80 output ports buffered, 3 scan hops latched; sign-off still finds 217 slew pins at SS (worst a placement buffer's input, 481.6 ps) and hold misses on scan hops inside completion merge queues. Top-36 latches 7 hops. The slew misses after routing are long nets that the global-route estimate puts far faster than routing (one routed 129 um upright on M3 in a column channel: 144.7 ps estimated, 385 ps routed; runs/top-36.rst), so a margin at global route does not reach them and a slew round after routing is not in the flow. On top-37 (184 pins at SS on 81 nets, 37 of them the upper slices' out_flit into the crossbar), the routed wire of every such net lies on its guide's layers, so the miss is the estimate's bus-wire capacitance, not the layer (runs/top-37.rst); a wire length limit at global route (top-37w) was stopped for its run time and buffer count, and the resistance-aware router (top-37r) was run to global route only. Top-38b (``de1d2b1``): a repair_design on the signal wire capacitance times 1.5 at the tree stage, 4,089 buffers in 2,210 nets, setup +2.6 ps and hold -18.0 ps at the tree stage (top-38: +12.3 and +9.9), and after the global-route stage zero overflow, setup +43.8 ps, hold +0.27 ps, 60,145 cells (runs/top-38.rst). Top-40 with the same flow, routed: 4 slew pins at SS, 1 at TT and FF (worst 355.3 ps), against top-37's 184, 52 and 77 (runs/top-40.rst): open for those 4
+     - top-34 ran both: 80 output ports buffered, 3 scan hops latched; sign-off still finds 217 slew pins at SS (worst a placement buffer's input, 481.6 ps) and hold misses on scan hops inside completion merge queues. Top-36 latches 7 hops. The slew misses after routing are long nets that the global-route estimate puts far faster than routing (one routed 129 um upright on M3 in a column channel: 144.7 ps estimated, 385 ps routed; runs/top-36.rst), so a margin at global route does not reach them and a slew round after routing is not in the flow. On top-37 (184 pins at SS on 81 nets, 37 of them the upper slices' out_flit into the crossbar), the routed wire of every such net lies on its guide's layers, so the miss is the estimate's bus-wire capacitance, not the layer (runs/top-37.rst); a wire length limit at global route (top-37w) was stopped for its run time and buffer count, and the resistance-aware router (top-37r) was run to global route only. Top-38b (``de1d2b1``): a repair_design on the signal wire capacitance times 1.5 at the tree stage, 4,089 buffers in 2,210 nets, setup +2.6 ps and hold -18.0 ps at the tree stage (top-38: +12.3 and +9.9), and after the global-route stage zero overflow, setup +43.8 ps, hold +0.27 ps, 60,145 cells (runs/top-38.rst). Top-40 with the same flow, routed: 4 slew pins at SS, 1 at TT and FF (worst 355.3 ps), against top-37's 184, 52 and 77 (runs/top-40.rst). Top-41: 9 at SS and none at TT or FF (worst 381.8 ps, loads of slice 6's out_flit), scan hops and crossings pass in sign-off, hold met at every corner (runs/top-41.rst): open for those 9
    * - C7
      - The layer RC values and the top's stage margins: the fitted values are not adopted, 56.6% of the top's nets over 10 um are within 10% at global route against 90%, and the 40 ps setup margin is a guess.
      - medium

@@ -50,7 +50,26 @@ hold                          +5.1 ps         +5.3 ps
 cells                         59,460          59,018
 ============================  ==============  ==============
 
-Detailed routing on 12 threads started at 07:26.
+Detailed routing and the final stage
+------------------------------------
+
+Detailed routing on 12 threads took 1 h 32 min (07:26 to 08:58), with a peak of 33.2 GB: 34,268 violations after iteration 0 (top-40: 33,761), then 7,684, 6,097, 483, 90 and 13, 1 from iteration 15 on, and 1 at the end of the router's 52 iterations. It is again metal spacing at slice 1's east edge: ``net27462`` on M2 at (245.538, 100.161) um, against the slice's obstruction. Top-40's two were at the same edge (x = 245.54 um). It was not mended.
+
+The final stage's session (``flow/mcr/route_eco.tcl``, the SPEF read at both corners) found, before its swaps: setup -88.3 ps at SS on 196 endpoints (TNS -3,927 ps), hold -0.1 ps at SS and -3.3 ps at FF on 4 endpoints, 9 slew violations and no capacitance violation. After 62 threshold-voltage swaps (R to SLVT 29, LVT to SLVT 28, LVT to RVT 5, of them 5 for hold): setup +0.5 ps at SS, hold +5.1 ps at SS and +0.1 ps at FF, no endpoint failing, the same 9 slew violations, 4.5% SLVT. No hold cell was needed. The stage took 16 minutes to the GDS (08:58 to 09:14).
+
+==========================  ==========================  ==========================
+Final stage, flow's count   Top-40                      Top-41
+==========================  ==========================  ==========================
+setup before the swaps      -116.3 ps, 422 endpoints    -88.3 ps, 196 endpoints
+hold at FF before           -22.2 ps, 274 endpoints     -3.3 ps, 4 endpoints
+swaps                       461                         62
+setup after                 -23.8 ps, 1 endpoint        +0.5 ps
+hold at FF after            -12.9 ps, 250 endpoints     +0.1 ps
+slew violations             4                           9
+router violations           2                           1
+==========================  ==========================  ==========================
+
+Top-40's hold misses after routing were scan hops in the crossbar queues. The new stitch moves only the three second stages in the chain order, and the tree stage puts in one latch fewer, but every stage after the stitch can place and size differently from top-40, and no stage before routing showed a difference in hold (+5.1 and +5.3 ps at global route). Top-40's build folder is gone, so the two were not compared path by path, and we have not found what made top-40's queue hops lose up to 27 ps.
 
 Surviving mutants
 -----------------

@@ -2,11 +2,11 @@
 
 Abrasion-MCR is the multicast remote-store replicator of a mesh training processor's compute tile. A core issues a store of 4 to 8 flits of 32 bytes with a command that names a rectangle of destination tiles. The block sends one copy of the store to every tile in the rectangle through the router's four injection channels, counts the acknowledgments, and returns one completion to the core. It is written in SystemVerilog and implemented on ASAP7 with OpenROAD-flow-scripts at 1.06 GHz (SS, 0.63 V, 100 C), as two levels: the slice `mcr_slice`, hardened once and placed eight times, and the top `mcr`.
 
-![Top after routing, run top-37](runs/mcr_route37.png)
+![Top after routing, run top-41](runs/mcr_route41.png)
 
 ![Slice after routing, run slice-7](runs/mcr_slice_route7.png)
 
-**The slice is signed off; the top is not.** The newest top is run top-40 (runs/top-40.rst), built on 2026-12-24 from `661bb91`, the RTL with the register ring's reset mend, with the flow of `5b00fe6`, and its slice slice-13 (slice run 8 bit for bit, `6_final.odb` sha256 `fdaf705e108e`), which passes sign-off: SIGNOFF PASS, setup +55.6 ps, hold +8.3 ps. Top-40 is not signed off: setup misses by 23.8 ps at SS on 1 endpoint, hold by 12.9 ps at FF on 155 endpoints (scan hops in the crossbar queues; 2.2 ps at SS and 8.0 ps at TT), 4 pins break the 320 ps slew limit at SS, the detailed router left 2 spacing violations at slice 1's edge, and a lock-up latch hangs on a synchronizer's first stage (crossings). Its clock slew passes. Each miss stands in signoff/pending with its figure. Release 1.0 is the earlier release run top-37 (runs/top-37.rst), on the RTL of `730f3ed`; the table below gives its figures except where a row names top-40. RTL freeze is declared at `730f3ed`.
+**The slice is signed off; the top is not.** The newest top is run top-41 (runs/top-41.rst), built on 2026-12-25 from the RTL of `661bb91` (the register ring's reset mend) with the flow of `551d4c0`, and its slice slice-14 (slice run 8 bit for bit, `6_final.odb` sha256 `fdaf705e108e`), which passes sign-off: SIGNOFF PASS, setup +55.6 ps, hold +8.3 ps. Top-41 meets setup and hold at every corner and mode in sign-off, and its crossings, clocks and floorplan check pass. It is not signed off: 9 pins break the 320 ps slew limit at SS (none at TT or FF), and the detailed router left 1 spacing violation at slice 1's edge. Each miss stands in signoff/pending with its figure. Release 1.0 is the earlier release run top-37 (runs/top-37.rst), on the RTL of `730f3ed`; the table below gives its figures except where a row names top-41. RTL freeze is declared at `730f3ed`.
 
 ## Targets and results
 
@@ -48,27 +48,26 @@ Closed:
 - Port skew (row C2): every one of the 1,641 port registers lies within 47.15 ps of the mean at every corner after routing, the farthest at 43.8 ps at SS (top-37). The review's 10 ps to spare is met at TT and FF, not at SS (3.3 ps).
 - The top's own layer RC (flow/mcr/layer_rc.tcl, fitted by `make rc-correlation RC_DESIGN=mcr` on top-33, review row C7): on top-37 the mean capacitance errors are -0.33%, +0.52% and -0.79% at placement, tree and global route.
 - Setup and hold repair after routing in the top's final stage (flow/mcr/route_eco.tcl, flow/mcr/hold_eco.tcl): threshold-voltage swaps that move no cell and change no wire, for setup and then for hold, put on the routed database with the router's patches kept (flow/mcr/route_eco_apply.tcl), with the SPEF read at each corner. On top-37: setup -78.4 to -13.6 ps and hold at FF -11.5 to -0.5 ps by the flow's count, with 166 swaps.
-- Lock-up latches on scan hops between distant clock branches (7 on top-37) and buffers at far output ports, both through a full run (row C6); sign-off's structure check passes with the latch entry.
+- Lock-up latches on scan hops between distant clock branches (7 on top-37, 4 on top-41) and buffers at far output ports, both through a full run (row C6); sign-off's structure check passes with the latch entry. A synchronizer's first stage is followed in its chain by its own second stage, and that hop gets no latch, so sign-off's crossings check passes (top-41; top-40 failed it on a latch fed by a first stage).
+- Setup and hold of the top in sign-off (top-41): met at SS, TT and FF in both modes, after the final stage's 62 threshold-voltage swaps and without hold cells.
+- The floorplan check on the final top (`make top-check`): 17 of 17 on top-41, with the scan items following the lock-up latches, each rule seen to fail on a stand-in under tests/cases/floorplan_check.
 - The hand-off views of both levels (`make handoff`, `make handoff-check`): GDS, LEF, Liberty at three corners, netlists with and without power pins, SPEF and the SDC of each mode and corner, with a manifest; built from the release run (slice-11 and top-37, manifest commit `98529b4`), whose read-back passes 20 of 20 items, every setup and hold figure equal to sign-off's.
 - The specification's sizes give the built design's counts and where the top's growth lies (row C8). The flow for a new block is described in doc/flow.rst with a configuration template.
 
 Open:
 
-- The top is not signed off (top-40, signoff/pending). Setup misses by 23.8 ps at SS on 1 endpoint (`g_slice[0].u_slice/free_entries_valid` into steering's credit count) after the final stage's 461 threshold-voltage swaps; sizing after routing is not in the flow. Hold misses at FF on 155 endpoints, at worst 12.9 ps, scan hops in the crossbar queues; the final stage lists 250 hold cells that mend them at its own count and does not put them in, since routing them reruns the detailed router over the whole top (`ECO_HOLD_ROUTE`). Top-37 missed hold at FF on 3 endpoints by 0.5 ps.
-- Slew: 4 pins over 320 ps at SS and 1 at TT and FF on top-40 (worst 355.3 ps), against top-37's 184, 52 and 77. The tree stage's repair_design on the signal wire capacitance times 1.5 (`de1d2b1`) made the difference. A slew round after routing is not written.
-- Clock slew passes on top-40 (top-37: 130.7 ps on one pin): the tree stage moves registers off trunk nets, so the global router gives those nets the clock layers (flow/mcr/clock_leaves.tcl).
-- Routing: the detailed router ended top-40 with 2 metal spacing violations (M2 and M4) between two nets and slice 1's obstruction; no ECO route mends them yet.
-- Crossings: on top-40 the scan chain runs from the first stage of the register block's request synchronizer to a register clocked 112.6 ps later, and the tree stage's lock-up latch on that hop makes the first stage feed two cells. The stitch keeps a first stage only from ending a chain.
-- The floorplan check on the final top (`make top-check`, in `make signoff` since `da5e330`): 15 of 17 pass on top-40, the channels and the keep-out among them; its two scan items do not follow the lock-up latches and fail on a database after the tree stage.
-- Flat timing on the routed top fails: setup -37.4 ps, hold -2.2 ps at SS and -12.9 ps at FF in both modes (top-40).
-- The layer RC check: the long-net target (57.2% of the slice's and 36.8% of the top's nets over 10 um within 10% at global route on top-40, against 90%; three attempts on the slice missed, the best 76.1%, limited by each net's coupling to its neighbours). On top-40 no endpoint that met the global-route target fails after routing.
+- The top is not signed off (top-41, signoff/pending). Slew: 9 pins over 320 ps at SS and none at TT or FF. Three are the loads of slice 6's `out_flit[278]` and `out_flit[285]` (up to 381.8 ps), whose driver is the slice's own output cell, two are placement buffers' inputs and four the scan enable of crossbar queue 5's head registers (up to 334.5 ps). A slew round after routing is not written. Top-40 had 4 at SS and 1 at TT and FF, top-37 184, 52 and 77.
+- Routing: the detailed router ended top-41 with 1 metal spacing violation on M2 between a net and slice 1's obstruction, at the slice's east edge (x = 245.54 um), where top-40's two were too; no ECO route mends it yet.
+- Flat timing on the routed top fails on setup: -42.3 ps at SS on 16 endpoints, the worst into a slice (steering's `in_first` to slice 0's `beat_first`) and -7.3 ps at worst out of one, where sign-off, timing the slices by their views, passes; hold passes in both modes (+0.1 ps at FF). Top-40: setup -37.4 ps, hold -12.9 ps at FF.
+- Surviving mutants (runs/top-41.rst): five in the slice's run and two in the top's, all in the slice. Six are equivalent at the ports by argument and by lockstep simulation, not by proof; one (the done queue's round-robin mask) changes only the order of completions, which the interface leaves free, so no test from the specification can catch it.
+- The layer RC check: the long-net target (57.2% of the slice's and 37.1% of the top's nets over 10 um within 10% at global route on top-41, against 90%; three attempts on the slice missed, the best 76.1%, limited by each net's coupling to its neighbours). On top-41 no endpoint that met the global-route target fails after routing.
 - The whole design has 215,401 cells against about 193,000 planned, the excess in the top's repair, hold, clock and port buffers (doc/spec.rst, Sizes, which gives top-34's counts).
 - The top's outline grew from the plan's 495 x 330 um to 503.01 x 335.34 um, because the north band had to go from 15 to 30 um.
 - Antenna repair stays skipped: the kit's technology LEF has no antenna rules, and sign-off reports the antenna check as not applicable.
 
 Every known miss stands in signoff/pending with its figure.
 
-Since release 1.0 (commits after `v1.0`): the top's RTL changed for the register ring across resets (`74741ca`, `661bb91`: a ring write answered with the error bit could take effect, a core reset could rewrite an answer that the ring node was capturing, and `ring_out_valid` fell between `ring_clk` edges), with a bench run `ring_core_reset` and an assertion that fail on the old RTL (`efb4a35`). The floorplan check now holds channels to 12 um and the sensor keep-out clear of every shape, power included; CI holds the top's keep-out settings (`make keepout-settings`) and `make signoff` checks the final top (`da5e330`). Top-40, the new RTL with the flow of `5b00fe6` (the tree stage's registers moved off trunk nets and its slew repair with the wire capacitance times 1.5), reached global route at zero overflow, setup +27.3 ps, hold +5.1 ps and no slew miss at the estimate (runs/top-40.rst); routed it, took it through the final stage and signed it off (SIGNOFF FAIL, the misses above); its stages and checks were run as `make signoff` runs them, by stage makes and by hand, not by one `make signoff`. Slice-13, built from `5b00fe6` on 2026-12-24, is slice run 8 bit for bit and passes sign-off again (SIGNOFF PASS, 29 passed). CI on a clean clone of `da5e330` with an empty HOME: 5 passed, 14 minutes 20 seconds.
+Since release 1.0 (commits after `v1.0`): the top's RTL changed for the register ring across resets (`74741ca`, `661bb91`: a ring write answered with the error bit could take effect, a core reset could rewrite an answer that the ring node was capturing, and `ring_out_valid` fell between `ring_clk` edges), with a bench run `ring_core_reset` and an assertion that fail on the old RTL (`efb4a35`). The floorplan check now holds channels to 12 um and the sensor keep-out clear of every shape, power included; CI holds the top's keep-out settings (`make keepout-settings`) and `make signoff` checks the final top (`da5e330`). Top-40, the new RTL with the flow of `5b00fe6` (the tree stage's registers moved off trunk nets and its slew repair with the wire capacitance times 1.5), reached global route at zero overflow, setup +27.3 ps, hold +5.1 ps and no slew miss at the estimate (runs/top-40.rst); routed it, took it through the final stage and signed it off (SIGNOFF FAIL, the misses above); its stages and checks were run as `make signoff` runs them, by stage makes and by hand, not by one `make signoff`. Slice-13, built from `5b00fe6` on 2026-12-24, is slice run 8 bit for bit and passes sign-off again (SIGNOFF PASS, 29 passed). Top-41 (2026-12-25, runs/top-41.rst) keeps each synchronizer's two stages together in the scan chain (`47ad660`, `3edd34b`), has the floorplan check follow lock-up latches (`185a43d`) and the bench check the generation bit of an ID's first store after a core reset (`043a2cb`), and was built from an empty build folder with slice-14 (slice run 8 bit for bit, SIGNOFF PASS). A hold margin of 25 ps at the top's global route was tried on it and stopped (`551d4c0`). Its stages and checks were run by stage makes and by hand, as `make signoff` runs them.
 
 ## Release 1.0
 
@@ -96,7 +95,7 @@ The tools are the machine's: yosys, OpenROAD and OpenROAD-flow-scripts (`FLOW_HO
 | `make top-port-clocks` | the clock arrival at the top's port registers before routing (TOP_PORT_CLOCKS_STAGE, 4_cts by default) |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels into build/handoff with a manifest, and their read-back (doc/flow.rst); run on the release run, slice-11 and top-37 |
 
-CI runs `.ci/run`, which calls `make ci`. A clean clone of `da5e330`, with an empty HOME and an environment holding only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE, passed it in 14 minutes 20 seconds beside the top's global route (ci: 5 passed, 0 failed). The early sign-off of the top reads no `[[allow]]` entry, so the lock-up latch entry does not reach CI.
+CI runs `.ci/run`, which calls `make ci`. A clean clone of `215f22d`, with an empty HOME and an environment holding only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE, passed it in 13 minutes 24 seconds beside the top's final stage (ci: 5 passed, 0 failed). The early sign-off of the top reads no `[[allow]]` entry, so the lock-up latch entry does not reach CI.
 
 ## Layout
 
