@@ -66,7 +66,7 @@ slice-13   mcr_slice    10d2bb0   GDS             +55.6     0        +8.3       
 top-39     mcr          74741ca   global route    +40.5     0        -0.2       0          --      58,814 after repair      top-40.rst
 top-40     mcr          661bb91   global route    +27.3     0        +5.1       0          --      59,460 after repair      top-40.rst
 slice-14   mcr_slice    10d2bb0   GDS             +55.6     0        +8.3       0          0       19,874 (6,110 um2)       top-41.rst
-top-41     mcr          661bb91   global route    +48.6     0        +5.3       0          --      59,018 after repair      top-41.rst
+top-41     mcr          661bb91   GDS             +0.5      0        +0.1       0          1       59,018 after routing     top-41.rst
 =========  ===========  ========  ==============  ========  =======  =========  =========  ======  =======================  ==========================
 
 "early" marks runs made on the RTL before it was committed, which differs from ``10d2bb0`` in the slice's acknowledgment table and a few small fixes. Slice-1 and top-1 serve only the first cell counts.
@@ -107,4 +107,4 @@ Slice-12, top-38 and top-38b ran on 2026-12-24 on a new machine, the slice from 
 
 Slice-13, top-39 and top-40 ran on 2026-12-24 on a new machine with an empty build folder (runs/top-40.rst). Slice-13's database is slice-8's bit for bit and its figures are sign-off's. Top-39 (the first form of the register ring's reset mend) and top-40 (the second) give the flow's figures at global route after repair, with the flow of ``5b00fe6``.
 
-Slice-14 and top-41 ran on 2026-12-25 on a new machine with an empty build folder (runs/top-41.rst). Slice-14's database is slice-8's bit for bit and its figures are sign-off's. Top-41 is the RTL of top-40 with the flow of ``551d4c0`` (a synchronizer's two stages kept together in the scan chain, no lock-up latch beside a register's own data path); its row gives the flow's figures at global route after repair.
+Slice-14 and top-41 ran on 2026-12-25 on a new machine with an empty build folder (runs/top-41.rst). Slice-14's database is slice-8's bit for bit and its figures are sign-off's. Top-41 is the RTL of top-40 with the flow of ``551d4c0`` (a synchronizer's two stages kept together in the scan chain, no lock-up latch beside a register's own data path); its row gives sign-off's figures (setup at SS, hold at FF, the router's one violation); at global route it had setup +48.6 ps and hold +5.3 ps.

@@ -1,5 +1,5 @@
 Top-41: the synchronizer's scan hop and the lock-up latch check
-==============================================================
+===============================================================
 
 Run on 2026-12-25 on a new machine (15 cores, 47 GB) with an empty build folder. The RTL is top-40's (``661bb91``). The flow changed in three places: the scan stitch keeps a synchronizer's first stage directly ahead of its own second stage (``47ad660``), the tree stage puts no lock-up latch on a scan hop whose capturing register also takes its data from the launching register (``3edd34b``), and the floorplan check follows lock-up latches through the chains (``185a43d``). The bench gained a check on the generation bit of a transaction ID's first store after a core reset (``043a2cb``).
 
@@ -53,7 +53,7 @@ cells                         59,460          59,018
 Detailed routing and the final stage
 ------------------------------------
 
-Detailed routing on 12 threads took 1 h 32 min (07:26 to 08:58), with a peak of 33.2 GB: 34,268 violations after iteration 0 (top-40: 33,761), then 7,684, 6,097, 483, 90 and 13, 1 from iteration 15 on, and 1 at the end of the router's 52 iterations. It is again metal spacing at slice 1's east edge: ``net27462`` on M2 at (245.538, 100.161) um, against the slice's obstruction. Top-40's two were at the same edge (x = 245.54 um). It was not mended.
+Detailed routing on 12 threads took 1 h 32 min (07:26 to 08:58), with a peak of 33.2 GB: 34,268 violations after iteration 0 (top-40: 33,761), then 7,684, 6,097, 483, 90 and 13, 1 from iteration 15 on, and 1 at the end of the router's 52 iterations. It is again metal spacing at slice 1's east edge: ``net27462`` on M2 at (245.538, 100.161) um, against the slice's obstruction. The net runs from ``place27463`` at (202.4, 67.8) um to ``wire28768``, a BUFx12f in the column channel at x = 247.7 um, and the marker's box is the 13 nm between the obstruction's edge (x = 245.538 um) and an M2 shape of the net. Top-40's two were at the same edge. Slice 5 has the same east edge in the upper row and no marker, and the other columns' edges lie at 132.354, 358.770 and 471.954 um. It was not mended. A thin routing obstruction along the slices' edges on M2 to M4, or an ECO route of the net, are the candidates, and neither was run.
 
 The final stage's session (``flow/mcr/route_eco.tcl``, the SPEF read at both corners) found, before its swaps: setup -88.3 ps at SS on 196 endpoints (TNS -3,927 ps), hold -0.1 ps at SS and -3.3 ps at FF on 4 endpoints, 9 slew violations and no capacitance violation. After 62 threshold-voltage swaps (R to SLVT 29, LVT to SLVT 28, LVT to RVT 5, of them 5 for hold): setup +0.5 ps at SS, hold +5.1 ps at SS and +0.1 ps at FF, no endpoint failing, the same 9 slew violations, 4.5% SLVT. No hold cell was needed. The stage took 16 minutes to the GDS (08:58 to 09:14).
 
@@ -82,3 +82,39 @@ The sign-off command's mutants leave five survivors in the slice's run and two i
 - Slice 4 (``rtl/mcr_done_queue.sv:87``, one bit of the done queue's round-robin mask lost): observable. With slice 0's completion credits held at 0 and IDs 12 and 13 completed together, the real RTL sent tags 96 then 104 and the mutant 104 then 96. The interface lets the completions of different stores come in any order, so a test from the specification cannot require either. It stays a listed survivor.
 - Top 24 (``rtl/mcr_regfile_64x64.sv:12``, the acknowledgment table's read enable at 1 in slice 4): the read data is used only in the cycle after an acknowledgment, when the real enable was 1 as well. Only power changes. No port differed in the twelve bench runs.
 - Top 101 (``rtl/mcr_ack_table.sv:175``, the pending allocation loaded on every cycle in slice 0): the ingress changes its allocation fields only in the cycle before ``allocation_valid``, so the register holds the same value whenever ``pending_valid`` is 1. No port differed in the twelve bench runs.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/mcr.toml -j 8`` from 09:16 with the pending list as it then stood (the rows for setup, hold, crossings and the M4 spacing dropped, the slew rows still top-40's), and the project's checks beside it by hand (``make -k flat-timing scan-shift four-state ir-feed slice-vt-check top-check``, then ``make rc-correlation`` at both levels), as ``make signoff`` runs them. The run took 55 minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mcr (not signed off): 27 passed; failed: electrical; open: routing, record; not applicable: frozen, antenna, rebuilt, faults
+
+Electrical failed on four stale rows only (slew at TT and FF in both modes, where nothing fails now); its slew at SS stood open under its rows. Those four rows are dropped in ``a67bd73``, so every item that failed in this report has a row. Passed among the 27: slack (36 of 36), crossings, clocks, structure, equiv, rtl, gatesim (24 of 24), mutants, coverage, lvs, ir, power and DRC on the deck's 347 of 1,734 windows (569,616 markers in 20 rules that stock blocks break too, not judged).
+
+==================  ==================================================  ==================================================
+Check               Top-41                                              Top-40
+==================  ==================================================  ==================================================
+setup               +0.5 ps at SS, met at TT and FF, both modes         -23.8 ps at SS on 1 endpoint
+hold                +5.1 ps at SS, +1.7 ps at TT, +0.1 ps at FF         -2.2 ps at SS, -8.0 ps at TT, -12.9 ps at FF
+port skew (SS)      41.1 ps of 47.15 ps, none over                      none over
+clock slew (TT)     44.3 ps                                             45.5 ps
+slew                9 pins at SS, none at TT or FF (worst 381.8 ps)     4 at SS, 1 at TT, 1 at FF (worst 355.3 ps)
+routing             1 spacing violation at slice 1's edge (M2)          2 at the same edge (M2, M4)
+crossings           passes                                              fails on a lock-up latch
+IR drop             0.91% VDD, 0.81% VSS                                0.82%
+power (TT)          275.5 mW                                            278.4 mW
+==================  ==================================================  ==================================================
+
+The setup endpoint is ``u_crossbar.g_channel[1].u_channel.flit[107]/D`` from queue 5's ``head_request[1]``; hold at FF is worst between a queue's count and an arbiter's priority mask. The nine slew pins at SS are the loads of slice 6's ``out_flit[278]`` and ``out_flit[285]`` (``wire29350/A`` 381.8 ps, ``wire29105/A`` 381.3 ps, and the slice pin ``out_flit[285]`` itself at 320.6 ps), two placement buffers' inputs (``place26448/A`` 334.5 ps, ``place26497/A`` 327.9 ps) and the scan enable of crossbar queue 5's four ``head_request`` registers (up to 323.1 ps). The first three are driven by the slice's own output cell, so the top can only lighten their load.
+
+The project's checks on this run:
+
+- ``make flat-timing`` (top-41 with slice-14): fails on setup, -42.3 ps (func, slow) on 16 endpoints, the worst ``u_steering.in_first`` into slice 0's ``beat_first``, and -7.3 ps at worst out of a slice; hold passes in both modes (+0.1 ps at fast).
+- ``make scan-shift``: 23 chains passed. ``make four-state``: 2 passed, 0 unknown values. ``make ir-feed``: 8 passed.
+- ``make top-check`` on ``6_final.odb``: 17 of 17, the scan items through 4 lock-up latches, channels 11.928 to 11.982 um, and the keep-out clear of 320,943 instances, 259,539 special shapes and 60,670 routed nets, power included.
+- ``make rc-correlation``: slice means -0.14%, -0.09%, -0.52%, long nets 57.2%; top means -0.39%, +0.26%, -1.79%, long nets 37.1% of 24,331; no endpoint that met the global-route target fails after routing at either level. Each fails on the long nets only.
+
+Not run on this run: the hand-off views and their read-back, and ``signoff run --release``.
